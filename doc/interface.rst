@@ -1,0 +1,143 @@
+.. ====================================================================
+.. interface.rst  ports, registers and ordering rules
+.. ====================================================================
+
+=================================
+Mollymawk-RTMR Interface
+=================================
+
+1 Top Ports
+===========
+
+The top ``rtmr`` has the ports below. Ports of the core domain are timed
+from the mean clock arrival at the block's registers, so a PHY must get a
+clock balanced to that arrival. ``P`` is the port number 0 to 3.
+
+=================== ===== ====== ======== ==========================================
+Port                Dir   Width  Edge     Function
+=================== ===== ====== ======== ==========================================
+``clk_core``        in    1      north    core clock, 888.8 ps
+``clk_hk``          in    1      west     housekeeping clock, 10 ns
+``rst_core_n``      in    1      west     core reset, asynchronous, active low
+``rst_hk_n``        in    1      west     housekeeping reset, asynchronous, active low
+``rxP_data``        in    72     south    four lanes of 18 bits, lane n at 18n+17:18n
+``rxP_valid``       in    4      south    one valid a lane
+``rxP_locked``      out   4      south    lane aligned and locked
+``tx_data``         out   72     north    four output lanes
+``tx_ready``        in    1      north    PHY takes ``tx_data`` at the end of the next cycle
+``ddc_scl``         in    5      west     SCL of inputs 0 to 3 and of the output (4)
+``ddc_sda``         in    5      west     SDA of inputs 0 to 3 and of the output (4)
+``ddc_sda_oe``      out   1      west     pulls the output's SDA low when high
+``ctl_irq_n``       out   1      west     interrupt, active low
+``ctl_strap_addr``  in    1      west     target address 0x2A when low, 0x2B when high
+``ctl_strap_port``  in    2      west     reset value of ``PORT_SELECT``
+``scan_en``         in    1      west     scan shift enable
+``scan_mode``       in    1      west     scan mode, bypasses reset synchronizers
+``scan_in``         in    20     south/west  chains 0 to 15 under the partitions, 16 to 19 west
+``scan_out``        out   20     south/west  as ``scan_in``
+=================== ===== ====== ======== ==========================================
+
+The straps are static. They are read while ``rst_hk_n`` is low and must not
+change while the block runs.
+
+2 Partition Ports
+=================
+
+The partition ``rxport`` has the ports below. Every port is registered
+inside the partition.
+
+==================== ===== ====== ======== ==========================================
+Port                 Dir   Width  Edge     Function
+==================== ===== ====== ======== ==========================================
+``clk_core``         in    1      north    core clock
+``rst_core_n``       in    1      north    released core reset, synchronous, active low
+``rx_data``          in    72     south    four lanes from the PHY
+``rx_valid``         in    4      south    one valid a lane
+``rx_locked``        out   4      south    lane locked
+``scan_in``          in    4      south    scan chain inputs
+``scan_out``         out   4      south    scan chain outputs
+``scan_en``          in    1      north    scan shift enable
+``scan_mode``        in    1      north    scan mode
+``lane_char``        out   72     north    deskewed characters
+``lane_valid``       out   4      north    character valid, equal on the active lanes
+``lane_mark``        out   4      north    the character closes a failed block
+``cfg_three_lane``   in    1      north    lanes 0 to 2 only
+``stat_locked``      out   4      north    lane locked, as ``rx_locked``
+``stat_block_fail``  out   4      north    one-cycle pulse for each failed block of a lane
+``stat_deskew_error`` out  1      north    one-cycle pulse for each deskew failure
+==================== ===== ====== ======== ==========================================
+
+3 Registers
+===========
+
+The registers are eight bits wide and are reached through the vendor
+target (see the specification, section 4.7). An offset that is not listed
+reads as 0x00, and a write to it or to a read-only register is
+acknowledged and ignored. Configuration registers are sent to the core
+after every write.
+
+=========== ==================== ====== ========= ==================================================
+Offset      Name                 Access Reset     Fields
+=========== ==================== ====== ========= ==================================================
+0x00        ``DEVICE_ID``        RO     0x4D      constant
+0x01        ``REVISION``         RO     0x01      constant
+0x02        ``PORT_SELECT``      RW     strap     [1:0] selected input port
+0x03        ``LANE_MODE``        RW     0x00      [3:0] port P in three-lane mode
+0x04        ``ELASTIC_START``    RW     0x20      [5:0] start fill in words; 0 acts as 1
+0x05        ``ELASTIC_MARGIN``   RW     0x10      [5:0] fill margin in characters
+0x06        ``LTP_CTRL``         RW     0x00      [0] override, [7:4] pattern on all lanes
+0x07        ``IRQ_MASK``         RW     0x00      [3:0] enables for ``IRQ_STATUS``
+0x08        ``IRQ_STATUS``       W1C    0x00      [0] lock change, [1] deskew error,
+                                                  [2] elastic error, [3] training request change
+0x10 + P    ``LOCK_P``           RO     0x00      [3:0] lane locked, synchronized levels
+0x14 + P    ``DESKEW_ERRORS_P``  RO     0x00      deskew failures, saturating at 255
+0x18 + P    ``BLOCK_ERRORS_P``   RO     0x00      failed blocks of all lanes, saturating at 255
+0x1C        ``ELASTIC_FILL``     RO     0x00      lane 0 fill in characters, saturating at 255
+0x1D        ``ADD_COUNT``        RO     0x00      gaps added, modulo 256
+0x1E        ``DROP_COUNT``       RO     0x00      gaps dropped, modulo 256
+0x20 + 3C   ``FRL_RATE_C``       RO     0x00      SCDC offset 0x31 on channel C (0 to 4)
+0x21 + 3C   ``LTP_REQ01_C``      RO     0x00      SCDC offset 0x41 on channel C
+0x22 + 3C   ``LTP_REQ23_C``      RO     0x00      SCDC offset 0x42 on channel C
+=========== ==================== ====== ========= ==================================================
+
+The counts and the fill are core-side values. They are cleared by a core
+reset and reach the registers with the next status transfer. The SCDC
+registers are cleared by a housekeeping reset.
+
+``ctl_irq_n`` is low while any bit of ``IRQ_STATUS`` and ``IRQ_MASK`` is
+set in both.
+
+4 Ordering Rules
+================
+
+Where two requests meet on one address or resource, the outcome is given
+in the following table.
+
+============================================== ===================================================
+Case                                           Outcome
+============================================== ===================================================
+Configuration write while the core is in       The target NACKs its write address and stores
+reset                                          nothing. The master must retry.
+A write while a configuration transfer is      The transfer in flight completes, and the new word
+in flight                                      is sent next. No write is lost.
+Status read while a status event lands         The byte returns the value latched when its read
+                                               began. The event is kept and seen on the next read.
+``IRQ_STATUS`` write-one-to-clear in the       The event wins: the bit stays set.
+cycle an event lands
+Add or drop decision in the cycle of a port    A splice start takes no add or drop. The decision
+switch                                         is kept and taken at the next block start.
+Switch while a block is half sent              The open block is closed with two forced parity
+                                               characters, then the new port's ``SB_START`` follows.
+Two ``PORT_SELECT`` writes before the switch   The later value wins. The switch goes to the port
+                                               selected when its ``SB_START`` arrives.
+Vendor write while SCDC traffic runs on the    The bus carries one transaction at a time. The
+same channel                                   target answers only its own address and the snoop
+                                               follows only 0xA8 and 0xA9, each judged at every
+                                               START and repeated START.
+Two lock changes in consecutive cycles         Both set the one sticky lock-change event, which
+                                               raises ``IRQ_STATUS`` [0] once. ``LOCK_P`` shows
+                                               the final levels.
+Lock drop during deskew or while the port is   Deskew restarts, and the port's output stops until
+selected                                       the window closes again. Blocks that were cut
+                                               short reach the sink without parity.
+============================================== ===================================================

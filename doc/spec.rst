@@ -1,0 +1,432 @@
+.. ====================================================================
+.. spec.rst  Mollymawk-RTMR block specification
+.. ====================================================================
+
+==========================================
+Mollymawk-RTMR Block Specification
+==========================================
+
+1 Design
+========
+
+Mollymawk-RTMR is the digital core of a four-input HDMI 2.1 fixed-rate-link
+(FRL) switch-retimer. It sits behind the input connectors of a TV or AV
+receiver. Four receive ports stay aligned, checked and deskewed at all
+times, and one of them is switched onto the four output lanes. Changing the
+input therefore never retrains a source.
+
+The core clock ``clk_core`` runs at 1.125 GHz (888.8 ps) from the transmit
+PLL. Every lane carries at most one 18-bit character a cycle, which is
+20.25 Gbps. A 48 Gbps port (four lanes at 12 Gbps) fills 16 of every 27
+cycles (59.26%). The housekeeping clock ``clk_hk`` runs at 100 MHz from the
+crystal and is asynchronous to the core clock.
+
+The design has two levels. The receive-port partition ``rxport`` is
+hardened once and placed four times (``u_rxport0`` to ``u_rxport3``). The
+top ``rtmr`` holds the port selector, the elastic buffers, the parity
+regenerators, the output registers, link training and the housekeeping
+logic. The process is ASAP7.
+
+The data path of one lane is shown below.
+
+::
+
+   rx PHY -> input reg -> char_align -> block_check -> deskew_lane (32x46)
+          -> north reg -> port_select (2 levels) -> elastic_lane (64x64)
+          -> parity_regen -> tx_out -> tx PHY
+
+
+2 Line Format
+=============
+
+2.1 Characters
+--------------
+
+A character is 18 bits. Bits 17:16 are the header and bits 15:0 the
+payload. The first bit on the line is bit 0 of the character.
+
+The header values are listed in the following table.
+
+======== ============ ==============================================
+Header   Kind         Payload
+======== ============ ==============================================
+``01``   data         two RS symbols, bits 15:8 first, bits 7:0 second
+``10``   control      ``{code, ~code}``
+``00``   invalid      none
+``11``   invalid      none
+======== ============ ==============================================
+
+A control character whose payload is not a code followed by its
+complement is invalid. The control codes are listed below.
+
+=============== ======= ===========================================
+Name            Code    Use
+=============== ======= ===========================================
+``SB_START``    0xE4    first character of a super block
+``B_START``     0xB1    first character of blocks 1 to 3 of a super block
+``GAP``         0x72    fill character, only directly after a start
+=============== ======= ===========================================
+
+Any other code is invalid. The whole characters are therefore
+``SB_START`` = 18'h2E41B, ``B_START`` = 18'h2B14E and ``GAP`` = 18'h2728D.
+
+2.2 Blocks and Super Blocks
+---------------------------
+
+A character block is, in this order:
+
+1. one start character (``SB_START`` or ``B_START``),
+2. zero to three ``GAP`` characters,
+3. 60 data characters,
+4. two parity characters (data header), which hold the four parity symbols.
+
+A nominal block has one gap and is 64 characters long. A received block
+may have zero, one or two gaps. After the elastic buffer has added or
+dropped a gap, an output block has zero to three gaps. A block is
+therefore 63 to 66 characters long.
+
+Four blocks make a super block. Its first block begins with ``SB_START``
+and the other three with ``B_START``. Every lane of a port carries the
+same super-block structure, and the source sends its super-block starts
+on all lanes in the same cycle. Lanes are numbered 0 to 3, and lane ``n``
+is ``data[18n+17:18n]`` of a 72-bit bus.
+
+2.3 Block Code
+--------------
+
+The code is RS(255,251) over GF(2^8), shortened. The field polynomial is
+p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha = 0x02. The generator
+polynomial is
+
+   g(x) = x^4 + 15x^3 + 54x^2 + 120x + 64 = (x + 1)(x + alpha)(x + alpha^2)(x + alpha^3).
+
+The codeword of a block is every payload symbol of the block in line order,
+from the start character's code to the last parity symbol, gaps included.
+The symbol sent first is the highest power of x. The codeword is 126 to
+132 symbols long. The four parity symbols p3, p2, p1, p0 are the remainder
+of the message times x^4 divided by g(x), and are sent as the parity
+characters ``{01, p3, p2}`` and ``{01, p1, p0}``.
+
+The syndromes are S_j = c(alpha^j) for j = 0 to 3. A block passes when its
+structure matches 2.2, every header and control payload is valid and all
+four syndromes are zero. Otherwise it fails.
+
+2.4 Forced Parity
+-----------------
+
+A block that must reach the sink as failed leaves with forced parity: its
+four recomputed parity symbols are XORed with the fixed pattern
+
+   F = (p3, p2, p1, p0) = (0x01, 0x02, 0x04, 0x08).
+
+The syndrome of F matches no error of one or two symbols at any position
+of a codeword of up to 132 symbols, so an RS(255,251) decoder that
+corrects two symbols finds the block uncorrectable. The reference model
+proves this for every codeword length from 126 to 132 symbols
+(``make model``).
+
+
+3 Receive Port
+==============
+
+3.1 Input Register
+------------------
+
+Each lane of ``rx_data`` is registered at the south edge with its bit of
+``rx_valid``. A word with its valid low carries no bits.
+
+3.2 Character Aligner
+---------------------
+
+The aligner of each lane keeps a 36-bit window of the last two valid words
+(the older word in bits 17:0). The character at bit offset ``k`` (0 to 17)
+is window bits ``k+17:k``.
+
+``ALIGN_CANDIDATES`` (N, 6 to 18) candidates search the 18 offsets in
+ceil(18 / N) groups. In group g, candidate i tests offset g*N + i, and an
+offset of 18 or more is not tested. A candidate waits for a start
+character at its offset and then checks one block there as in 2.3. It
+succeeds when that block passes, and otherwise waits for the next start.
+A group is given 144 valid words, after which the next group is tested.
+Lock therefore comes within one block after the first start character at
+the right offset is seen, and within ceil(18 / N) times 144 valid words in
+all.
+
+When a candidate succeeds, the lane locks on its offset, ``rx_locked`` of
+the lane is set, and the candidate bank's clock gate closes. A locked lane
+passes the characters at its offset to the block checker. The lane drops
+its lock after four consecutive failed blocks, as the block checker
+reports them. The bank's gate then reopens, the search starts at group 0,
+and the port's deskew restarts.
+
+3.3 Block Checker
+-----------------
+
+The checker follows the block structure of 2.2 on the aligned characters
+of a locked lane, computes the four syndromes of every block, and judges a
+block at its second parity character. A failed block is marked: its mark
+travels with that second parity character. A block that a start character
+cuts short has no parity characters to carry a mark. It is counted as a
+failed block and reported to the aligner like any other failed block.
+The checker counts failed blocks for the port's status.
+
+3.4 Deskew
+----------
+
+Each lane writes into its own 32x46 two-port SRAM, two characters a word.
+A slot holds a character with its mark bit.
+
+The deskew window opens at the first ``SB_START`` on any active lane.
+Every active lane discards what came before its own ``SB_START`` and writes
+from it on, in slot 0 of word 0. Once every active lane has written its
+``SB_START``, all active lanes read in lock step: a word is read on every
+lane whenever every lane holds a full unread word, and its two characters
+leave on consecutive cycles. The largest skew that is absorbed is 60
+characters. If a lane's buffer fills before every active lane has seen its
+``SB_START``, every lane discards its data, the port's deskew error count
+goes up by one and the window opens again at the next ``SB_START``.
+
+The active lanes are lanes 0 to 3, or lanes 0 to 2 where the port is in
+three-lane mode. Deskew restarts when an active lane drops its lock or the
+lane mode changes. A lane that never locks makes the window fail and
+reopen, with a deskew error each time, and the port sends nothing.
+
+3.5 North Bus
+-------------
+
+Each lane leaves the partition on the 80-bit north bus as a character of
+``lane_char``, its bit of ``lane_valid`` and its bit of ``lane_mark``, all
+registered. After deskew, the active lanes' valids are equal, and an
+inactive lane's valid is low.
+
+
+4 Top
+=====
+
+4.1 Port Selector
+-----------------
+
+The selector is a registered tree of two levels. Level 1 chooses between
+ports 0 and 1 and between ports 2 and 3, and level 2 between the two pairs.
+The select travels with the data through both levels.
+
+A new ``PORT_SELECT`` takes effect at the new port's next ``SB_START`` on
+lane 0. The old port's characters are forwarded up to that point and the
+new port's from it on. The first character of the new port is flagged as a
+splice.
+
+4.2 Elastic Buffer
+------------------
+
+Each output lane has a 64x64 two-port SRAM holding three characters a word
+(192 characters). A slot holds a character, its mark and its splice flag.
+The write side packs characters and writes full words. The read side
+reads on demand and gives one character for each take of the output.
+
+The write side moves a failed-block mark from the second parity character
+to the first, in the pack register or, where the first parity character
+is already written, by a masked write of its mark bit.
+
+The buffer starts reading once it holds ``ELASTIC_START`` words. Until
+then the output sends ``GAP`` characters. One fill decision is made for
+all lanes from lane 0's fill, in characters, and is taken a cycle early
+into a register. Where the fill is above 3 * ``ELASTIC_START`` plus
+``ELASTIC_MARGIN``, the next block start read drops the gap that follows
+it, if there is one. Where the fill is below 3 * ``ELASTIC_START`` minus
+``ELASTIC_MARGIN``, a gap is added after the next block start read. At
+most one gap is added or dropped per block, on every lane at the same
+block start. The buffer absorbs a difference of up to 0.5% between the
+input character rate and the take rate. An overflow or underflow restarts
+the buffer and sets the ``ELASTIC_ERROR`` event.
+
+4.3 Parity Regenerator
+----------------------
+
+Each lane's regenerator follows the output blocks, recomputes the four
+parity symbols of every block over the characters actually sent, and
+replaces the two parity characters with them. The remainder advances two
+symbols a cycle.
+
+The parity of a block is forced as in 2.4 when the block's first parity
+character carries a mark, and when the block holds characters of two
+ports. The latter happens at a splice: when a splice-flagged start
+character arrives while a block is open, the regenerator holds the take
+for two cycles and closes the open block with two forced parity
+characters before the new start.
+
+4.4 Transmit Output
+-------------------
+
+``tx_ready`` is registered at its pin. High in cycle t, it means that the
+PHY takes ``tx_data`` at the end of cycle t + 1, and it enables the output
+registers in cycle t + 1, so that they load the next character at that
+edge. A take pulls one character from every lane. In three-lane mode lane
+3 sends zero.
+
+4.5 Link Training
+-----------------
+
+The output link training follows the SCDC exchange on the output's DDC
+(channel 4). The snoop keeps the requested link-training pattern of each
+lane (SCDC register 0x41, bits 3:0 for lane 0 and 7:4 for lane 1, and
+register 0x42 for lanes 2 and 3). ``LTP_CTRL`` can override the request
+for all lanes. The patterns are listed in the following table.
+
+========= ============================================================
+Request   Characters sent on each take
+========= ============================================================
+0         data
+1         all ones (18'h3FFFF)
+2         all zeros
+3         alternating, 18'h15555
+5 to 8    16-bit LFSR x^16 + x^5 + x^4 + x^3 + 1, 18 bits a character,
+          seeded with 0xFFFF, 0x8000, 0x0001 and 0x00FF for requests
+          5 to 8, the same sequence on every lane
+others    data
+========= ============================================================
+
+The LFSR state s steps once a bit: the bit sent is s[15], and the new
+state is ``{s[14:0], s[15] ^ s[4] ^ s[3] ^ s[2]}``. Bit 0 of a character is
+the first bit sent. A pattern starts from its seed when the request
+changes, and advances one character a take. The generator of a
+lane is clock-gated while its lane sends data.
+
+4.6 SCDC Snoop
+--------------
+
+Five snoops follow the I2C traffic of the DDC of inputs 0 to 3 and of the
+output (``ddc_scl[4:0]``, ``ddc_sda[4:0]``). Each samples SCL and SDA
+through two-flop synchronizers on ``clk_hk``. It follows START, repeated
+START, STOP, address, acknowledge and data bytes at up to 1 MHz. For the
+SCDC address (0x54, write 0xA8, read 0xA9) it keeps the register offset,
+which increments after each data byte, and captures every data byte
+written or read at offsets 0x31, 0x41 and 0x42. A byte without an
+acknowledge is still captured. A byte is captured at its ninth clock.
+
+4.7 Vendor Target
+-----------------
+
+The block answers on the output's DDC (channel 4) at the 7-bit address
+0x2A, or 0x2B with ``ctl_strap_addr`` high. It drives SDA low through
+``ddc_sda_oe``. A write gives the register offset and then data bytes; a
+read returns bytes from the current offset. The offset increments after
+each byte. SDA changes 300 ns (30 housekeeping cycles) after SCL falls.
+
+While the core domain is in reset, the target does not acknowledge its
+write address (the master sees a NACK and must retry), so no write is
+lost. Reads are acknowledged. SCDC traffic on the same channel is
+ignored by the target and still followed by the snoop.
+
+4.8 Configuration and Status Crossing
+-------------------------------------
+
+The configuration registers live on ``clk_hk``. Their core-side copy is a
+whole word that crosses with a request and acknowledge handshake. The word
+is sent after every write to a configuration register, after a
+housekeeping reset with its reset values, and whenever the core side asks
+for a refresh, which it does as it leaves reset. A write that lands while
+a transfer is in flight is sent in the next transfer.
+
+Status crosses the other way by the same handshake: counts and events in
+one word. An event is held as a sticky bit on the core side until a
+transfer that carries it is acknowledged, so two events a few cycles
+apart both arrive. The lock bits cross as levels through two-flop
+synchronizers.
+
+
+5 Latency
+=========
+
+A character takes at most 16 cycles from the receive port to the transmit
+port, counted at full rate (valid and take in every cycle) from the cycle
+in which its last bit is on ``rx_data`` to the cycle in which it is on
+``tx_data``. Waits in the two buffers are not counted: the wait for a word
+partner, the time between write and read, and waits for takes. The stages
+are listed in the following table.
+
+======== ========================================== ========
+Level    Stage                                      Cycles
+======== ========================================== ========
+rxport   input register                             1
+rxport   aligner window and candidate select        2
+rxport   block checker                              1
+rxport   deskew pack and write                      1
+rxport   deskew read access                         1
+rxport   north output register                      1
+rtmr     selector level 1                           1
+rtmr     selector level 2                           1
+rtmr     elastic pack and write                     1
+rtmr     elastic read access                        1
+rtmr     parity select and output register          1
+\        spare                                      4
+\        total                                      16
+======== ========================================== ========
+
+At full rate with ``ELASTIC_START`` at 1 and no lane skew, the buffer
+waits are at most three cycles (one for the deskew word partner and two
+for the elastic word partners), so every character leaves within 15
+cycles. The testbench asserts 16.
+
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks
+----------
+
+Both clocks enter as ports and are asynchronous to each other in every
+mode. Every SRAM is on ``clk_core``.
+
+============ ========= ========= ===================================
+Clock        func      shift     Logic
+============ ========= ========= ===================================
+``clk_core`` 888.8 ps  10 ns     partitions, selector, buffers,
+                                 regenerators, patterns, output
+``clk_hk``   10 ns     10 ns     DDC, snoops, configuration registers
+============ ========= ========= ===================================
+
+6.2 Resets
+----------
+
+Each domain has an asynchronous active-low reset port, ``rst_core_n`` and
+``rst_hk_n``, asserted asynchronously and released through a
+``reset_sync`` in ``rtmr``. Every other register has a synchronous reset
+or none. Each partition registers the released core reset once at its
+north edge before its own fan-out. In ``scan_mode`` the synchronizers are
+bypassed and the reset ports drive the domains directly.
+
+A core reset alone clears the partitions, the selector, both buffers, the
+regenerators and the pattern generators, and the core-side status. No
+receive word and no take is accepted while it lasts, and ``tx_data`` is
+zero. The housekeeping registers keep their values. The target NACKs its
+write address until the core is out of reset, and the core then asks for a
+refresh and gets the whole configuration word again.
+
+A housekeeping reset alone clears the registers to their reset values,
+the snoops and the target, and sends the reset configuration word to the
+core. The core keeps running. The target does not drive SDA and
+``ctl_irq_n`` is high while it lasts.
+
+6.3 Modes
+---------
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode
+both are 1 and both clock ports run at 100 MHz. Capture is timed as
+``func``.
+
+
+7 Scan and Clock Gating
+=======================
+
+Scan chains stay within one clock domain. Each partition has four chains
+(``scan_in[3:0]``, ``scan_out[3:0]``). The top has three ``clk_core``
+chains and one ``clk_hk`` chain of its own, which gives 20 chains at
+``rtmr``: chains 4p to 4p + 3 pass through partition p, chains 16 to 18 are
+the top's core chains and chain 19 is the housekeeping chain. The ASAP7
+scan flop has only QN, so a chain inverts at every stage. No chain ends on
+a synchronizer's first stage.
+
+Clock gates are instantiated through the ``clock_gate`` wrapper, whose test
+enable is ``scan_en``. The gated groups are the candidate banks of a
+locked lane, the pattern generators while their lane sends data, and the
+lanes that a three-lane mode leaves idle.
