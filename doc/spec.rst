@@ -80,8 +80,8 @@ A character block is, in this order:
 3. 60 data characters,
 4. two parity characters (data header), which hold the four parity symbols.
 
-A nominal block has one gap and is 64 characters long. A received block
-may have zero, one or two gaps. After the elastic buffer has added or
+A nominal block has one gap and is 64 characters long. A source sends
+zero, one or two gaps, and the receive port accepts up to three. After the elastic buffer has added or
 dropped a gap, an output block has zero to three gaps. A block is
 therefore 63 to 66 characters long.
 
@@ -144,7 +144,8 @@ is window bits ``k+17:k``.
 
 ``ALIGN_CANDIDATES`` (N, 6 to 18) candidates search the 18 offsets in
 ceil(18 / N) groups. In group g, candidate i tests offset g*N + i, and an
-offset of 18 or more is not tested. A candidate waits for a start
+offset of 18 or more is not tested. Offset 0 is taken from the newer
+word, which gives the same character a word sooner. A candidate waits for a start
 character at its offset and then checks one block there as in 2.3. It
 succeeds when that block passes, and otherwise waits for the next start.
 A group is given 144 valid words, after which the next group is tested.
@@ -189,7 +190,10 @@ goes up by one and the window opens again at the next ``SB_START``.
 The active lanes are lanes 0 to 3, or lanes 0 to 2 where the port is in
 three-lane mode. Deskew restarts when an active lane drops its lock or the
 lane mode changes. A lane that never locks makes the window fail and
-reopen, with a deskew error each time, and the port sends nothing.
+reopen, with a deskew error each time, and the port sends nothing. A
+restart for a lock drop or a mode change is not counted as a deskew
+error. In three-lane mode lane 3 is cleared and its clock is gated, and it
+reads as unlocked.
 
 3.5 North Bus
 -------------
@@ -197,7 +201,7 @@ reopen, with a deskew error each time, and the port sends nothing.
 Each lane leaves the partition on the 80-bit north bus as a character of
 ``lane_char``, its bit of ``lane_valid`` and its bit of ``lane_mark``, all
 registered. After deskew, the active lanes' valids are equal, and an
-inactive lane's valid is low.
+inactive lane's valid is low. A character is zero while its valid is low.
 
 
 4 Top
@@ -213,7 +217,8 @@ The select travels with the data through both levels.
 A new ``PORT_SELECT`` takes effect at the new port's next ``SB_START`` on
 lane 0. The old port's characters are forwarded up to that point and the
 new port's from it on. The first character of the new port is flagged as a
-splice.
+splice. After a core reset the selector forwards nothing until the
+selected port's first ``SB_START``, which is flagged as a splice.
 
 4.2 Elastic Buffer
 ------------------
@@ -223,16 +228,20 @@ Each output lane has a 64x64 two-port SRAM holding three characters a word
 The write side packs characters and writes full words. The read side
 reads on demand and gives one character for each take of the output.
 
-The write side moves a failed-block mark from the second parity character
+The write side copies a failed-block mark from the second parity character
 to the first, in the pack register or, where the first parity character
-is already written, by a masked write of its mark bit.
+is already written, by a masked write of its mark bit. The second parity
+character keeps its mark as well. All lanes share one write pointer and
+one read pointer, driven by lane 0.
 
 The buffer starts reading once it holds ``ELASTIC_START`` words. Until
 then the output sends ``GAP`` characters. One fill decision is made for
 all lanes from lane 0's fill, in characters, and is taken a cycle early
 into a register. Where the fill is above 3 * ``ELASTIC_START`` plus
 ``ELASTIC_MARGIN``, the next block start read drops the gap that follows
-it, if there is one. Where the fill is below 3 * ``ELASTIC_START`` minus
+it, if there is one in the same SRAM word. A start in the last slot of
+its word keeps the drop for the next block start, which keeps the second
+word out of the regenerator's loop. Where the fill is below 3 * ``ELASTIC_START`` minus
 ``ELASTIC_MARGIN``, a gap is added after the next block start read. At
 most one gap is added or dropped per block, on every lane at the same
 block start. The buffer absorbs a difference of up to 0.5% between the
@@ -252,7 +261,8 @@ character carries a mark, and when the block holds characters of two
 ports. The latter happens at a splice: when a splice-flagged start
 character arrives while a block is open, the regenerator holds the take
 for two cycles and closes the open block with two forced parity
-characters before the new start.
+characters before the new start. Where the open block has already sent
+its first parity character, only the second is sent, forced.
 
 4.4 Transmit Output
 -------------------
@@ -314,7 +324,8 @@ each byte. SDA changes 300 ns (30 housekeeping cycles) after SCL falls.
 
 While the core domain is in reset, the target does not acknowledge its
 write address (the master sees a NACK and must retry), so no write is
-lost. Reads are acknowledged. SCDC traffic on the same channel is
+lost. Reads are acknowledged and start at the current offset, since the
+offset can only be set by a write. SCDC traffic on the same channel is
 ignored by the target and still followed by the snoop.
 
 4.8 Configuration and Status Crossing
@@ -325,10 +336,13 @@ whole word that crosses with a request and acknowledge handshake. The word
 is sent after every write to a configuration register, after a
 housekeeping reset with its reset values, and whenever the core side asks
 for a refresh, which it does as it leaves reset. A write that lands while
-a transfer is in flight is sent in the next transfer.
+a transfer is in flight is sent in the next transfer. While the core is
+in reset its copy holds the register reset values, with the port select
+taken from ``ctl_strap_port``, until the refresh arrives.
 
 Status crosses the other way by the same handshake: counts and events in
-one word. An event is held as a sticky bit on the core side until a
+one word, sent back to back while the housekeeping domain is out of
+reset. An event is held as a sticky bit on the core side until a
 transfer that carries it is acknowledged, so two events a few cycles
 apart both arrive. The lock bits cross as levels through two-flop
 synchronizers.
