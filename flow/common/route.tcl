@@ -1,0 +1,61 @@
+# ==================================================================
+# route.tcl  global and detailed routing for either level
+# ==================================================================
+
+source flow/common/load.tcl
+source flow/common/figures.tcl
+source flow/$level/clock.tcl
+
+read_db $out_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $out_dir/5_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+
+# Fill and decap go in before detailed routing, so that the router sees
+# their first-metal shapes.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+global_route -congestion_report_file $out_dir/5_route_congestion.rpt
+estimate_parasitics -global_routing
+write_db $out_dir/5_1_grt.odb
+stage_figures 5_1_grt global_route
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $out_dir/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+
+write_db $out_dir/5_route.odb
+write_def $out_dir/5_route.def

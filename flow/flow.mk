@@ -1,0 +1,138 @@
+# ====================================================================
+# flow.mk  floorplan, placement and layout checks
+# ====================================================================
+
+LAYOUT_THREADS ?= 8
+VIEWER         ?= openroad
+VIEW_CORNERS   := ss tt ff
+
+LAYOUT_COMMON  := flow/common/load.tcl flow/common/scan.tcl
+FLOORPLAN_DEPS  = $(LAYOUT_COMMON) flow/common/floorplan.tcl flow/common/pdn.tcl \
+                  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard constraints/$(1)*.sdc)
+PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
+
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) views-$(level) \
+        image-$(level) power-$(level) check-floorplan-$(level))
+
+# layout_run(level, script, log, extra environment)
+define layout_run
+	@mkdir -p $(BUILD)/$(1)
+	FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_THREADS=$(LAYOUT_THREADS) $(4) \
+	$(LAYOUT) -exit -no_splash $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+# --------------------------------------------------------------------
+# Stages
+# --------------------------------------------------------------------
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/2_floorplan.odb: $(call FLOORPLAN_DEPS,$(level))))
+
+$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/synth.v
+	$(call layout_run,$*,flow/common/floorplan.tcl,2_floorplan)
+
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.rpt: $(BUILD)/%/2_floorplan.odb $(PLACE_DEPS)
+	$(call layout_run,$*,flow/common/place.tcl,3_place)
+	@cat $(BUILD)/$*/3_place.rpt
+
+# Clock tree, routing and the final database. The clock tree and route
+# stages repair hold, so they time the slow and the fast corner at once.
+CTS_DEPS   := $(LAYOUT_COMMON) flow/common/cts.tcl flow/common/figures.tcl
+ROUTE_DEPS := $(LAYOUT_COMMON) flow/common/route.tcl flow/common/figures.tcl
+FINAL_DEPS := $(LAYOUT_COMMON) flow/common/final.tcl flow/common/figures.tcl
+
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/4_cts.odb: flow/$(level)/clock.tcl))
+
+$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/3_place.odb $(CTS_DEPS)
+	$(call layout_run,$*,flow/common/cts.tcl,4_cts,FLOW_CORNERS="ss ff")
+
+$(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def: $(BUILD)/%/4_cts.odb $(ROUTE_DEPS)
+	$(call layout_run,$*,flow/common/route.tcl,5_route,FLOW_CORNERS="ss ff")
+
+$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds))
+
+FINAL_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc $(foreach corner,$(VIEW_CORNERS),6_final_$(corner).spef)
+$(foreach file,$(FINAL_FILES),$(BUILD)/%/$(file)) &: $(BUILD)/%/5_route.odb $(FINAL_DEPS)
+	$(call layout_run,$*,flow/common/final.tcl,6_final,FLOW_CORNERS="ss ff")
+	@cat $(BUILD)/$*/6_final.rpt
+
+# --------------------------------------------------------------------
+# GDS
+# --------------------------------------------------------------------
+# The register files have no layout and stay empty. The partition draws
+# its pins as metal, and the top takes in its routed GDS.
+KLAYOUT       ?= klayout
+PLATFORM_DIR  ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+STREAM_LEFS_rxport := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+STREAM_LEFS_rtmr   := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(BUILD)/rxport/rxport.lef
+STREAM_GDS_rxport  := $(KIT_GDS)
+STREAM_GDS_rtmr    := $(KIT_GDS) $(BUILD)/rxport/6_final.gds
+PIN_METAL_rxport   := 1
+PIN_METAL_rtmr     := 0
+
+$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
+$(BUILD)/rtmr/6_final.gds: $(BUILD)/rxport/6_final.gds
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/stream.py
+	$(KLAYOUT) -zz -r flow/common/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(STREAM_LEFS_$*)" -rd def_file=$< -rd gds_files="$(STREAM_GDS_$*)" \
+	    -rd top=$* -rd out_file=$@ -rd allow_empty='fakeregfile.*' -rd pin_metal=$(PIN_METAL_$*) \
+	    > $(BUILD)/$*/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/6_final_gds.log; exit 1; }
+	@grep '^stream:' $(BUILD)/$*/6_final_gds.log | tail -5
+
+# The top places the partition by its abstract and timing views.
+$(BUILD)/rtmr/2_floorplan.odb: $(BUILD)/rxport/rxport.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxport/rxport_$(corner).lib)
+
+# --------------------------------------------------------------------
+# Partition views
+# --------------------------------------------------------------------
+# Each corner is written in a session of its own, so that no view
+# takes another corner's clock-to-output.
+views-rxport: $(BUILD)/rxport/rxport.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxport/rxport_$(corner).lib)
+
+$(BUILD)/rxport/rxport_%.lib: $(BUILD)/rxport/6_final.odb flow/common/views.tcl
+	$(call layout_run,rxport,flow/common/views.tcl,views_$*,FLOW_CORNER=$*)
+
+$(BUILD)/rxport/rxport.lef: $(BUILD)/rxport/rxport_ss.lib
+
+# --------------------------------------------------------------------
+# Pictures, power and checks
+# --------------------------------------------------------------------
+$(foreach level,$(LEVELS),$(eval image-$(level): doc/img/$(level)_place.png doc/img/$(level)_route.png))
+
+doc/img/%_place.png: $(BUILD)/%/3_place.def flow/common/image.tcl
+	FLOW_LEVEL=$* IMAGE_DEF=$< IMAGE_FILE=$@ DENSITY_FILE=$(BUILD)/$*/3_place_density.png \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/common/image.tcl > $(BUILD)/$*/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/image.log; exit 1; }
+
+doc/img/%_route.png: $(BUILD)/%/6_final.def flow/common/image.tcl
+	FLOW_LEVEL=$* IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_ROUTED=1 \
+	QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -exit flow/common/image.tcl > $(BUILD)/$*/image_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/image_route.log; exit 1; }
+
+# The top's estimate takes each partition's power from its own.
+power-rtmr: power-rxport
+
+# CHECK_EDIT names a Tcl file of database edits made before the check,
+# as the bad floorplan case under tests/cases does.
+define layout_checks
+power-$(1): $(BUILD)/$(1)/3_place.odb flow/common/power.tcl
+	$$(call layout_run,$(1),flow/common/power.tcl,3_place_power,FLOW_CORNER=tt)
+	@cat $(BUILD)/$(1)/3_place_power.rpt
+
+check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb scripts/check_floorplan.tcl
+	$$(call layout_run,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_EDIT=$(CHECK_EDIT))
+	@cat $(BUILD)/$(1)/check_floorplan.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_checks,$(level))))
+
+# Stage files are ordinary targets, so that a missing one is rebuilt
+# and none is deleted as intermediate.
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place,$(BUILD)/$(level)/$(stage).def $(BUILD)/$(level)/$(stage).odb))

@@ -1,0 +1,25 @@
+# ==================================================================
+# eco.tcl  rxport revision B hold and transition settings
+# ==================================================================
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+set eco_hold_uncertainty_ps 10
+set eco_max_transition_ps   110
+set eco_hold_area_share     0.10
+set eco_slvt_share          0.28
+
+# ------------------------------------------------------------------
+# Bounds on the A database
+# ------------------------------------------------------------------
+
+set eco_max_new_cells       0.03
+set eco_max_moved_cells     0.02
+
+# Tree, macros, pins and grid stay as in revision A. Clock buffers may
+# only be resized in place, to a cell of the same footprint.
+set eco_frozen              {clock_tree macros pins power_grid}
+set eco_clock_resize        footprint
+set eco_hold_buffers        {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L}
