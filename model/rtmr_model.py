@@ -1,0 +1,872 @@
+#!/usr/bin/env python3
+# ====================================================================
+# rtmr_model.py  reference model of the switch-retimer core
+# ====================================================================
+
+import argparse
+import os
+import random
+import sys
+
+# --------------------------------------------------------------------
+# Line format
+# --------------------------------------------------------------------
+
+CODE_SB_START = 0xE4
+CODE_B_START = 0xB1
+CODE_GAP = 0x72
+
+HDR_DATA = 0b01
+HDR_CONTROL = 0b10
+
+DATA_CHARS = 60
+BLOCKS_PER_SB = 4
+LOCK_LOSS = 4
+GROUP_WORDS = 144
+DESKEW_SLOTS = 64
+DESKEW_MAX_SKEW = 60
+
+FORCE_PATTERN = (0x01, 0x02, 0x04, 0x08)
+GENERATOR = (1, 15, 54, 120, 64)
+
+
+def control_char(code):
+    return (HDR_CONTROL << 16) | (code << 8) | (~code & 0xFF)
+
+
+def data_char(high, low):
+    return (HDR_DATA << 16) | (high << 8) | low
+
+
+CHAR_SB_START = control_char(CODE_SB_START)
+CHAR_B_START = control_char(CODE_B_START)
+CHAR_GAP = control_char(CODE_GAP)
+START_CHARS = (CHAR_SB_START, CHAR_B_START)
+
+
+def char_symbols(char):
+    return [(char >> 8) & 0xFF, char & 0xFF]
+
+
+def char_valid(char):
+    header = char >> 16
+    if header == HDR_DATA:
+        return True
+    if header != HDR_CONTROL:
+        return False
+    code = (char >> 8) & 0xFF
+    if (char & 0xFF) != (~code & 0xFF):
+        return False
+    return code in (CODE_SB_START, CODE_B_START, CODE_GAP)
+
+
+# --------------------------------------------------------------------
+# GF(2^8) and the block code
+# --------------------------------------------------------------------
+
+EXP = [0] * 512
+LOG = [0] * 256
+_value = 1
+for _power in range(255):
+    EXP[_power] = _value
+    LOG[_value] = _power
+    _value <<= 1
+    if _value & 0x100:
+        _value ^= 0x11D
+for _power in range(255, 512):
+    EXP[_power] = EXP[_power - 255]
+
+
+def gf_mul(a, b):
+    if a == 0 or b == 0:
+        return 0
+    return EXP[LOG[a] + LOG[b]]
+
+
+def gf_div(a, b):
+    if b == 0:
+        raise ZeroDivisionError("GF division by zero")
+    if a == 0:
+        return 0
+    return EXP[(LOG[a] - LOG[b]) % 255]
+
+
+def gf_pow_alpha(power):
+    return EXP[power % 255]
+
+
+def check_generator():
+    poly = [1]
+    for root in range(4):
+        factor = [1, gf_pow_alpha(root)]
+        product = [0] * (len(poly) + 1)
+        for i, a in enumerate(poly):
+            for j, b in enumerate(factor):
+                product[i + j] ^= gf_mul(a, b)
+        poly = product
+    return tuple(poly) == GENERATOR
+
+
+def rs_parity(message):
+    """Remainder of message * x^4 by g(x), as [p3, p2, p1, p0]."""
+    remainder = [0, 0, 0, 0]
+    for symbol in message:
+        feedback = symbol ^ remainder[0]
+        remainder = remainder[1:] + [0]
+        if feedback:
+            for k in range(4):
+                remainder[k] ^= gf_mul(feedback, GENERATOR[k + 1])
+    return remainder
+
+
+def syndromes(codeword):
+    result = []
+    for j in range(4):
+        root = gf_pow_alpha(j)
+        value = 0
+        for symbol in codeword:
+            value = gf_mul(value, root) ^ symbol
+        result.append(value)
+    return result
+
+
+def decode_two(codeword):
+    """Bounded-distance decoder for up to two symbol errors.
+
+    Returns (verdict, errors) with verdict 'clean', 'corrected' or
+    'uncorrectable' and errors a list of (line index, value).
+    """
+    length = len(codeword)
+    s0, s1, s2, s3 = syndromes(codeword)
+    if s0 == s1 == s2 == s3 == 0:
+        return "clean", []
+
+    # one error
+    determinant = gf_mul(s1, s1) ^ gf_mul(s0, s2)
+    if determinant == 0:
+        if s0 == 0 or s1 == 0:
+            return "uncorrectable", []
+        locator = gf_div(s1, s0)
+        if gf_mul(s1, locator) != s2 or gf_mul(s2, locator) != s3:
+            return "uncorrectable", []
+        power = LOG[locator]
+        if power >= length:
+            return "uncorrectable", []
+        return "corrected", [(length - 1 - power, s0)]
+
+    # two errors
+    sigma1 = gf_div(gf_mul(s1, s2) ^ gf_mul(s0, s3), determinant)
+    sigma2 = gf_div(gf_mul(s1, s3) ^ gf_mul(s2, s2), determinant)
+    roots = []
+    for power in range(length):
+        z = gf_pow_alpha(power)
+        if gf_mul(z, z) ^ gf_mul(sigma1, z) ^ sigma2 == 0:
+            roots.append(power)
+    if len(roots) != 2:
+        return "uncorrectable", []
+    x1 = gf_pow_alpha(roots[0])
+    x2 = gf_pow_alpha(roots[1])
+    e1 = gf_div(s1 ^ gf_mul(s0, x2), x1 ^ x2)
+    e2 = s0 ^ e1
+    if e1 == 0 or e2 == 0:
+        return "uncorrectable", []
+    return "corrected", [(length - 1 - roots[0], e1), (length - 1 - roots[1], e2)]
+
+
+def pattern_syndromes(pattern):
+    """Syndromes of a pattern added to the four parity symbols (x^3..x^0)."""
+    result = []
+    for j in range(4):
+        value = 0
+        for k, symbol in enumerate(pattern):
+            value ^= gf_mul(symbol, gf_pow_alpha(j * (3 - k)))
+        result.append(value)
+    return result
+
+
+def explains(syndrome, length):
+    """Every error of one or two symbols within length that gives syndrome."""
+    s0, s1, s2, s3 = syndrome
+    found = []
+    for i in range(length):
+        xi = gf_pow_alpha(i)
+        if s0 and gf_mul(s0, xi) == s1 and gf_mul(s1, xi) == s2 and gf_mul(s2, xi) == s3:
+            found.append(((i, s0),))
+    for i in range(length):
+        xi = gf_pow_alpha(i)
+        for k in range(i + 1, length):
+            xk = gf_pow_alpha(k)
+            e1 = gf_div(s1 ^ gf_mul(s0, xk), xi ^ xk)
+            e2 = s0 ^ e1
+            if e1 == 0 or e2 == 0:
+                continue
+            if gf_mul(e1, gf_mul(xi, xi)) ^ gf_mul(e2, gf_mul(xk, xk)) != s2:
+                continue
+            if gf_mul(e1, gf_mul(xi, gf_mul(xi, xi))) ^ gf_mul(e2, gf_mul(xk, gf_mul(xk, xk))) != s3:
+                continue
+            found.append(((i, e1), (k, e2)))
+    return found
+
+
+# --------------------------------------------------------------------
+# Blocks and super blocks
+# --------------------------------------------------------------------
+
+def block_message(start, gaps, data):
+    symbols = char_symbols(start)
+    for _ in range(gaps):
+        symbols += char_symbols(CHAR_GAP)
+    for char in data:
+        symbols += char_symbols(char)
+    return symbols
+
+
+def parity_chars(parity):
+    return [data_char(parity[0], parity[1]), data_char(parity[2], parity[3])]
+
+
+def force(parity):
+    return [p ^ f for p, f in zip(parity, FORCE_PATTERN)]
+
+
+def make_block(start, gaps, data):
+    parity = rs_parity(block_message(start, gaps, data))
+    return [start] + [CHAR_GAP] * gaps + list(data) + parity_chars(parity)
+
+
+def random_data(rng, avoid):
+    chars = []
+    while len(chars) < DATA_CHARS:
+        char = data_char(rng.randrange(256), rng.randrange(256))
+        if char in avoid:
+            continue
+        chars.append(char)
+    return chars
+
+
+def split_blocks(stream):
+    """Cut a character stream at its start characters."""
+    blocks = []
+    for char in stream:
+        if char in START_CHARS or not blocks:
+            blocks.append([])
+        blocks[-1].append(char)
+    return blocks
+
+
+def check_block(block):
+    """Block check of 2.3: structure, headers and syndromes."""
+    if not block or block[0] not in START_CHARS:
+        return False
+    if any(not char_valid(char) for char in block):
+        return False
+    gaps = 0
+    while 1 + gaps < len(block) and block[1 + gaps] == CHAR_GAP:
+        gaps += 1
+    if gaps > 3 or len(block) != 1 + gaps + DATA_CHARS + 2:
+        return False
+    if any(char >> 16 != HDR_DATA for char in block[1 + gaps:]):
+        return False
+    codeword = []
+    for char in block:
+        codeword += char_symbols(char)
+    return syndromes(codeword) == [0, 0, 0, 0]
+
+
+def block_gaps(block):
+    gaps = 0
+    while 1 + gaps < len(block) and block[1 + gaps] == CHAR_GAP:
+        gaps += 1
+    return gaps
+
+
+# --------------------------------------------------------------------
+# Line and alignment
+# --------------------------------------------------------------------
+
+def line_words(chars, offset, rng):
+    """Serialize characters, first bit bit 0, after offset filler bits."""
+    bits = [rng.randrange(2) for _ in range(offset)]
+    for char in chars:
+        bits += [(char >> k) & 1 for k in range(18)]
+    while len(bits) % 18:
+        bits.append(rng.randrange(2))
+    words = []
+    for index in range(0, len(bits), 18):
+        words.append(sum(bit << k for k, bit in enumerate(bits[index:index + 18])))
+    return words
+
+
+def window_char(older, newer, offset):
+    window = older | (newer << 18)
+    return (window >> offset) & 0x3FFFF
+
+
+def block_complete(block):
+    gaps = block_gaps(block)
+    return gaps > 3 or (len(block) > 1 + gaps and len(block) >= 1 + gaps + DATA_CHARS + 2)
+
+
+def align_lane(words, candidates=18):
+    """Candidate search of 3.2. Returns (offset, word index of lock) or None."""
+    groups = -(-18 // candidates)
+    previous = 0
+    trials = {}
+    for index, word in enumerate(words):
+        group = (index // GROUP_WORDS) % groups
+        if index % GROUP_WORDS == 0:
+            trials = {}
+        for slot in range(candidates):
+            offset = group * candidates + slot
+            if offset >= 18:
+                continue
+            char = window_char(previous, word, offset)
+            block = trials.get(offset)
+            if char in START_CHARS:
+                trials[offset] = [char]
+            elif block is not None:
+                block.append(char)
+                if block_complete(block):
+                    if check_block(block):
+                        return offset, index
+                    del trials[offset]
+        previous = word
+    return None
+
+
+def aligned_chars(words, offset):
+    previous = 0
+    chars = []
+    for word in words:
+        chars.append(window_char(previous, word, offset))
+        previous = word
+    return chars
+
+
+def frame_blocks(chars):
+    """Follow the block structure of a locked lane.
+
+    A block is framed from its start position by its gaps, 60 data and
+    two parity characters. A start character inside a frame cuts the
+    block short and opens the next one. Returns (block, judged) pairs,
+    where judged is False for a block cut short.
+    """
+    frames = []
+    index = 0
+    while index < len(chars):
+        block = [chars[index]]
+        index += 1
+        gaps = 0
+        while index < len(chars) and chars[index] == CHAR_GAP and gaps < 3 and block[0] in START_CHARS:
+            block.append(chars[index])
+            index += 1
+            gaps += 1
+        cut = False
+        while index < len(chars) and len(block) < 1 + gaps + DATA_CHARS + 2:
+            if chars[index] in START_CHARS:
+                cut = True
+                break
+            block.append(chars[index])
+            index += 1
+        if len(block) < 1 + gaps + DATA_CHARS + 2 and not cut:
+            break
+        frames.append((block, not cut))
+    return frames
+
+
+def lane_lock_trace(chars):
+    """Block results of a locked lane and the lock state after each block."""
+    locked = True
+    failures = 0
+    trace = []
+    for block, judged in frame_blocks(chars):
+        passed = judged and check_block(block)
+        failures = 0 if passed else failures + 1
+        if failures >= LOCK_LOSS:
+            locked = False
+        trace.append((passed, locked))
+    return trace
+
+
+def mark_blocks(chars):
+    """Characters with the failed-block mark on each second parity character."""
+    marked = []
+    for block, judged in frame_blocks(chars):
+        failed = not check_block(block)
+        for index, char in enumerate(block):
+            marked.append((char, failed and judged and index == len(block) - 1))
+    return marked
+
+
+# --------------------------------------------------------------------
+# Deskew
+# --------------------------------------------------------------------
+
+def deskew(lanes, active=4):
+    """Deskew of 3.4 on character arrival lists.
+
+    lanes holds, per lane, the arrival time of every character and the
+    character. Returns (aligned streams, deskew errors).
+    """
+    errors = 0
+    cursor = [0] * active
+    while True:
+        firsts = []
+        for lane in range(active):
+            stream = lanes[lane]
+            index = cursor[lane]
+            while index < len(stream) and stream[index][1] != CHAR_SB_START:
+                index += 1
+            firsts.append(index)
+        if any(index >= len(lanes[lane]) for lane, index in enumerate(firsts)):
+            return None, errors
+        opening = min(lanes[lane][firsts[lane]][0] for lane in range(active))
+        closing = max(lanes[lane][firsts[lane]][0] for lane in range(active))
+        overflow = False
+        for lane in range(active):
+            written = sum(1 for time, _ in lanes[lane][firsts[lane]:] if time < closing)
+            if written >= DESKEW_SLOTS:
+                overflow = True
+        if not overflow:
+            return [[char for _, char in lanes[lane][firsts[lane]:]] for lane in range(active)], errors
+        errors += 1
+        for lane in range(active):
+            cursor[lane] = firsts[lane]
+            while cursor[lane] < len(lanes[lane]) and lanes[lane][cursor[lane]][0] <= closing:
+                cursor[lane] += 1
+
+
+# --------------------------------------------------------------------
+# Selection, elastic buffer and parity regeneration
+# --------------------------------------------------------------------
+
+def splice(old, new, cut):
+    """Old port's characters up to cut, then the new port from its SB_START."""
+    start = [char for char, _ in new].index(CHAR_SB_START)
+    head = [(char, mark, False) for char, mark in old[:cut]]
+    return head + [(char, mark, index == 0) for index, (char, mark) in enumerate(new[start:])]
+
+
+def fill_decision(fill, start_words, margin):
+    """Add (+1), drop (-1) or keep (0) from lane 0's fill in characters."""
+    target = 3 * max(start_words, 1)
+    if fill > target + margin:
+        return -1
+    if fill < target - margin:
+        return 1
+    return 0
+
+
+def elastic(stream, decisions):
+    """Add or drop a gap after block starts.
+
+    decisions maps the block number to +1 (add) or -1 (drop). A splice
+    start takes none and keeps the decision for the next block.
+    """
+    out = []
+    block = -1
+    pending = 0
+    index = 0
+    while index < len(stream):
+        char, mark, spliced = stream[index]
+        if char in START_CHARS:
+            block += 1
+            pending = decisions.get(block, pending)
+            out.append((char, mark, spliced))
+            index += 1
+            if spliced:
+                continue
+            if pending > 0:
+                out.append((CHAR_GAP, False, False))
+                pending = 0
+            elif pending < 0 and index < len(stream) and stream[index][0] == CHAR_GAP:
+                index += 1
+                pending = 0
+            continue
+        out.append((char, mark, spliced))
+        index += 1
+    return out
+
+
+def move_marks(stream):
+    """Move each failed-block mark onto the first parity character."""
+    moved = [list(entry) for entry in stream]
+    for index, entry in enumerate(moved):
+        if entry[1]:
+            entry[1] = False
+            moved[index - 1][1] = True
+    return [tuple(entry) for entry in moved]
+
+
+def regenerate(stream):
+    """Parity regeneration and forcing of 4.3 on the elastic output."""
+    out = []
+    message = []
+    state = "closed"
+    data = 0
+    for char, mark, spliced in stream:
+        if char in START_CHARS:
+            if spliced and state != "closed":
+                out += parity_chars(force(rs_parity(message)))
+            out.append(char)
+            message = char_symbols(char)
+            state = "gaps"
+            data = 0
+            continue
+        if state == "gaps" and char != CHAR_GAP:
+            state = "data"
+        if state in ("gaps", "data"):
+            out.append(char)
+            message += char_symbols(char)
+            if state == "data":
+                data += 1
+                if data == DATA_CHARS:
+                    state = "parity"
+            continue
+        if state == "parity":
+            parity = rs_parity(message)
+            if mark:
+                parity = force(parity)
+            regenerated = parity_chars(parity)
+            out.append(regenerated[0])
+            state = "second"
+            continue
+        if state == "second":
+            out.append(regenerated[1])
+            state = "closed"
+            continue
+        out.append(char)
+    return out
+
+
+# --------------------------------------------------------------------
+# Link training patterns
+# --------------------------------------------------------------------
+
+LTP_SEEDS = {5: 0xFFFF, 6: 0x8000, 7: 0x0001, 8: 0x00FF}
+
+
+def ltp_chars(request, count):
+    if request == 1:
+        return [0x3FFFF] * count
+    if request == 2:
+        return [0] * count
+    if request == 3:
+        return [0x15555] * count
+    if request in LTP_SEEDS:
+        state = LTP_SEEDS[request]
+        chars = []
+        for _ in range(count):
+            char = 0
+            for bit in range(18):
+                out = (state >> 15) & 1
+                char |= out << bit
+                feedback = ((state >> 15) ^ (state >> 4) ^ (state >> 3) ^ (state >> 2)) & 1
+                state = ((state << 1) & 0xFFFF) | feedback
+            chars.append(char)
+        return chars
+    return None
+
+
+def lane_requests(reg41, reg42, ltp_ctrl=0):
+    if ltp_ctrl & 1:
+        return [ltp_ctrl >> 4] * 4
+    return [reg41 & 0xF, reg41 >> 4, reg42 & 0xF, reg42 >> 4]
+
+
+# --------------------------------------------------------------------
+# SCDC snoop
+# --------------------------------------------------------------------
+
+SCDC_WRITE = 0xA8
+SCDC_READ = 0xA9
+SNOOP_OFFSETS = (0x31, 0x41, 0x42)
+
+
+def snoop(events, captured=None):
+    """Follow I2C events of one channel.
+
+    events: ('start',), ('stop',) or ('byte', value, acked). Returns the
+    captured registers as a dict of offset to value.
+    """
+    captured = dict(captured or {})
+    state = "idle"
+    offset = None
+    for event in events:
+        kind = event[0]
+        if kind == "start":
+            state = "address"
+            continue
+        if kind == "stop":
+            state = "idle"
+            continue
+        value, acked = event[1], event[2]
+        if state == "address":
+            if value == SCDC_WRITE:
+                state = "offset"
+            elif value == SCDC_READ and offset is not None:
+                state = "read"
+            else:
+                state = "ignore"
+        elif state == "offset":
+            offset = value
+            state = "write"
+        elif state in ("write", "read"):
+            if offset in SNOOP_OFFSETS:
+                captured[offset] = value
+            offset = (offset + 1) & 0xFF
+    return captured
+
+
+# --------------------------------------------------------------------
+# Case generation
+# --------------------------------------------------------------------
+
+PORTS = 4
+LANES = 4
+LOOP_BLOCKS = 16
+LTP_SAMPLES = 64
+
+
+def port_streams(rng, used_first):
+    """Sixteen blocks (four super blocks) per lane, equal gaps on all lanes."""
+    avoid = {0x15555}
+    for request in LTP_SEEDS:
+        avoid.update(ltp_chars(request, 4))
+    lanes = [[] for _ in range(LANES)]
+    blocks = []
+    for block in range(LOOP_BLOCKS):
+        gaps = rng.randrange(3)
+        start = CHAR_SB_START if block % BLOCKS_PER_SB == 0 else CHAR_B_START
+        lane_data = []
+        for lane in range(LANES):
+            while True:
+                data = random_data(rng, avoid)
+                if data[0] not in used_first:
+                    break
+            used_first.add(data[0])
+            lanes[lane] += make_block(start, gaps, data)
+            lane_data.append(data)
+        blocks.append((start, gaps, lane_data))
+    return lanes, blocks
+
+
+def write_hex(path, header, values, digits):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % header)
+        for value in values:
+            handle.write("%0*x\n" % (digits, value))
+
+
+def generate_cases(seed, out_dir):
+    rng = random.Random(seed)
+    header = "generated by python3 model/rtmr_model.py cases --seed %d" % seed
+    os.makedirs(out_dir, exist_ok=True)
+    used_first = set()
+    parity_table = []
+    for port in range(PORTS):
+        lanes, blocks = port_streams(rng, used_first)
+        words = []
+        for index in range(len(lanes[0])):
+            word = 0
+            for lane in range(LANES):
+                word |= lanes[lane][index] << (18 * lane)
+            words.append(word)
+        write_hex(os.path.join(out_dir, "source_p%d.hex" % port), header, words, 18)
+        for start, _, lane_data in blocks:
+            for lane in range(LANES):
+                for gaps in range(4):
+                    parity = rs_parity(block_message(start, gaps, lane_data[lane]))
+                    parity_table.append(parity)
+                for gaps in range(4):
+                    parity = force(rs_parity(block_message(start, gaps, lane_data[lane])))
+                    parity_table.append(parity)
+    packed = [(p[0] << 24) | (p[1] << 16) | (p[2] << 8) | p[3] for p in parity_table]
+    write_hex(os.path.join(out_dir, "parity.hex"), header, packed, 8)
+    samples = []
+    for request in sorted(LTP_SEEDS):
+        samples += ltp_chars(request, LTP_SAMPLES)
+    write_hex(os.path.join(out_dir, "ltp.hex"), header, samples, 5)
+    return 0
+
+
+# --------------------------------------------------------------------
+# Proof of the forced pattern
+# --------------------------------------------------------------------
+
+def prove(pattern, lengths):
+    syndrome = pattern_syndromes(pattern)
+    print("pattern %s  syndrome %s" % (
+        " ".join("%02x" % p for p in pattern), " ".join("%02x" % s for s in syndrome)))
+    if syndrome == [0, 0, 0, 0]:
+        print("FAIL  the pattern has a zero syndrome and is not detected")
+        return 1
+    failures = 0
+    for length in lengths:
+        found = explains(syndrome, length)
+        verdict = decode_two([0] * (length - 4) + list(pattern))[0]
+        if found or verdict != "uncorrectable":
+            failures += 1
+            first = found[0] if found else ()
+            print("FAIL  n=%3d  %d explaining errors, first %s, decoder %s" % (
+                length, len(found), first, verdict))
+        else:
+            print("ok    n=%3d  no error of one or two symbols, decoder %s" % (length, verdict))
+    if failures:
+        print("PROOF FAILED for %d lengths" % failures)
+        return 1
+    print("PROOF PASSED for lengths %d to %d" % (lengths[0], lengths[-1]))
+    return 0
+
+
+# --------------------------------------------------------------------
+# Self-test of the model
+# --------------------------------------------------------------------
+
+def selftest(seed):
+    rng = random.Random(seed)
+    failures = []
+    checks = [0]
+
+    def expect(condition, text):
+        checks[0] += 1
+        if not condition:
+            failures.append(text)
+
+    # code
+    expect(check_generator(), "generator polynomial does not match its roots")
+    data = random_data(rng, set())
+    for gaps in range(4):
+        block = make_block(CHAR_B_START, gaps, data)
+        expect(check_block(block), "fresh block with %d gaps fails" % gaps)
+        codeword = []
+        for char in block:
+            codeword += char_symbols(char)
+        expect(len(codeword) == 126 + 2 * gaps, "codeword length")
+        for errors in (1, 2):
+            damaged = list(codeword)
+            where = rng.sample(range(len(damaged)), errors)
+            for index in where:
+                damaged[index] ^= rng.randrange(1, 256)
+            verdict, fixes = decode_two(damaged)
+            for index, value in fixes:
+                damaged[index] ^= value
+            expect(verdict == "corrected" and damaged == codeword,
+                   "decoder misses %d errors" % errors)
+        forced = codeword[:-4] + force(codeword[-4:])
+        expect(decode_two(forced)[0] == "uncorrectable", "forced block decodes")
+
+    # alignment, lock and lock loss
+    lanes, _ = port_streams(rng, set())
+    stream = lanes[0] * 2
+    for offset in (0, 7, 17):
+        words = [rng.randrange(1 << 18) for _ in range(5)] + line_words(stream, offset, rng)
+        found = align_lane(words, candidates=6)
+        expect(found is not None and found[0] == offset, "aligner misses offset %d" % offset)
+        chars = aligned_chars(words, offset)
+        expect(stream[:len(chars) - 6] == chars[6:], "aligned characters")
+    slipped = line_words(stream[:300], 0, rng) + line_words(stream[300:], 1, rng)
+    trace = lane_lock_trace(aligned_chars(slipped, 0))
+    expect(any(not locked for _, locked in trace), "bit slip keeps lock")
+
+    # marks
+    damaged = list(stream)
+    damaged[70] ^= 0x0100
+    marks = mark_blocks(damaged)
+    marked = [index for index, (_, mark) in enumerate(marks) if mark]
+    expect(len(marked) == 1 and damaged[marked[0] + 1] in START_CHARS, "mark position")
+
+    # deskew
+    for skew, errors_wanted in ((0, 0), (DESKEW_MAX_SKEW, 0), (DESKEW_MAX_SKEW + 10, 1)):
+        arrivals = []
+        for lane in range(4):
+            delay = skew * lane // 3
+            arrivals.append([(time + delay, char) for time, char in enumerate(lanes[lane] * 3)])
+        aligned, errors = deskew(arrivals)
+        if errors_wanted == 0:
+            expect(errors == 0 and aligned is not None and aligned[0][0] == CHAR_SB_START,
+                   "deskew at skew %d" % skew)
+        else:
+            expect(errors >= 1, "no deskew error at skew %d" % skew)
+
+    # splice, elastic and regeneration
+    other, _ = port_streams(rng, set())
+    old = [(char, False) for char in lanes[0]]
+    new = [(char, False) for char in other[0]]
+    spliced = splice(old, new, 100)
+    sent = regenerate(elastic(move_marks(spliced), {1: 1}))
+    blocks = split_blocks(sent)
+    first = blocks[1]
+    expect(first[-2:] == parity_chars(force(rs_parity(
+        [s for char in first[:-2] for s in char_symbols(char)]))), "splice close not forced")
+    expect(check_block(blocks[0]), "first block changed")
+    expect(all(check_block(block) for block in blocks[2:-1]), "blocks after the splice")
+
+    damaged_stream = list(lanes[0])
+    damaged_stream[10] ^= 0x0001
+    marked_stream = move_marks([(c, m, False) for c, m in mark_blocks(damaged_stream)])
+    regenerated = split_blocks(regenerate(elastic(marked_stream, {1: -1, 2: 1})))
+    codeword = [s for char in regenerated[0] for s in char_symbols(char)]
+    expect(decode_two(codeword)[0] == "uncorrectable", "marked block decodes")
+    expect(check_block(regenerated[1]) and check_block(regenerated[2]), "add or drop parity")
+
+    # training patterns and snoop
+    expect(ltp_chars(5, 1)[0] & 0xFFFF == 0xFFFF, "LFSR seed 0xFFFF opens with ones")
+    expect(ltp_chars(7, 1)[0] & 0xFFFF == 0x8000, "LFSR seed 0x0001 sends bit 15 first")
+    expect(lane_requests(0x21, 0x85) == [1, 2, 5, 8], "request fields")
+    events = [("start",), ("byte", SCDC_WRITE, True), ("byte", 0x41, True),
+              ("byte", 0x21, True), ("byte", 0x85, True), ("stop",),
+              ("start",), ("byte", 0x54, True), ("byte", 0x41, True), ("byte", 0x99, True), ("stop",),
+              ("start",), ("byte", SCDC_WRITE, True), ("byte", 0x31, True),
+              ("start",), ("byte", SCDC_READ, True), ("byte", 0x07, False), ("stop",)]
+    expect(snoop(events) == {0x41: 0x21, 0x42: 0x85, 0x31: 0x07}, "snoop capture")
+
+    # fill decision
+    expect(fill_decision(96 + 17, 32, 16) == -1 and fill_decision(96 - 17, 32, 16) == 1, "fill thresholds")
+    expect(fill_decision(3, 0, 16) == 0 and fill_decision(20, 1, 16) == -1, "ELASTIC_START 0 acts as 1")
+
+    for text in failures:
+        print("FAIL  %s" % text)
+    print("selftest: %d passed, %d failed" % (checks[0] - len(failures), len(failures)))
+    return 1 if failures else 0
+
+
+# --------------------------------------------------------------------
+# Command line
+# --------------------------------------------------------------------
+
+def parse_pattern(text):
+    value = int(text, 16)
+    return ((value >> 24) & 0xFF, (value >> 16) & 0xFF, (value >> 8) & 0xFF, value & 0xFF)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Reference model of the Mollymawk-RTMR core.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    proof = commands.add_parser(
+        "prove", help="show that the forced parity pattern is uncorrectable")
+    proof.add_argument("--pattern", default="01020408",
+                       help="p3 p2 p1 p0 as eight hex digits (default 01020408)")
+    proof.add_argument("--min-length", type=int, default=126)
+    proof.add_argument("--max-length", type=int, default=132)
+
+    cases = commands.add_parser("cases", help="write the testbench case files")
+    cases.add_argument("--seed", type=int, default=1)
+    cases.add_argument("--out", default="tests/cases")
+
+    test = commands.add_parser("selftest", help="check the model against its own rules")
+    test.add_argument("--seed", type=int, default=1)
+
+    args = parser.parse_args()
+    if args.command == "prove":
+        lengths = list(range(args.min_length, args.max_length + 1))
+        return prove(parse_pattern(args.pattern), lengths)
+    if args.command == "cases":
+        return generate_cases(args.seed, args.out)
+    return selftest(args.seed)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
