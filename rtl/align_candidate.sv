@@ -28,10 +28,17 @@ module align_candidate
 
     assign syndromes_base = char_start ? 32'h0 : syndromes;
 
+    // Products by alpha^2j and alpha^j as constant columns, which the
+    // simulator folds once instead of walking the multiply every cycle.
+    localparam logic [63:0] STEP_MATRIX   [4] = '{gf_matrix(gf_alpha_power(0)), gf_matrix(gf_alpha_power(2)),
+                                                  gf_matrix(gf_alpha_power(4)), gf_matrix(gf_alpha_power(6))};
+    localparam logic [63:0] SYMBOL_MATRIX [4] = '{gf_matrix(gf_alpha_power(0)), gf_matrix(gf_alpha_power(1)),
+                                                  gf_matrix(gf_alpha_power(2)), gf_matrix(gf_alpha_power(3))};
+
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            syndromes_next[8*j +: 8] = gf_mul(syndromes_base[8*j +: 8], gf_alpha_power(2 * j))
-                                     ^ gf_mul(payload[15:8], gf_alpha_power(j))
+            syndromes_next[8*j +: 8] = gf_apply(syndromes_base[8*j +: 8], STEP_MATRIX[j])
+                                     ^ gf_apply(payload[15:8], SYMBOL_MATRIX[j])
                                      ^ payload[7:0];
         end
     end

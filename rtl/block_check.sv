@@ -73,10 +73,15 @@ module block_check
 
     // The block end is never a start, so its check takes the unmasked
     // step and keeps the mask off the critical path.
+    localparam logic [63:0] STEP_MATRIX   [4] = '{gf_matrix(gf_alpha_power(0)), gf_matrix(gf_alpha_power(2)),
+                                                  gf_matrix(gf_alpha_power(4)), gf_matrix(gf_alpha_power(6))};
+    localparam logic [63:0] SYMBOL_MATRIX [4] = '{gf_matrix(gf_alpha_power(0)), gf_matrix(gf_alpha_power(1)),
+                                                  gf_matrix(gf_alpha_power(2)), gf_matrix(gf_alpha_power(3))};
+
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            syndromes_scaled[8*j +: 8] = gf_mul(syndromes[8*j +: 8], gf_alpha_power(2 * j));
-            payload_term[8*j +: 8]     = gf_mul(char_in[15:8], gf_alpha_power(j)) ^ char_in[7:0];
+            syndromes_scaled[8*j +: 8] = gf_apply(syndromes[8*j +: 8], STEP_MATRIX[j]);
+            payload_term[8*j +: 8]     = gf_apply(char_in[15:8], SYMBOL_MATRIX[j]) ^ char_in[7:0];
         end
     end
 

@@ -11,21 +11,6 @@ package gf_pkg;
         gf_times_x = {value[6:0], 1'b0} ^ (value[7] ? FIELD_POLY[7:0] : 8'h00);
     endfunction
 
-    // General product; with one constant operand it folds to an XOR network
-    function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
-        logic [7:0] product;
-        logic [7:0] shifted;
-        product = 8'h00;
-        shifted = a;
-        for (int bit_index = 0; bit_index < 8; bit_index++) begin
-            if (b[bit_index]) begin
-                product = product ^ shifted;
-            end
-            shifted = gf_times_x(shifted);
-        end
-        gf_mul = product;
-    endfunction
-
     // alpha^power with alpha = 0x02
     function automatic logic [7:0] gf_alpha_power(input int power);
         logic [7:0] value;
@@ -34,6 +19,26 @@ package gf_pkg;
             value = gf_times_x(value);
         end
         gf_alpha_power = value;
+    endfunction
+
+    // Columns of the product by a constant b: column i is b * x^i
+    function automatic logic [63:0] gf_matrix(input logic [7:0] b);
+        logic [7:0] column;
+        column = b;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            gf_matrix[8*bit_index +: 8] = column;
+            column = gf_times_x(column);
+        end
+    endfunction
+
+    // Product of a by the constant whose columns are given
+    function automatic logic [7:0] gf_apply(input logic [7:0] a, input logic [63:0] matrix);
+        logic [7:0] product;
+        product = 8'h00;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            product = product ^ ({8{a[bit_index]}} & matrix[8*bit_index +: 8]);
+        end
+        gf_apply = product;
     endfunction
 
 endpackage

@@ -32,13 +32,18 @@ module parity_regen
     localparam logic [7:0] G1 = 8'd120;
     localparam logic [7:0] G0 = 8'd64;
 
+    localparam logic [63:0] G3_MATRIX = gf_matrix(G3);
+    localparam logic [63:0] G2_MATRIX = gf_matrix(G2);
+    localparam logic [63:0] G1_MATRIX = gf_matrix(G1);
+    localparam logic [63:0] G0_MATRIX = gf_matrix(G0);
+
     function automatic logic [31:0] symbol_step(input logic [31:0] remainder, input logic [7:0] symbol);
         logic [7:0] feedback;
         feedback = symbol ^ remainder[31:24];
-        symbol_step = {remainder[23:16] ^ gf_mul(feedback, G3),
-                       remainder[15:8]  ^ gf_mul(feedback, G2),
-                       remainder[7:0]   ^ gf_mul(feedback, G1),
-                       gf_mul(feedback, G0)};
+        symbol_step = {remainder[23:16] ^ gf_apply(feedback, G3_MATRIX),
+                       remainder[15:8]  ^ gf_apply(feedback, G2_MATRIX),
+                       remainder[7:0]   ^ gf_apply(feedback, G1_MATRIX),
+                       gf_apply(feedback, G0_MATRIX)};
     endfunction
 
     // The step is linear, so the remainder term and the payload term

@@ -224,10 +224,10 @@ module datapath_tb;
         r0 = 8'h0;
         foreach (symbols[index]) begin
             feedback = symbols[index] ^ r3;
-            r3 = r2 ^ gf_mul(feedback, 8'd15);
-            r2 = r1 ^ gf_mul(feedback, 8'd54);
-            r1 = r0 ^ gf_mul(feedback, 8'd120);
-            r0 = gf_mul(feedback, 8'd64);
+            r3 = r2 ^ gf_apply(feedback, gf_matrix(8'd15));
+            r2 = r1 ^ gf_apply(feedback, gf_matrix(8'd54));
+            r1 = r0 ^ gf_apply(feedback, gf_matrix(8'd120));
+            r0 = gf_apply(feedback, gf_matrix(8'd64));
         end
         return {r3, r2, r1, r0};
     endfunction
@@ -238,7 +238,7 @@ module datapath_tb;
         for (int root = 0; root < 4; root++) begin
             syndrome = 8'h0;
             foreach (symbols[index]) begin
-                syndrome = gf_mul(syndrome, gf_alpha_power(root)) ^ symbols[index];
+                syndrome = gf_apply(syndrome, gf_matrix(gf_alpha_power(root))) ^ symbols[index];
             end
             if (syndrome != 8'h0) begin
                 return 1'b0;

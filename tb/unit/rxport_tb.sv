@@ -148,10 +148,10 @@ module rxport_tb;
                 foreach (block[k]) begin
                     for (int s = 0; s < 2; s++) begin
                         feedback     = symbol_of(block[k], s) ^ remainder[3];
-                        remainder[3] = remainder[2] ^ gf_mul(feedback, 8'h0F);
-                        remainder[2] = remainder[1] ^ gf_mul(feedback, 8'h36);
-                        remainder[1] = remainder[0] ^ gf_mul(feedback, 8'h78);
-                        remainder[0] = gf_mul(feedback, 8'h40);
+                        remainder[3] = remainder[2] ^ gf_apply(feedback, gf_matrix(8'h0F));
+                        remainder[2] = remainder[1] ^ gf_apply(feedback, gf_matrix(8'h36));
+                        remainder[1] = remainder[0] ^ gf_apply(feedback, gf_matrix(8'h78));
+                        remainder[0] = gf_apply(feedback, gf_matrix(8'h40));
                     end
                 end
                 block.push_back({HDR_DATA, remainder[3], remainder[2]});
@@ -162,7 +162,7 @@ module rxport_tb;
                 foreach (block[k]) begin
                     for (int s = 0; s < 2; s++) begin
                         for (int j = 0; j < 4; j++) begin
-                            syndrome[j] = gf_mul(syndrome[j], gf_alpha_power(j)) ^ symbol_of(block[k], s);
+                            syndrome[j] = gf_apply(syndrome[j], gf_matrix(gf_alpha_power(j))) ^ symbol_of(block[k], s);
                         end
                     end
                 end
