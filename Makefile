@@ -1,0 +1,132 @@
+# ====================================================================
+# Makefile  synthesis, layout, checks and sign-off
+# ====================================================================
+
+BUILD            ?= build
+ALIGN_CANDIDATES ?= 18
+SIGNOFF_JOBS     ?= 4
+LEVELS           := rxport rtmr
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all synth equiv signoff-early signoff ci FORCE
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level))
+
+all: synth
+
+# --------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+RXPORT_RTL := $(filter-out rtl/models/%,$(call json_list,designs/rxport.json,files))
+RTMR_RTL   := $(filter-out rtl/models/%,$(call json_list,design.json,files))
+
+# --------------------------------------------------------------------
+# Content stamps
+# --------------------------------------------------------------------
+# A stamp is rewritten only when the hash of its inputs and settings
+# changes, so a stage reruns on new content and never on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+SYNTH_COMMON := tools/synth.tcl tools/tools.mk
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_MARGIN) $(SYNTH_DONT_USE) $(SYNTH_LIBS)
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+synth: synth-rxport synth-rtmr
+synth-rxport: $(BUILD)/rxport/synth.v
+synth-rtmr: $(BUILD)/rtmr/synth.v
+
+$(BUILD)/rxport/synth.stamp: FORCE
+	$(call content_stamp,$(RXPORT_RTL) $(wildcard constraints/rxport*.sdc) $(SYNTH_COMMON),$(SYNTH_SETTINGS) $(ALIGN_CANDIDATES))
+
+$(BUILD)/rxport/synth.v: $(BUILD)/rxport/synth.stamp
+	$(call synth_run,rxport,rxport,constraints/rxport_func.sdc,$(RXPORT_RTL),ALIGN_CANDIDATES=$(ALIGN_CANDIDATES),,rst_core_n)
+
+# The partition is a hardened block at the top, so the top is built
+# around it as a black box.
+$(BUILD)/rtmr/synth.stamp: FORCE
+	$(call content_stamp,$(RTMR_RTL) $(wildcard constraints/rtmr*.sdc) $(SYNTH_COMMON),$(SYNTH_SETTINGS))
+
+$(BUILD)/rtmr/synth.v: $(BUILD)/rtmr/synth.stamp
+	$(call synth_run,rtmr,rtmr,constraints/rtmr_func.sdc,$(RTMR_RTL),,rxport,rst_core_n rst_hk_n)
+
+# --------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------
+# Each level's synthesized netlist against its RTL. CI proves the
+# placed partition with EQ_NETLIST_rxport and EQ_SCAN_rxport set.
+EQ_NETLIST_rxport ?= $(BUILD)/rxport/synth.v
+EQ_NETLIST_rtmr   ?= $(BUILD)/rtmr/synth.v
+EQ_SCAN_rxport    ?=
+EQ_SCAN_rtmr      ?=
+
+equiv: equiv-rxport equiv-rtmr
+
+equiv-rxport: $(BUILD)/rxport/synth.v
+	$(call equiv_run,rxport,$(EQ_NETLIST_rxport),$(RXPORT_RTL),ALIGN_CANDIDATES=$(ALIGN_CANDIDATES),,clk_core,$(EQ_SCAN_rxport))
+
+equiv-rtmr: $(BUILD)/rtmr/synth.v
+	$(call equiv_run,rtmr,$(EQ_NETLIST_rtmr),$(RTMR_RTL),,rxport,clk_core clk_hk,$(EQ_SCAN_rtmr))
+
+# The placement stage writes its netlist beside its DEF.
+equiv-rxport-placed: place-rxport
+	$(MAKE) --no-print-directory equiv-rxport EQ_NETLIST_rxport=$(BUILD)/rxport/3_place.v EQ_SCAN_rxport=scan_out
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+# The early run takes the placed DEF where it is newer than the
+# netlist, and the synthesized netlist otherwise.
+signoff-early: signoff-early-rxport signoff-early-rtmr
+
+define signoff_level
+signoff-early-$(1): $(BUILD)/$(1)/synth.v
+	input=$(BUILD)/$(1)/synth.v; \
+	if [ $(BUILD)/$(1)/3_place.def -nt $$$$input ]; then input=$(BUILD)/$(1)/3_place.def; fi; \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --early $$$$input
+
+function-$(1):
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+
+signoff: signoff-rxport signoff-rtmr
+
+signoff-rxport: final-rxport
+	signoff run signoff/rxport.toml -j $(SIGNOFF_JOBS)
+
+signoff-rtmr: final-rtmr signoff-rxport
+	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS)
+
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+# Each step runs in its own make call, so that one failure does not
+# hide the rest.
+CI_STEPS := function-rxport function-rtmr synth-rxport place-rxport \
+            equiv-rxport-placed views-rxport synth-rtmr \
+            signoff-early-rxport signoff-early-rtmr check-floorplan-rxport
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; \
+	        tail -40 $(BUILD)/ci/$$step.log; \
+	    fi; \
+	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
+	test $$failed -eq 0

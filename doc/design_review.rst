@@ -1,0 +1,61 @@
+.. ====================================================================
+.. design_review.rst  findings against the plan and their fixes
+.. ====================================================================
+
+==============================
+Mollymawk-RTMR Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding gives the failing case that they
+worked through, its severity and the fix now in the specification. The
+last column names the test or run that covers it. A run named there is a
+run of the top-level testbench (``+test=NAME``).
+
+==== ========================================== ========= ========================================== ==========================
+No.  Failing case                               Severity  Fix                                        Covered by
+==== ========================================== ========= ========================================== ==========================
+R1   The failed-block mark rode on the second   serious   The elastic write side moves the mark to   pending
+     parity character, so the first left with             the first parity character (pack register
+     valid parity. Only two symbols could be              or masked write of its flag bit). All four
+     forced, and a decoder that corrects two              parity symbols are XORed with a pattern
+     accepted the corrupted block.                        that no error of two symbols explains
+                                                          (specification 2.4), proved by the model.
+R2   The latency table counted only the SRAM    serious   Latency is counted at full rate, and word  pending
+     time as buffer wait. A character in slot             partner and take waits are buffer waits.
+     0 of an elastic word waited two more                 The parity select feeds the output
+     cycles, and take-paced stages behind the             register, so 12 stages are planned with 4
+     SRAM stretched a character to 19 cycles.             spare (specification 5).
+R3   Configuration crossed by a toggle. A core  serious   Whole-word request and acknowledge         pending
+     reset alone after an even number of                  handshake, reset states synchronized each
+     writes left the core on defaults, a write            way, refresh after either reset, and a
+     during core reset was lost, and a                    NACK of writes while the core is in reset
+     housekeeping reset could load defaults               (specification 4.8 and 6.2).
+     mid-block or not at all.
+R4   One select drove both selector levels,     moderate  Select pipelined with the data, switch at  pending
+     so a switch from input 0 to 3 passed one             the new port's super-block start, and the
+     character of input 2, and the spliced                open block closed with forced parity
+     block left with valid parity.                        (specification 4.1 and 4.3).
+R5   A locked lane could not unlock. After a    serious   The checker's block result feeds the       pending
+     bit slip every block failed while                    aligner. Lock drops after four consecutive
+     ``rx_locked`` stayed high, and only a core           failed blocks, the bank's gate reopens and
+     reset recovered.                                     the port's deskew restarts (3.2).
+R6   Deskew could pair different super-block    moderate  Window opened at the first start on any    pending
+     starts when a lane locked late, and a                active lane, discard and retry with an
+     lane that never locked stalled it.                   error count on overflow, restart on
+                                                          relock, largest skew 60 characters,
+                                                          three-lane mode on lanes 0 to 2 (3.4).
+R7   Status toggles into the 100 MHz domain     moderate  Status by handshake with sticky events,    pending
+     could cancel: two lock changes three core            level bits through two-flop synchronizers
+     cycles apart made a 2.7 ns pulse that was            (specification 4.8).
+     missed 73% of the time.
+R8   The top strip at 52% came to 31.7 um,      serious   Strip height set by the macro (about       pending
+     less than a 64x64 SRAM with its halos,               38 um), die narrowed to keep 52%, SRAMs
+     so the macros walled off the centre.                 as two facing pairs with logic islands.
+R9   At 18 candidates the aligners fill the     serious   Regions sized by area: aligners in the     pending
+     partition's planned lower third, so a                lower 100 um or so, checkers and deskew
+     fenced region cannot be legalized.                   above, SRAM pairs at the top.
+==== ========================================== ========= ========================================== ==========================
