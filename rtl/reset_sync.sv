@@ -23,7 +23,22 @@ module reset_sync (
     end
 
     // Scan mode hands the reset pin straight to the domain, so the
-    // tester controls reset without waiting on the synchronizer.
-    assign rst_out_n = scan_mode ? rst_in_n : stage2;
+    // tester controls reset without waiting on the synchronizer. The
+    // bypass is built from kit cells because synthesis otherwise folds it
+    // into one complex gate whose reset pin stays live with scan_mode at 0.
+    logic scan_mode_n;
+
+    INVx1_ASAP7_75t_R u_scan_mode_invert (
+        .A (scan_mode),
+        .Y (scan_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (scan_mode),
+        .A2 (rst_in_n),
+        .B1 (scan_mode_n),
+        .B2 (stage2),
+        .Y  (rst_out_n)
+    );
 
 endmodule
