@@ -3,7 +3,7 @@
 # ====================================================================
 
 BUILD            ?= build
-ALIGN_CANDIDATES ?= 18
+ALIGN_CANDIDATES ?= 16
 SIGNOFF_JOBS     ?= 4
 LEVELS           := rxport rtmr
 

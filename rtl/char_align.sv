@@ -5,7 +5,7 @@
 module char_align
     import rtmr_pkg::*;
 #(
-    parameter int ALIGN_CANDIDATES = 18
+    parameter int ALIGN_CANDIDATES = 16
 ) (
     input  logic                 clk,
     input  logic                 rst_n,

@@ -5,7 +5,7 @@
 module rxport
     import rtmr_pkg::*;
 #(
-    parameter int ALIGN_CANDIDATES = 18
+    parameter int ALIGN_CANDIDATES = 16
 ) (
     input  logic                       clk_core,
     input  logic                       rst_core_n,
