@@ -142,7 +142,8 @@ The aligner of each lane keeps a 36-bit window of the last two valid words
 (the older word in bits 17:0). The character at bit offset ``k`` (0 to 17)
 is window bits ``k+17:k``.
 
-``ALIGN_CANDIDATES`` (N, 6 to 18) candidates search the 18 offsets in
+``ALIGN_CANDIDATES`` (N, 6 to 18, set to 16 from the synthesis counts)
+candidates search the 18 offsets in
 ceil(18 / N) groups. In group g, candidate i tests offset g*N + i, and an
 offset of 18 or more is not tested. Offset 0 is taken from the newer
 word, which gives the same character a word sooner. A candidate waits for a start
