@@ -1,5 +1,5 @@
 # ====================================================================
-# flow.mk  floorplan, placement and layout checks
+# flow.mk  layout stages, hand-off views and layout checks
 # ====================================================================
 
 LAYOUT_THREADS ?= 8
@@ -11,8 +11,10 @@ FLOORPLAN_DEPS  = $(LAYOUT_COMMON) flow/common/floorplan.tcl flow/common/pdn.tcl
                   flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard constraints/$(1)*.sdc)
 PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
 
-.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) views-$(level) \
-        image-$(level) power-$(level) check-floorplan-$(level))
+.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
+        final-$(level) gds-$(level) netlist-$(level) spef-$(level) sdc-$(level) views-$(level) \
+        handoff-$(level) clocks-$(level) image-$(level) power-$(level) check-floorplan-$(level))
+.PHONY: lef-rxport liberty-rxport
 
 # layout_run(level, script, log, extra environment)
 define layout_run
@@ -38,13 +40,13 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.rpt: $(BUILD)/%
 
 # Clock tree, routing and the final database. The clock tree and route
 # stages repair hold, so they time the slow and the fast corner at once.
-CTS_DEPS   := $(LAYOUT_COMMON) flow/common/cts.tcl flow/common/figures.tcl
+CTS_DEPS   := $(LAYOUT_COMMON) flow/common/cts.tcl flow/common/clock_view.tcl flow/common/figures.tcl
 ROUTE_DEPS := $(LAYOUT_COMMON) flow/common/route.tcl flow/common/figures.tcl
 FINAL_DEPS := $(LAYOUT_COMMON) flow/common/final.tcl flow/common/figures.tcl
 
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/4_cts.odb: flow/$(level)/clock.tcl))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/4_cts.odb $(BUILD)/$(level)/5_route.odb: flow/$(level)/clock.tcl))
 
 $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/3_place.odb $(CTS_DEPS)
 	$(call layout_run,$*,flow/common/cts.tcl,4_cts,FLOW_CORNERS="ss ff")
@@ -91,16 +93,31 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/stream.py
 $(BUILD)/rtmr/2_floorplan.odb: $(BUILD)/rxport/rxport.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxport/rxport_$(corner).lib)
 
 # --------------------------------------------------------------------
-# Partition views
+# Hand-off views
 # --------------------------------------------------------------------
-# Each corner is written in a session of its own, so that no view
-# takes another corner's clock-to-output.
-views-rxport: $(BUILD)/rxport/rxport.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxport/rxport_$(corner).lib)
+# Each corner of the partition's timing view is written in a session
+# of its own, so that no view takes another corner's clock-to-output.
+lef-rxport: $(BUILD)/rxport/rxport.lef
+liberty-rxport: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxport/rxport_$(corner).lib)
 
-$(BUILD)/rxport/rxport_%.lib: $(BUILD)/rxport/6_final.odb flow/common/views.tcl
+$(BUILD)/rxport/rxport_%.lib: $(BUILD)/rxport/6_final.odb $(BUILD)/rxport/6_final_%.spef flow/common/views.tcl
 	$(call layout_run,rxport,flow/common/views.tcl,views_$*,FLOW_CORNER=$*)
 
 $(BUILD)/rxport/rxport.lef: $(BUILD)/rxport/rxport_ss.lib
+
+define handoff_views
+netlist-$(1): $(BUILD)/$(1)/6_final.v
+spef-$(1): $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/6_final_$(corner).spef)
+sdc-$(1): $(BUILD)/$(1)/6_final.sdc
+views-$(1): gds-$(1) netlist-$(1) spef-$(1) sdc-$(1)
+handoff-$(1): final-$(1) views-$(1) clocks-$(1)
+
+clocks-$(1): $(BUILD)/$(1)/6_final.odb scripts/clock_report.tcl flow/common/clock_view.tcl
+	$$(call layout_run,$(1),scripts/clock_report.tcl,6_final_clocks,FLOW_CORNERS="tt ss ff" CLOCK_STAGE=6_final)
+	@cat $(BUILD)/$(1)/6_final_clocks.rpt
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
+views-rxport: lef-rxport liberty-rxport
 
 # --------------------------------------------------------------------
 # Pictures, power and checks
@@ -135,4 +152,5 @@ $(foreach level,$(LEVELS),$(eval $(call layout_checks,$(level))))
 
 # Stage files are ordinary targets, so that a missing one is rebuilt
 # and none is deleted as intermediate.
-.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place,$(BUILD)/$(level)/$(stage).def $(BUILD)/$(level)/$(stage).odb))
+.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_route,$(BUILD)/$(level)/$(stage).def \
+                  $(BUILD)/$(level)/$(stage).odb) $(foreach file,$(FINAL_FILES),$(BUILD)/$(level)/$(file)))

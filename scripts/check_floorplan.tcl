@@ -4,6 +4,7 @@
 
 set level    $::env(FLOW_LEVEL)
 set out_dir  $::env(FLOW_OUT)
+set build_dir [file dirname $out_dir]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
 source flow/$level/setup.tcl
@@ -96,7 +97,11 @@ foreach inst $srams {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
 if {[llength $partitions]} {
-    lappend keepouts [list "partition zone" [$core xMin] [$core yMin] [$core xMax] [expr {$zone_top - 1}]]
+    set zone_bottom [$core yMax]
+    foreach inst $partitions {
+        set zone_bottom [expr {min($zone_bottom, [[$inst getBBox] yMin])}]
+    }
+    lappend keepouts [list "partition zone" [$core xMin] [expr {$zone_bottom + 1}] [$core xMax] [expr {$zone_top - 1}]]
 }
 set intruders 0
 set example ""

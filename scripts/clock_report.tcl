@@ -3,6 +3,7 @@
 # ==================================================================
 
 source flow/common/load.tcl
+source flow/common/clock_view.tcl
 
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 read_db $out_dir/$stage.odb
@@ -31,61 +32,6 @@ if {$parasitics ne "extracted"} {
     } else {
         estimate_parasitics -placement
     }
-}
-
-# ------------------------------------------------------------------
-# Partition insertion delay
-# ------------------------------------------------------------------
-
-# A partition's own tree is the clock tree path of its timing view,
-# looked up at the slew that reaches its clock pin and added to the
-# arrival there.
-proc view_tree_delay {lib_file pin kind slew} {
-    set reader [open $lib_file]
-    set text [read $reader]
-    close $reader
-    set start [string first "pin(\"$pin\")" $text]
-    if {$start < 0} {
-        return 0.0
-    }
-    set at [string first "timing_type : $kind" $text $start]
-    if {$at < 0} {
-        return 0.0
-    }
-    set slews {}
-    regexp -start $at {index_1\s*\(\s*"([^"]*)"} $text -> slews
-    if {![regexp -start $at {values\s*\(\s*"([^"]*)"} $text -> values]} {
-        return 0.0
-    }
-    set slews [split [string map {" " ""} $slews] ,]
-    set values [split [string map {" " ""} $values] ,]
-    if {[llength $slews] < 2 || $slew <= [lindex $slews 0]} {
-        return [lindex $values 0]
-    }
-    for {set i 1} {$i < [llength $slews]} {incr i} {
-        set high [lindex $slews $i]
-        if {$slew <= $high || $i == [llength $slews] - 1} {
-            set low [lindex $slews $i-1]
-            set share [expr {($slew - $low) / ($high - $low)}]
-            return [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
-        }
-    }
-}
-
-# ------------------------------------------------------------------
-# Arrivals
-# ------------------------------------------------------------------
-
-# The arrival at a clock pin is taken midway between the early and the
-# late edge, as the port budgets take it.
-proc pin_arrival {pin clock scene} {
-    global scenes
-    set option [expr {[llength $scenes] > 1 ? [list -scene $scene] : {}}]
-    with_output_to_variable text [list report_arrival {*}$option -digits 3 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
 }
 
 set report [open $out_dir/${stage}_clocks.rpt w]
@@ -117,13 +63,13 @@ foreach clock [all_clocks] {
     foreach scene $scenes {
         set groups [dict create registers {} macros {} partitions {}]
         foreach pin $register_pins {
-            set time [pin_arrival $pin $name $scene]
+            set time [clock_pin_arrival $pin $name $scene]
             if {$time ne ""} {
                 dict lappend groups registers $time
             }
         }
         foreach pin $macro_pins {
-            set time [pin_arrival $pin $name $scene]
+            set time [clock_pin_arrival $pin $name $scene]
             if {$time ne ""} {
                 dict lappend groups macros $time
             }
@@ -132,14 +78,10 @@ foreach clock [all_clocks] {
             lassign $entry inst_name master
             set lib_file [lindex [dict get $block_libs [string toupper $scene]] 0]
             foreach pin [get_pins -quiet $inst_name/$name] {
-                set time [pin_arrival $pin $name $scene]
-                if {$time eq ""} {
-                    continue
+                set time [partition_arrival $pin $name $lib_file $scene]
+                if {$time ne ""} {
+                    dict lappend groups partitions $time
                 }
-                set slew [get_property $pin slew_max]
-                set inside [expr {([view_tree_delay $lib_file $name min_clock_tree_path $slew] \
-                    + [view_tree_delay $lib_file $name max_clock_tree_path $slew]) / 2.0}]
-                dict lappend groups partitions [expr {$time + $inside}]
             }
         }
         set all {}

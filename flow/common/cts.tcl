@@ -3,6 +3,8 @@
 # ==================================================================
 
 source flow/common/load.tcl
+source flow/common/scan.tcl
+source flow/common/clock_view.tcl
 source flow/common/figures.tcl
 
 read_db $out_dir/3_place.odb
@@ -41,6 +43,74 @@ proc clock_leaf_nets {net} {
         return [list $net]
     }
     return $below
+}
+
+# Nets from each partition clock pin up to the clock port, and the
+# loads on them that lead to no partition.
+proc clock_strip_branches {block block_masters clock_pin} {
+    set on_path {}
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $block_masters} {
+            continue
+        }
+        set net [[$inst findITerm $clock_pin] getNet]
+        while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            set driver [clock_net_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            dict set on_path [[$driver getInst] getName] 1
+            set net "NULL"
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    set net [$input getNet]
+                }
+            }
+        }
+    }
+    set branches {}
+    dict for {name net} $nets {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [dict exists $on_path [$inst getName]] || [[$inst getMaster] getName] in $block_masters} {
+                continue
+            }
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+        if {[llength $pins]} {
+            lappend branches $pins
+        }
+    }
+    return $branches
+}
+
+# Mean arrival of the partitions' registers less that of the level's
+# own registers, at one corner.
+proc partition_clock_gap {clock scene lib_file} {
+    global block_masters sram_masters
+    set own {}
+    set inside {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {$master in $block_masters} {
+            set time [partition_arrival $pin $clock $lib_file $scene]
+            if {$time ne ""} {
+                lappend inside $time
+            }
+        } elseif {$master ni $sram_masters} {
+            set time [clock_pin_arrival $pin $clock $scene]
+            if {$time ne ""} {
+                lappend own $time
+            }
+        }
+    }
+    if {![llength $own] || ![llength $inside]} {
+        return 0.0
+    }
+    return [expr {[tcl::mathop::+ {*}$inside] / [llength $inside] - [tcl::mathop::+ {*}$own] / [llength $own]}]
 }
 
 # ------------------------------------------------------------------
@@ -119,6 +189,48 @@ foreach entry $macro_clocks {
     }
     puts "cts: [$inst getName] clocked from [$feed getName]"
 }
+detailed_placement
+
+# ------------------------------------------------------------------
+# Partition balance
+# ------------------------------------------------------------------
+
+# The tree builder balances a partition by its view, but has left the
+# partitions' registers up to 50 ps after the strip's. The scan inputs
+# of a partition come straight from the ports and can't take hold
+# buffers at this level, so a late partition misses hold there. While
+# the partitions are later at either corner by more than half a buffer,
+# every branch of the tree that leaves a partition's path gets one
+# buffer more.
+if {[llength $block_masters]} {
+    for {set round 0} {$round < $cts_balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set gap -1e9
+        foreach scene [string tolower $corners] {
+            set lib_file [lindex [dict get $block_libs [string toupper $scene]] 0]
+            set lag [partition_clock_gap $cts_block_clock $scene $lib_file]
+            puts [format "cts: partitions' registers %.1f ps after the level's own at %s" $lag $scene]
+            set gap [expr {max($gap, $lag)}]
+        }
+        if {$gap < $cts_balance_step_ps / 2} {
+            break
+        }
+        foreach pins [clock_strip_branches $block $block_masters $cts_block_clock] {
+            insert_buffer -buffer_cell $cts_balance_buffer -load_pins $pins \
+                -buffer_name clkbuf_balance_$index -net_name clknet_balance_$index
+            incr index
+        }
+        detailed_placement
+    }
+}
+
+# ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# The constraints read below put the case analysis back.
+unset_case_analysis [get_ports [list $scan_enable scan_mode]]
+scan_enable_sizing $scan_enable $scan_enable_slew_ps $scan_enable_buffers
 detailed_placement
 
 # ------------------------------------------------------------------

@@ -17,10 +17,10 @@ global_connect
 # ------------------------------------------------------------------
 
 # Extraction drops the router's patches, so the database and the DEF
-# are written ahead of it.
+# are written ahead of it. The netlist leaves out fill, decap and taps.
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
-write_verilog $out_dir/6_final.v
+write_verilog -remove_cells [concat $fill_cells $tap_master] $out_dir/6_final.v
 write_sdc $out_dir/6_final.sdc
 
 # ------------------------------------------------------------------

@@ -5,6 +5,7 @@
 set level     $::env(FLOW_LEVEL)
 set def_file  $::env(IMAGE_DEF)
 set image     $::env(IMAGE_FILE)
+set build_dir [file dirname [file dirname $def_file]]
 set platform  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
 source flow/$level/setup.tcl

@@ -6,9 +6,10 @@ set level     $::env(FLOW_LEVEL)
 set out_dir   $::env(FLOW_OUT)
 set threads   [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 set corner    [string toupper [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]]
-set corners   [string toupper [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]]
+set corners   [string toupper [expr {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne "" ? $::env(FLOW_CORNERS) : $corner}]]
 set corner    [lindex $corners 0]
 set platform  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set build_dir [file dirname $out_dir]
 file mkdir $out_dir
 set_thread_count $threads
 

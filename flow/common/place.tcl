@@ -27,23 +27,6 @@ scan_stitch $scan_chains $sync_first
 # Ports and repair
 # ------------------------------------------------------------------
 
-# A port that runs straight to a partition pin keeps its short wire.
-# The partition buffers its own side.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-        continue
-    }
-    set to_blocks 1
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] ni $block_masters} {
-            set to_blocks 0
-        }
-    }
-    if {$to_blocks} {
-        set_dont_touch [get_nets [$net getName]]
-    }
-}
 buffer_ports
 global_placement -skip_io -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

@@ -18,8 +18,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global route
 # ------------------------------------------------------------------
 
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $out_dir/5_route_congestion.rpt -verbose
+foreach {layers share} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
+
+# The router writes the congestion report only where some gcell
+# overflows, and the flow stops there rather than route in detail.
+set congestion $out_dir/5_route_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+if {[file exists $congestion]} {
+    error "route: global routing overflows, see $congestion"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -28,6 +38,7 @@ report_worst_slack -min
 # Repair on global routes
 # ------------------------------------------------------------------
 
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
@@ -44,7 +55,10 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-global_route -congestion_report_file $out_dir/5_route_congestion.rpt
+global_route -end_incremental -congestion_report_file $congestion
+if {[file exists $congestion]} {
+    error "route: global routing overflows after fill, see $congestion"
+}
 estimate_parasitics -global_routing
 write_db $out_dir/5_1_grt.odb
 stage_figures 5_1_grt global_route

@@ -102,6 +102,72 @@ proc scan_swap {enable_port} {
 }
 
 # ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# Case analysis holds the scan enable in every mode that the flow times,
+# so repair never sees the slew of its tree. Each buffer of the tree
+# whose loads see more than the aim is sized up a step, and kept from
+# later downsizing. Returns the worst slew left on the tree.
+proc scan_enable_sizing {enable_port aim sizes} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set buffers {}
+    set nets [list [[$block findBTerm $enable_port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+
+    for {set round 0} {$round < [llength $sizes]} {incr round} {
+        estimate_parasitics -placement
+        set worst 0.0
+        set resized 0
+        foreach inst [concat [list ""] $buffers] {
+            if {$inst eq ""} {
+                set net [[$block findBTerm $enable_port] getNet]
+            } else {
+                set net [[$inst findITerm Y] getNet]
+            }
+            set slew 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    set slew [expr {max($slew, [get_property $pin slew_max])}]
+                }
+            }
+            set worst [expr {max($worst, $slew)}]
+            if {$inst eq "" || $slew <= $aim} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            regexp {_ASAP7_75t_(\w+)$} $master -> vt
+            set stem [lindex [split $master _] 0]
+            set next [lsearch -exact $sizes $stem]
+            if {$next >= 0 && $next < [llength $sizes] - 1} {
+                $inst swapMaster [$db findMaster [lindex $sizes $next+1]_ASAP7_75t_$vt]
+                incr resized
+            }
+        }
+        puts [format "scan: enable tree of %d buffers, worst slew %.1f, %d sized up" [llength $buffers] $worst $resized]
+        if {!$resized} {
+            break
+        }
+    }
+    foreach inst $buffers {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+    return $worst
+}
+
+# ------------------------------------------------------------------
 # Clock domain of a register
 # ------------------------------------------------------------------
 

@@ -55,7 +55,7 @@ set sram_height [microns [$sram_master getHeight]]
 # height that holds the top's own cells at the target.
 set row_pair 0.54
 set core_width [expr {4 * $partition_width + 3 * $channel_width}]
-set strip_for_macros [expr {$sram_height + 2 * $sram_halo}]
+set strip_for_macros [expr {$sram_height + 2 * $sram_halo + $strip_spare}]
 set strip_for_area [expr {($cell_area + $macro_area) / $target_util / $core_width}]
 set strip_height [expr {ceil(max($strip_for_macros, $strip_for_area) / $row_pair) * $row_pair}]
 set zone_height [expr {$south_gap + $partition_height + $block_halo}]
@@ -77,7 +77,10 @@ source $platform/openRoad/make_tracks.tcl
 # Partitions
 # ------------------------------------------------------------------
 
-# Port P sits above its own receive PHY, west to east, in R0.
+# Port P sits above its own receive PHY, west to east, in R0. Like the
+# register files, each partition is snapped onto the tracks, because its
+# pins lie on its own tracks and the channel pitch is not a multiple of
+# theirs.
 set partition_y [expr {$core_margin + $south_gap}]
 set index 0
 foreach name $partitions {
@@ -103,9 +106,11 @@ foreach row [$block getRows] {
 # Lanes 0 and 1 form the west pair and lanes 2 and 3 the east pair. In
 # each pair the MY macro stands on the left and the R0 macro on the
 # right, with their pins facing the island of lane logic between them.
+# They stand a halo below the top of the strip, so that its spare rows
+# lie under them.
 set centre [expr {$die_width / 2}]
 set strip_bottom [expr {$core_margin + $zone_height}]
-set sram_y [expr {$strip_bottom + ($strip_height - $sram_height) / 2}]
+set sram_y [expr {$strip_bottom + $strip_height - $sram_halo - $sram_height}]
 set pair_width [expr {2 * $sram_width + $island_width}]
 set west_pair [expr {$centre - $centre_gap / 2 - $pair_width}]
 set east_pair [expr {$centre + $centre_gap / 2}]

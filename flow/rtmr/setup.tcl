@@ -3,7 +3,7 @@
 # ==================================================================
 
 set design          rtmr
-set netlist         [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/rtmr/synth.v"}]
+set netlist         [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/rtmr/synth.v"}]
 set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rtmr_func.sdc"}]
 
 # ------------------------------------------------------------------
@@ -12,12 +12,11 @@ set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "c
 
 set sram_masters    {fakeregfile_64x64}
 set block_masters   {rxport}
-set block_lefs      {build/rxport/rxport.lef}
-set block_libs      {
-    SS {build/rxport/rxport_ss.lib}
-    TT {build/rxport/rxport_tt.lib}
-    FF {build/rxport/rxport_ff.lib}
-}
+set block_lefs      [list $build_dir/rxport/rxport.lef]
+set block_libs      [list \
+    SS [list $build_dir/rxport/rxport_ss.lib] \
+    TT [list $build_dir/rxport/rxport_tt.lib] \
+    FF [list $build_dir/rxport/rxport_ff.lib]]
 
 # ------------------------------------------------------------------
 # Floorplan
@@ -33,6 +32,13 @@ set south_gap       1.08
 set block_halo      1.08
 set sram_halo       1.08
 set island_width    16.2
+
+# Two row pairs more than the register files and their halos need, all
+# of them under the macros, which stand against the top of the strip.
+# The north buses of partition 1 turn west to the first selector level
+# in the band under the west pair's inner macro, and without the spare
+# rows global routing overflowed there by up to 10 tracks.
+set strip_spare     1.08
 set centre_gap      16.2
 set tap_master      TAPCELL_ASAP7_75t_R
 set tap_distance    25
@@ -47,7 +53,16 @@ set clock_layers    M4-M7
 set top_layer       M7
 set pin_layer_h     M4
 set pin_layer_v     M5
-set route_adjustment 0.25
+
+# The lane buses between each island and the centre cross the register
+# file beside it on M6, the only horizontal layer left over a macro, and
+# pass under it on M4. With the stock reserve on every layer, global
+# routing overflowed there (113 on M6, 7 on M4), and a reserve of 5%
+# still left a few gcells over the M6 straps, none of which the
+# detailed router needed. Both layers keep no reserve. On M4 the
+# register files' pins are reached along the layer, which the reserve
+# would count a second time at their edges.
+set route_adjustments {M2-M7 0.25 M4 0.0 M6 0.0}
 
 # Each gap is filled in the threshold voltage of its neighbours, whose
 # implant must run on unbroken.
@@ -125,8 +140,8 @@ set feed            [list bumps $bump_pitch $bump_size]
 
 # Each partition draws what its own placed estimate gave.
 set block_power_mw  {}
-if {[file exists build/rxport/3_place_power.rpt]} {
-    set reader [open build/rxport/3_place_power.rpt]
+if {[file exists $build_dir/rxport/3_place_power.rpt]} {
+    set reader [open $build_dir/rxport/3_place_power.rpt]
     while {[gets $reader line] >= 0} {
         if {[lindex $line 0] eq "total_power"} {
             set block_power_mw [list rxport [lindex $line 1]]

@@ -6,10 +6,8 @@
 # Tree
 # ------------------------------------------------------------------
 
-set cts_clock           clk_core
 set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer     BUFx12f_ASAP7_75t_R
-set cts_layers          M4-M6
 set cts_max_skew_ps     25
 set cts_max_slew_ps     60
 
@@ -24,11 +22,20 @@ set cts_macro_pins      {rclk wclk}
 set cts_macro_buffer    BUFx12f_ASAP7_75t_R
 
 # ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# Aimed below the 110 ps transition limit of revision B, so that its
+# ECO need not touch the tree.
+set scan_enable_slew_ps 100
+set scan_enable_buffers {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+
+# ------------------------------------------------------------------
 # Repair after the tree
 # ------------------------------------------------------------------
 
-
-# Hold read 4 to 6 ps worse in flat timing across the hierarchy than in
-# the partition alone, so repair keeps that much in hand.
-set hold_margin_ps      6
+# Fast-corner hold read 5 ps lower at sign-off, whose extraction takes
+# minimum RC, than in the flow, and flat timing across the hierarchy
+# reads another 4 to 6 ps lower. Repair keeps both in hand.
+set hold_margin_ps      11
 set setup_margin_ps     0

@@ -49,6 +49,8 @@ source $platform/openRoad/make_tracks.tcl
 # Lanes 0 and 1 stand against the west edge and lanes 2 and 3 against
 # the east edge, stacked down from the north edge in lane order. The
 # pins face the lane logic in the middle: MY on the west, R0 on the east.
+# place_macro snaps each macro a few nm so that its M4 pins lie on the
+# tracks. Placed exactly, no pin had a point of access for the router.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $sram_masters} {

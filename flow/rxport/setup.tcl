@@ -3,7 +3,7 @@
 # ==================================================================
 
 set design          rxport
-set netlist         [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/rxport/synth.v"}]
+set netlist         [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/rxport/synth.v"}]
 set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rxport_func.sdc"}]
 
 # ------------------------------------------------------------------
@@ -40,7 +40,7 @@ set clock_layers    M4-M6
 set top_layer       M6
 set pin_layer_h     M4
 set pin_layer_v     M5
-set route_adjustment 0.25
+set route_adjustments {M2-M6 0.25}
 
 # Each gap is filled in the threshold voltage of its neighbours, whose
 # implant must run on unbroken.
@@ -106,4 +106,4 @@ set feed            {straps 4.32 0.544}
 # ------------------------------------------------------------------
 
 set image_groups     {*lane*0*.u_align* *lane*1*.u_align* *lane*2*.u_align* *lane*3*.u_align* *u_check* *u_deskew*}
-set image_resolution 0.1
+set image_resolution 0.25
