@@ -65,3 +65,12 @@ define equiv_run
 	EQ_THREADS='$(TOOL_THREADS)' EQ_WALL_S='$(EQ_WALL_S)' \
 	tools/eqcheck.sh $(1) $(1) $(2) $(BUILD)/$(1)/stages
 endef
+
+# --------------------------------------------------------------------
+# Simulation for the project's own checks
+# --------------------------------------------------------------------
+# Used by scripts/checks.mk for the scan shift and four-state runs.
+CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim --threads $(CHECK_THREADS) \
+            --cache $(CHECKS)/sim_cache --seed $(CHECK_SEED) +seed=$(CHECK_SEED)
+CHECK_SIM_NETLIST = -nospecify
+CHECK_SIM_TOP     = --top
