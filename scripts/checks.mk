@@ -1,0 +1,190 @@
+# ====================================================================
+# checks.mk  project checks beyond the sign-off command
+# ====================================================================
+
+CHECKS          := $(BUILD)/checks
+CHECK_THREADS   ?= 4
+CHECK_TIMEOUT   ?= 1200
+CHECK_SEED      ?= 1
+
+IR_REPORT_rxport ?= $(BUILD)/signoff/rxport/report.json
+IR_REPORT_rtmr   ?= $(BUILD)/signoff/rtmr/report.json
+
+CHECK_ENV = timeout $(CHECK_TIMEOUT) env CHECK_BUILD=$(BUILD) CHECK_THREADS=$(CHECK_THREADS)
+
+OWN_CHECKS := check-flat-timing check-cell-targets check-utilization check-ir \
+              check-scan-shift check-xprop
+BAD_CASES  := $(addsuffix -bad,$(OWN_CHECKS))
+
+.PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
+
+# Every check runs, so that one miss does not hide the rest.
+check-own:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
+	test $$failed -eq 0
+
+# --------------------------------------------------------------------
+# Flat timing
+# --------------------------------------------------------------------
+# One corner a session: setup and hold at SS, hold at FF.
+# flat_timing(output folder, extra environment)
+define flat_timing
+	@mkdir -p $(1)
+	@status=0; \
+	for corner in ss ff; do \
+	    analyses=hold; [ $$corner = ss ] && analyses="setup hold"; \
+	    $(CHECK_ENV) CHECK_OUT=$(1) CHECK_CORNER=$$corner CHECK_ANALYSES="$$analyses" $(2) \
+	        $(LAYOUT) -exit -no_splash scripts/flat_timing.tcl > $(1)/flat_timing_$$corner.log 2>&1 || status=1; \
+	    test -f $(1)/flat_timing_$$corner.rpt || echo "FAIL flat timing $$corner: no report, see $(1)/flat_timing_$$corner.log" > $(1)/flat_timing_$$corner.rpt; \
+	done; \
+	cat $(1)/flat_timing_ss.rpt $(1)/flat_timing_ff.rpt > $(1)/flat_timing.rpt; \
+	if [ $$status -eq 0 ]; then echo "PASS check-flat-timing ($(1)/flat_timing.rpt)"; \
+	else grep -h '^miss\|^FAIL' $(1)/flat_timing.rpt; echo "FAIL check-flat-timing ($(1)/flat_timing.rpt)"; exit 1; fi
+endef
+
+check-flat-timing:
+	$(call flat_timing,$(CHECKS))
+
+check-flat-timing-bad:
+	$(call flat_timing,$(CHECKS)/bad,CHECK_SDC=tests/cases/flat_timing_tight.sdc)
+
+# --------------------------------------------------------------------
+# Cell targets and utilization
+# --------------------------------------------------------------------
+# level_check(script, check, output folder, levels, edit)
+define level_check
+	@mkdir -p $(3)
+	@status=0; \
+	for level in $(4); do \
+	    $(CHECK_ENV) CHECK_OUT=$(3) CHECK_LEVEL=$$level CHECK_EDIT=$(5) \
+	        $(LAYOUT) -exit -no_splash scripts/$(1).tcl > $(3)/$(1)_$$level.log 2>&1 || status=1; \
+	    test -f $(3)/$(1)_$$level.rpt || echo "FAIL $(1) $$level: no report, see $(3)/$(1)_$$level.log" > $(3)/$(1)_$$level.rpt; \
+	done; \
+	cat $(foreach level,$(4),$(3)/$(1)_$(level).rpt) > $(3)/$(1).rpt; \
+	if [ $$status -eq 0 ]; then echo "PASS $(2) ($(3)/$(1).rpt)"; \
+	else grep -h '^miss\|^FAIL' $(3)/$(1).rpt; echo "FAIL $(2) ($(3)/$(1).rpt)"; exit 1; fi
+endef
+
+check-cell-targets:
+	$(call level_check,cell_targets,check-cell-targets,$(CHECKS),$(LEVELS))
+
+check-cell-targets-bad:
+	$(call level_check,cell_targets,check-cell-targets,$(CHECKS)/bad,rxport,tests/cases/cell_targets_bad.tcl)
+
+check-utilization:
+	$(call level_check,utilization,check-utilization,$(CHECKS),$(LEVELS))
+
+check-utilization-bad:
+	$(call level_check,utilization,check-utilization,$(CHECKS)/bad,rxport,tests/cases/utilization_bad.tcl)
+
+# --------------------------------------------------------------------
+# IR drop of both levels
+# --------------------------------------------------------------------
+# ir_sum(output folder, extra options)
+define ir_sum
+	@mkdir -p $(1)
+	@if python3 scripts/ir_sum.py --report rxport=$(IR_REPORT_rxport) --report rtmr=$(IR_REPORT_rtmr) \
+	        $(2) --out $(1)/ir_sum.rpt > $(1)/ir_sum.log 2>&1; then \
+	    echo "PASS check-ir ($(1)/ir_sum.rpt)"; \
+	else cat $(1)/ir_sum.log | grep -h '^miss\|FAIL'; echo "FAIL check-ir ($(1)/ir_sum.rpt)"; exit 1; fi
+endef
+
+check-ir:
+	$(call ir_sum,$(CHECKS))
+
+check-ir-bad: IR_REPORT_rxport = tests/cases/ir_bad/rxport_report.json
+check-ir-bad: IR_REPORT_rtmr = tests/cases/ir_bad/rtmr_report.json
+check-ir-bad:
+	$(call ir_sum,$(CHECKS)/bad,--layout rxport=tests/cases/ir_bad/rxport.def --layout rtmr=tests/cases/ir_bad/rtmr.def)
+
+# --------------------------------------------------------------------
+# Scan shift
+# --------------------------------------------------------------------
+SCAN := $(CHECKS)/scan
+
+$(SCAN)/cells.v: scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py cells --out $@
+
+# scan_shift(output folder, rxport netlist, chains traced from)
+define scan_shift
+	@mkdir -p $(1)
+	@status=0; \
+	python3 scripts/scan_shift.py chains --level rxport --netlist $(3) \
+	    --out $(1)/rxport_chains.txt > $(1)/rxport_chains.log 2>&1 || status=1; \
+	python3 scripts/scan_shift.py chains --level rtmr --netlist $(BUILD)/rtmr/6_final.v --partition $(3) \
+	    --out $(1)/rtmr_chains.txt > $(1)/rtmr_chains.log 2>&1 || status=1; \
+	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rxport_scan_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v $(2) \
+	    tb/scan/scan_shift_check.sv tb/scan/rxport_scan_tb.sv +chains=$(1)/rxport_chains.txt \
+	    > $(1)/rxport_shift.log 2>&1 && grep -q '^SCAN PASS' $(1)/rxport_shift.log || status=1; \
+	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rtmr_scan_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v \
+	    rtl/models/fakeregfile_64x64.v $(2) $(BUILD)/rtmr/6_final.v \
+	    tb/scan/scan_shift_check.sv tb/scan/rtmr_scan_tb.sv +chains=$(1)/rtmr_chains.txt \
+	    > $(1)/rtmr_shift.log 2>&1 && grep -q '^SCAN PASS' $(1)/rtmr_shift.log || status=1; \
+	{ echo "rxport $(2)"; cat $(1)/rxport_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rxport_shift.log; \
+	  echo "rtmr $(BUILD)/rtmr/6_final.v"; cat $(1)/rtmr_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rtmr_shift.log; } \
+	    > $(1)/scan_shift.rpt; \
+	if [ $$status -eq 0 ]; then echo "PASS check-scan-shift ($(1)/scan_shift.rpt)"; \
+	else grep -h 'FAIL\|fault' $(1)/scan_shift.rpt; echo "FAIL check-scan-shift ($(1)/scan_shift.rpt)"; exit 1; fi
+endef
+
+check-scan-shift: $(SCAN)/cells.v
+	$(call scan_shift,$(SCAN),$(BUILD)/rxport/6_final.v,$(BUILD)/rxport/6_final.v)
+
+# The broken copy is simulated against the chains of the sound netlist.
+check-scan-shift-bad: $(SCAN)/cells.v
+	@mkdir -p $(CHECKS)/bad/scan
+	python3 scripts/scan_shift.py rewire --netlist $(BUILD)/rxport/6_final.v \
+	    --case tests/cases/scan_rewire_rxport.txt --out $(CHECKS)/bad/scan/rxport_rewired.v
+	$(call scan_shift,$(CHECKS)/bad/scan,$(CHECKS)/bad/scan/rxport_rewired.v,$(BUILD)/rxport/6_final.v)
+
+# --------------------------------------------------------------------
+# Unknowns after reset
+# --------------------------------------------------------------------
+XPROP_RTL = $(call json_list,design.json,files)
+
+# xprop(output folder, RTL files)
+define xprop
+	@mkdir -p $(1)
+	@status=0; \
+	$(CHECK_SIM) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v $(2) tb/xprop/rtmr_xprop_tb.sv \
+	    > $(1)/xprop_rtl.log 2>&1 && grep -q '^XPROP PASS' $(1)/xprop_rtl.log || status=1; \
+	$(if $(3),$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v \
+	    rtl/models/fakeregfile_64x64.v $(BUILD)/rxport/6_final.v $(BUILD)/rtmr/6_final.v tb/xprop/rtmr_xprop_tb.sv \
+	    > $(1)/xprop_final.log 2>&1 && grep -q '^XPROP PASS' $(1)/xprop_final.log || status=1;) \
+	{ echo "rtl"; grep -h '^xprop:\|XPROP' $(1)/xprop_rtl.log; \
+	  $(if $(3),echo "final netlist"; grep -h '^xprop:\|XPROP' $(1)/xprop_final.log;) } > $(1)/xprop.rpt; \
+	if [ $$status -eq 0 ]; then echo "PASS check-xprop ($(1)/xprop.rpt)"; \
+	else grep -h 'XPROP FAIL' $(1)/xprop.rpt; echo "FAIL check-xprop ($(1)/xprop.rpt)"; exit 1; fi
+endef
+
+check-xprop: $(SCAN)/cells.v
+	$(call xprop,$(CHECKS),$(XPROP_RTL),final)
+
+# A copy of the RTL with the lock flag's reset taken out
+check-xprop-bad: $(SCAN)/cells.v
+	@rm -rf $(CHECKS)/bad/xprop && mkdir -p $(CHECKS)/bad/xprop
+	@cp -r rtl $(CHECKS)/bad/xprop/rtl
+	patch -s -d $(CHECKS)/bad/xprop -p1 < tests/cases/xprop_lock_reset.patch
+	$(call xprop,$(CHECKS)/bad,$(addprefix $(CHECKS)/bad/xprop/,$(XPROP_RTL)),)
+
+# --------------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------------
+# Each check is run on its bad input, which it must fail.
+check-own-bad:
+	@mkdir -p $(CHECKS)/bad
+	@missed=0; \
+	for case in $(BAD_CASES); do \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$case > $(CHECKS)/bad/$$case.log 2>&1; then \
+	        echo "MISSED $$case: the check passed its bad input"; missed=$$((missed + 1)); \
+	    else \
+	        echo "caught $$case: $$(grep -h '^FAIL' $(CHECKS)/bad/$$case.log | tail -1)"; \
+	    fi; \
+	done; \
+	echo "$$missed of $(words $(BAD_CASES)) bad inputs passed"; \
+	test $$missed -eq 0

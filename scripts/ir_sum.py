@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+# ==================================================================
+# ir_sum.py  static IR drop of both levels added per rail
+# ==================================================================
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+LIMIT_PCT = 3.0
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def rail_drops(level, report_path, layout, misses):
+    """Drop in percent of each supply net, from one sign-off report."""
+    if not report_path.is_file():
+        misses.append(f"{level}: {report_path} is missing, run the ir check of sign-off")
+        return {}
+    try:
+        report = json.loads(report_path.read_text())
+    except (OSError, ValueError) as error:
+        misses.append(f"{level}: {report_path} can't be read ({error})")
+        return {}
+
+    if report.get("top") != level:
+        misses.append(f"{level}: {report_path} is the report of {report.get('top')}")
+
+    # The figures must be of the layout that is there now.
+    def_file = f"build/{level}/6_final.def"
+    recorded = report.get("inputs", {}).get(def_file)
+    if recorded is None:
+        misses.append(f"{level}: {report_path} names no {def_file} among its inputs")
+    elif not Path(layout).is_file():
+        misses.append(f"{level}: {layout} is missing")
+    elif recorded != sha256(layout):
+        misses.append(f"{level}: {report_path} was made on another layout than {layout}")
+
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict) or check.get("status") in (None, "not_run", "error", "skipped"):
+        misses.append(f"{level}: the ir check did not run in {report_path}")
+        return {}
+
+    drops = {}
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if item.get("status") == "error":
+            misses.append(f"{level}: the ir check ended in error ({item.get('text', '')[:160]})")
+        if not name.startswith("drop/"):
+            continue
+        match = re.match(r"\s*([0-9.]+)\s*%", item.get("text", ""))
+        if not match:
+            misses.append(f"{level}: unread ir item {name}: {item.get('text')!r}")
+            continue
+        drops[name.split("/", 1)[1]] = float(match.group(1))
+    if not drops:
+        misses.append(f"{level}: the ir check of {report_path} gives no drop per net")
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH", required=True)
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=PATH",
+                        help="layout the report must be of (default build/LEVEL/6_final.def)")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    misses = []
+    levels = {}
+    layouts = dict(entry.split("=", 1) for entry in args.layout)
+    for entry in args.report:
+        level, _, path = entry.partition("=")
+        layout = layouts.get(level, f"build/{level}/6_final.def")
+        levels[level] = rail_drops(level, Path(path), layout, misses)
+
+    rails = sorted({rail for drops in levels.values() for rail in drops})
+    lines = [f"{'rail':<6}" + "".join(f"{level:>10}" for level in levels) + f"{'sum':>10}{'limit':>10}"]
+    for rail in rails:
+        values = [levels[level].get(rail) for level in levels]
+        if None in values:
+            missing = [level for level, value in zip(levels, values) if value is None]
+            misses.append(f"{rail}: no drop given at {', '.join(missing)}")
+        total = sum(value for value in values if value is not None)
+        cells = "".join(f"{value:>9.3f}%" if value is not None else f"{'-':>10}" for value in values)
+        lines.append(f"{rail:<6}{cells}{total:>9.3f}%{LIMIT_PCT:>9.1f}%")
+        if total > LIMIT_PCT:
+            misses.append(f"{rail}: {total:.3f} % in all, more than {LIMIT_PCT} %")
+
+    for level, path in (entry.split("=", 1) for entry in args.report):
+        lines.append(f"report {level}: {path}")
+    lines += [f"miss: {miss}" for miss in misses]
+    lines.append(("FAIL" if misses else "PASS") + " ir sum")
+
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL ir sum: {error}", file=sys.stderr)
+        sys.exit(1)

@@ -1,0 +1,7 @@
+# ====================================================================
+# rtmr.def  stand-in layout for the bad IR reports
+# ====================================================================
+
+VERSION 5.8 ;
+DESIGN rtmr ;
+END DESIGN
