@@ -67,7 +67,7 @@ set pin_sides {
 set grid_pin_layer  M6
 set grid_top_layer  M6
 set strap_pitch_m5  6.48
-set strap_pitch_m6  6.48
+set strap_pitch_m6  3.24
 set sram_strap_pitch 1.2
 
 # ------------------------------------------------------------------
