@@ -95,7 +95,7 @@ signoff-early-$(1): $(BUILD)/$(1)/synth.v
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --early $$$$input
 
 function-$(1):
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
@@ -108,11 +108,21 @@ signoff-rtmr: final-rtmr signoff-rxport
 	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS)
 
 # --------------------------------------------------------------------
+# Reference model
+# --------------------------------------------------------------------
+# The forced parity pattern must stay uncorrectable at every codeword
+# length in use.
+.PHONY: model
+model:
+	python3 model/rtmr_model.py selftest
+	python3 model/rtmr_model.py prove
+
+# --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
 # Each step runs in its own make call, so that one failure does not
 # hide the rest.
-CI_STEPS := function-rxport function-rtmr synth-rxport place-rxport \
+CI_STEPS := model function-rxport function-rtmr synth-rxport place-rxport \
             equiv-rxport-placed views-rxport synth-rtmr \
             signoff-early-rxport signoff-early-rtmr check-floorplan-rxport
 

@@ -18,44 +18,44 @@ run of the top-level testbench (``+test=NAME``).
 ==== ========================================== ========= ========================================== ==========================
 No.  Failing case                               Severity  Fix                                        Covered by
 ==== ========================================== ========= ========================================== ==========================
-R1   The failed-block mark rode on the second   serious   The elastic write side moves the mark to   pending
+R1   The failed-block mark rode on the second   serious   The elastic write side moves the mark to   ``failed_blocks`` run, ``make model``
      parity character, so the first left with             the first parity character (pack register
      valid parity. Only two symbols could be              or masked write of its flag bit). All four
      forced, and a decoder that corrects two              parity symbols are XORed with a pattern
      accepted the corrupted block.                        that no error of two symbols explains
                                                           (specification 2.4), proved by the model.
-R2   The latency table counted only the SRAM    serious   Latency is counted at full rate, and word  pending
+R2   The latency table counted only the SRAM    serious   Latency is counted at full rate, and word  ``latency`` run
      time as buffer wait. A character in slot             partner and take waits are buffer waits.
      0 of an elastic word waited two more                 The parity select feeds the output
      cycles, and take-paced stages behind the             register, so 12 stages are planned with 4
      SRAM stretched a character to 19 cycles.             spare (specification 5).
-R3   Configuration crossed by a toggle. A core  serious   Whole-word request and acknowledge         pending
+R3   Configuration crossed by a toggle. A core  serious   Whole-word request and acknowledge         ``reset_core``, ``reset_hk`` runs
      reset alone after an even number of                  handshake, reset states synchronized each
      writes left the core on defaults, a write            way, refresh after either reset, and a
      during core reset was lost, and a                    NACK of writes while the core is in reset
      housekeeping reset could load defaults               (specification 4.8 and 6.2).
      mid-block or not at all.
-R4   One select drove both selector levels,     moderate  Select pipelined with the data, switch at  pending
+R4   One select drove both selector levels,     moderate  Select pipelined with the data, switch at  ``port_switch`` run
      so a switch from input 0 to 3 passed one             the new port's super-block start, and the
      character of input 2, and the spliced                open block closed with forced parity
      block left with valid parity.                        (specification 4.1 and 4.3).
-R5   A locked lane could not unlock. After a    serious   The checker's block result feeds the       pending
+R5   A locked lane could not unlock. After a    serious   The checker's block result feeds the       ``bit_slip`` run
      bit slip every block failed while                    aligner. Lock drops after four consecutive
      ``rx_locked`` stayed high, and only a core           failed blocks, the bank's gate reopens and
      reset recovered.                                     the port's deskew restarts (3.2).
-R6   Deskew could pair different super-block    moderate  Window opened at the first start on any    pending
+R6   Deskew could pair different super-block    moderate  Window opened at the first start on any    ``deskew`` run
      starts when a lane locked late, and a                active lane, discard and retry with an
      lane that never locked stalled it.                   error count on overflow, restart on
                                                           relock, largest skew 60 characters,
                                                           three-lane mode on lanes 0 to 2 (3.4).
-R7   Status toggles into the 100 MHz domain     moderate  Status by handshake with sticky events,    pending
+R7   Status toggles into the 100 MHz domain     moderate  Status by handshake with sticky events,    ``irq`` run
      could cancel: two lock changes three core            level bits through two-flop synchronizers
      cycles apart made a 2.7 ns pulse that was            (specification 4.8).
      missed 73% of the time.
-R8   The top strip at 52% came to 31.7 um,      serious   Strip height set by the macro (about       pending
+R8   The top strip at 52% came to 31.7 um,      serious   Strip height set by the macro (about       run 02, ``check-floorplan-rtmr``
      less than a 64x64 SRAM with its halos,               38 um), die narrowed to keep 52%, SRAMs
      so the macros walled off the centre.                 as two facing pairs with logic islands.
-R9   At 18 candidates the aligners fill the     serious   Regions sized by area: aligners in the     pending
+R9   At 18 candidates the aligners fill the     serious   Regions sized by area: aligners in the     run 02, ``doc/img/rxport_place.png``
      partition's planned lower third, so a                lower 100 um or so, checkers and deskew
      fenced region cannot be legalized.                   above, SRAM pairs at the top.
 ==== ========================================== ========= ========================================== ==========================
