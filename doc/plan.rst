@@ -68,4 +68,63 @@ it needs about 38 um. The die width then follows from the strip's 52%
 3.2 Redrawn from Synthesis
 --------------------------
 
-The sizes are redrawn from the first synthesis in the record of that run.
+The sizes were redrawn from the first synthesis (run 01) with
+``ALIGN_CANDIDATES`` = 16, and are listed in the following table.
+
+======================== =================================================
+Item                     Redrawn
+======================== =================================================
+rxport cells             20,361 synthesized, 22,673 routed, 3,427 um2
+rxport outline           34.02 x 203.04 um, 56.9% at placement
+rtmr own cells           8,248 synthesized, 10,327 routed, 1,488 um2
+rtmr strip               31.32 um tall, with 1.08 um spare under the SRAMs
+die                      150.12 x 237.60 um
+placed cells in all      4 x 22,673 + 10,327 = 101,019
+======================== =================================================
+
+The strip is lower than the first estimate because the top's own logic
+came to 8,248 cells against 14,000. The 64x64 SRAM with its halos then
+sets the height (30.16 um), and 52% of the strip's area gives about the
+same. The partition is taller than 185 um because its cells, with scan
+flops, came to 3,380 um2 at placement against 3,000.
+
+4 Floorplan
+===========
+
+The partitions stand in a row along the south edge in R0, with 4.32 um
+channels that hold no cells. Below them a band of rows holds the top's
+buffers for the receive and scan ports. Inside a partition the data flows
+north: input registers and aligners in the lower part, checkers and deskew
+logic above, and the four 32x46 SRAMs at the top, two flush with the west
+edge (MY) and two with the east edge (R0), their pins facing the lane
+logic. The top's strip runs across the die above the partitions. Its four
+64x64 SRAMs stand as two facing pairs (MY on the left of each pair, R0 on
+the right) against the top of the strip, with a logic island in each
+pair. The housekeeping logic sits at the west end beside its pins, and the
+``tx_`` pins and ``clk_core`` at the centre of the north edge. Every SRAM
+keeps its pins on M4, and none is turned by 90 degrees. The partition
+routes on M1 to M6 and the top on M1 to M7.
+
+5 Clock Trees
+=============
+
+The partition's tree starts at its clock pin at the centre of its north
+edge. The register files' clock pins are taken off before the tree is
+built, and each is hung on its own BUFx12f at the depth of the nearby
+leaves. At the top the tree reaches each partition's clock pin and the
+strip's own sinks, and it is balanced against the partition's insertion
+delay from its timing view, so that the partition's port registers and the
+selector's registers are clocked together. ``clk_hk`` has a small tree at
+the west end.
+
+6 Power Grid
+============
+
+The partition has M1 rails doubled on M2, M5 straps at 6.48 um pitch and
+M6 straps at 3.24 um, with its supply pins on M6 (62 a rail). The top adds
+M7 straps at 4.32 um pitch over the partitions and an M8 and M9 mesh. The
+block is fed at an assumed flip-chip bump array of 20 um pitch with 10 um
+bumps, VDD and VSS in alternate columns, centred on the die. At 30 um the
+drop was 3.0% on VDD and 3.55% on VSS at placement, so 20 um was chosen.
+The 3% static limit is shared as 1% within the partition and 2% within the
+top.

@@ -1,0 +1,39 @@
+.. ====================================================================
+.. runs.rst  table of the runs
+.. ====================================================================
+
+=====================
+Mollymawk-RTMR Runs
+=====================
+
+1 Table
+=======
+
+Every run that reached a stage is listed below. Slack is at SS for setup
+and at FF for hold (hold at placement is with ideal clocks). Overflow is
+global-route overflow, and DRC counts the router's violations and the
+sign-off deck's markers beyond those of stock blocks. Area is standard-cell
+area without fill and taps. A record of each run that decided something
+is kept beside this table.
+
+====== ======= ================ ========= ========= ======== ========= ====== ============ ========
+Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Area (um2)   Record
+====== ======= ================ ========= ========= ======== ========= ====== ============ ========
+01     rxport  synthesis, N=18  +5 est.   0         n/a      n/a       n/a    3,321        01
+01     rxport  synthesis, N=16  +7 est.   0         n/a      n/a       n/a    3,227        01
+01     rtmr    synthesis        +1 est.   0         n/a      n/a       n/a    2,083        01
+02     rxport  placement, N=18  +18.1     0         +11.0    0         n/a    3,517        02
+02     rtmr    placement        -10.1     -42.8     +11.8    n/a       n/a    1,445        02
+02b    rxport  placement, N=18  +60.3     0         +17.9    0         n/a    3,517        02
+02b    rtmr    placement        +10.4     0         +50.3    n/a       n/a    1,445        02
+05a    rxport  GDS, N=18        +75.2     0         +11.1    0         0      3,548        05
+05a    rtmr    GDS              +64.4     0         +13.4    0         0      1,506        05
+05b    rxport  GDS, N=16        +86.9     0         +10.9    0         0      3,427        05
+05b    rtmr    GDS              +28.3     0         +15.2    0         0      1,489        05
+05c    rxport  GDS, grid fix    +79.9     0         +9.3     0         0      3,427        05
+05c    rtmr    GDS              +46.0     0         +14.3    0         0      1,488        05
+====== ======= ================ ========= ========= ======== ========= ====== ============ ========
+
+Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
+report with extracted parasitics. The sign-off figures of run 05c are in
+record 06.
