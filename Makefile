@@ -95,7 +95,7 @@ signoff-early-$(1): $(BUILD)/$(1)/synth.v
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --early $$$$input
 
 function-$(1):
-	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function_$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 

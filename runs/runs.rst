@@ -32,8 +32,10 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 05b    rtmr    GDS              +28.3     0         +15.2    0         0      1,489        05
 05c    rxport  GDS, grid fix    +79.9     0         +9.3     0         0      3,427        05
 05c    rtmr    GDS              +46.0     0         +14.3    0         0      1,488        05
+06     rxport  sign-off         +84.0     0         +10.0    0         0      3,427        06
+06     rtmr    sign-off         +51.3     0         +14.2    0         0      1,488        06
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
-report with extracted parasitics. The sign-off figures of run 05c are in
-record 06.
+report with extracted parasitics. Run 06 is sign-off's reading of the
+layouts of run 05c.
