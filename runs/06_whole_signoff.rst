@@ -69,8 +69,7 @@ A netlist starts from random state, so ``rx_locked`` can read high in the
 first cycle, before reset has acted. The testbench's lock-time monitor
 took that as a lock. The monitor now judges a lock only after the first
 reset has acted, and the gate-level check was run again on its own
-(``--only gatesim``): the top passed all 24 items, and the partition's
-result is given in the README.
+(``--only gatesim``): both levels then passed all 24 items.
 
 The record check failed at both levels only because the pending list
 still held its row when the run started. The recorded figures are now in

@@ -28,8 +28,8 @@ The status of each item is listed below.
 | RTL of both levels, reference model, testbench | complete; 12 testbench runs pass in Verilator in about 35 s |
 | `ALIGN_CANDIDATES` | 16, set from the synthesis counts (run 01) |
 | Synthesis, placement, clock trees, routing, GDS, views | done at both levels, no overflow, no router or DRC violation |
-| Whole sign-off, `rxport` | 26 checks pass; gate-level simulation failed on a testbench fault, since fixed (run 06) |
-| Sign-off, `rtmr` (all but mutants and levels) | 26 checks pass; gate-level simulation failed on the same fault and passes since (run 06) |
+| Whole sign-off, `rxport` | 26 checks pass; gate-level simulation failed on a testbench fault and passes since (24 of 24, run 06); a new whole run is still to be made |
+| Sign-off, `rtmr` (all but mutants and levels) | 26 checks pass; gate-level simulation failed on the same fault and passes since (24 of 24, run 06) |
 | Mutants | `rxport` 27 of 30 and 17 of 20 (pass); `rtmr` 25 of 30 and 13 of 20 (open) |
 | Project checks (flat timing, hold buffers, SLVT, utilization, IR sum, scan shift, four-state) | all pass (`make check-own`) |
 | RTL freeze | not declared |
