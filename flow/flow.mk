@@ -14,7 +14,7 @@ PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
         final-$(level) gds-$(level) netlist-$(level) spef-$(level) sdc-$(level) views-$(level) \
         handoff-$(level) clocks-$(level) image-$(level) power-$(level) check-floorplan-$(level))
-.PHONY: lef-rxport liberty-rxport
+.PHONY: lef-rxport liberty-rxport eco-readiness
 
 # layout_run(level, script, log, extra environment)
 define layout_run
@@ -117,6 +117,14 @@ clocks-$(1): $(BUILD)/$(1)/6_final.odb scripts/clock_report.tcl flow/common/cloc
 	@cat $(BUILD)/$(1)/6_final_clocks.rpt
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
+
+# Revision B work counted on the routed A database, one corner a session
+eco-readiness: $(foreach level,$(LEVELS),$(foreach corner,ss ff,$(BUILD)/$(level)/eco_readiness_$(corner).rpt))
+	@cat $^
+
+$(BUILD)/%/eco_readiness_ss.rpt $(BUILD)/%/eco_readiness_ff.rpt: $(BUILD)/%/6_final.odb scripts/eco_readiness.tcl flow/%/eco.tcl
+	$(call layout_run,$*,scripts/eco_readiness.tcl,eco_readiness_ss,FLOW_CORNER=ss)
+	$(call layout_run,$*,scripts/eco_readiness.tcl,eco_readiness_ff,FLOW_CORNER=ff)
 views-rxport: lef-rxport liberty-rxport
 
 # --------------------------------------------------------------------
