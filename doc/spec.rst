@@ -265,6 +265,17 @@ for two cycles and closes the open block with two forced parity
 characters before the new start. Where the open block has already sent
 its first parity character, only the second is sent, forced.
 
+The regenerator takes every ``GAP`` after a start character into the
+block, however many there are, and then counts 60 data characters. A block
+with more than three gaps, which the checker has already failed on its
+structure, is therefore framed four or more characters later than the
+checker framed it. Its first parity character then sits at position
+gaps + 61 after the start, and its parity is forced only where that
+character carries a mark (four gaps, where it falls on the checker's
+second parity character). With five or more gaps the mark falls on data,
+and the block leaves with clean parity over what was sent. A sink still
+fails it on its structure.
+
 4.4 Transmit Output
 -------------------
 
@@ -307,12 +318,16 @@ lane is clock-gated while its lane sends data.
 
 Five snoops follow the I2C traffic of the DDC of inputs 0 to 3 and of the
 output (``ddc_scl[4:0]``, ``ddc_sda[4:0]``). Each samples SCL and SDA
-through two-flop synchronizers on ``clk_hk``. It follows START, repeated
-START, STOP, address, acknowledge and data bytes at up to 1 MHz. For the
-SCDC address (0x54, write 0xA8, read 0xA9) it keeps the register offset,
-which increments after each data byte, and captures every data byte
-written or read at offsets 0x31, 0x41 and 0x42. A byte without an
-acknowledge is still captured. A byte is captured at its ninth clock.
+through two-flop synchronizers on ``clk_hk``, followed by a majority of
+three samples on each line, so a spike shorter than one ``clk_hk`` cycle
+(10 ns) is ignored. SDA is taken two samples later than SCL, so that a
+data change at the falling edge of SCL is never read as START or STOP.
+Each snoop follows START, repeated START, STOP, address, acknowledge and
+data bytes at up to 1 MHz. For the SCDC address (0x54, write 0xA8, read
+0xA9) it keeps the register offset, which increments after each data byte,
+and captures every data byte written or read at offsets 0x31, 0x41 and
+0x42. A byte without an acknowledge is still captured. A byte is captured
+at its ninth clock.
 
 4.7 Vendor Target
 -----------------

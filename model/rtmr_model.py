@@ -489,11 +489,14 @@ def elastic(stream, decisions):
 
 
 def move_marks(stream):
-    """Move each failed-block mark onto the first parity character."""
+    """Copy each failed-block mark onto the first parity character.
+
+    The second parity character keeps its mark, which decides the forcing
+    of a block that the regenerator frames later than the checker did.
+    """
     moved = [list(entry) for entry in stream]
-    for index, entry in enumerate(moved):
-        if entry[1]:
-            entry[1] = False
+    for index in range(1, len(moved)):
+        if stream[index][1]:
             moved[index - 1][1] = True
     return [tuple(entry) for entry in moved]
 
