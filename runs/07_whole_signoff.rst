@@ -28,10 +28,74 @@ mutants     25 of 30 caught (at least 85%), 13 of 20 (at least     Testbench mis
             70%)
 =========== ====================================================== =========================================
 
-Every other check of the top passed. Short excerpts of both reports are
-kept in ``runs/excerpts/`` (``scripts/report_excerpt.py``).
+Every other check of the top passed.
 
-2 Flat Setup
+2 Testbench and Final Runs
+==========================
+
+The top's mutant survivors were answered with better tests, written from
+the specification and without a run added. Each survivor was first run
+alone on a rebuilt mutated testbench and seen to fail. The changes and
+the mutants that they catch are listed below.
+
+============== =========================================================== ===========================
+Run            Added stimulus and check                                    Caught
+============== =========================================================== ===========================
+irq            Three ports start after reset at chosen offsets, six lanes  #2, #28, #102, #107
+               with an invalid gap header; every lane must lock within 0
+               to 12 words after its first clean block
+reset_hk       Spikes on all four input channels, two channels at odd SCL  #5, #108
+               periods; the snoop registers must read what was written
+failed_blocks  Two blocks a lane merged into the next (four and five       #103, #106
+               gaps) on ports 1 to 3; forced and clean parity checked
+               exactly
+reset_core     The second core reset lands with a block start held in the  #105
+               buffer's read register; only gaps may precede the first
+               super-block start
+============== =========================================================== ===========================
+
+The tests exposed two holes and one disagreement in the documents, which
+were fixed: the specification now states how the regenerator frames a
+block with more than three gaps and the snoop's three-sample spike
+filter, and the reference model now keeps the mark on the second parity
+character, as the specification says. No design fault was found. Three
+survivors are left, listed below.
+
+====== ============================================================ =========================================
+Mutant Change                                                        Reason it survives
+====== ============================================================ =========================================
+#19    Configuration crossing captures one ``clk_core`` cycle late   No cycle-exact latency is specified for
+                                                                     the crossing, and the held word is the
+                                                                     same in both cycles
+#21    Scan-mode reset bypass, inverted select stuck at 1            With ``scan_mode`` high the output is
+                                                                     ``rst_in_n`` or stage 2, and stage 2 is
+                                                                     clear whenever ``rst_in_n`` is low
+#97    One aligner candidate's ``block_last`` loses its reset        The register is cleared by the second
+                                                                     reset edge, and every reset lasts longer
+====== ============================================================ =========================================
+
+The last two are argued, not proved. With the new testbench (commit
+64b005f) both levels were run whole again with ``--record``. Both gave
+SIGNOFF PASS, and the top's recorded power now includes its partitions.
+
+================================ ================== ==================
+Figure                           rxport             rtmr
+================================ ================== ==================
+Verdict                          PASS, 27 checks    PASS, 29 checks
+Mutants, all                     27 of 30 (90%)     28 of 30 (93%)
+Mutants, control                 18 of 20 (90%)     19 of 20 (95%)
+Coverage, lines / branches       100% / 100%        99.3% / 98.6%
+Setup slack, SS                  +84.0 ps           +51.3 ps
+Hold slack, FF                   +10.0 ps           +14.2 ps
+Static drop VDD / VSS            0.61 / 0.67%       1.25 / 1.24%
+Power, workload                  37.9 mW            191.0 mW (whole)
+================================ ================== ==================
+
+Short excerpts of both reports are kept in ``runs/excerpts/``
+(``scripts/report_excerpt.py``). A clean copy of commit 64b005f passed
+the CI steps (11 passed, 0 failed, about 32 minutes).
+
+3 Flat Setup
 ============
 
 The project's flat timing check (``make check-flat-timing``) had only
@@ -74,7 +138,7 @@ The top's registers arrive about 19 ps after the partitions' on average,
 which follows from balancing the top against the partition's slow view
 (400.7 ps at its pins). No change was made.
 
-3 Revision B Count
+4 Revision B Count
 ==================
 
 ``make eco-readiness`` counts on each routed database what the B ECO will

@@ -34,8 +34,10 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 05c    rtmr    GDS              +46.0     0         +14.3    0         0      1,488        05
 06     rxport  sign-off         +84.0     0         +10.0    0         0      3,427        06
 06     rtmr    sign-off         +51.3     0         +14.2    0         0      1,488        06
+07     rxport  sign-off, PASS   +84.0     0         +10.0    0         0      3,427        07
+07     rtmr    sign-off, PASS   +51.3     0         +14.2    0         0      1,488        07
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
-report with extracted parasitics. Run 06 is sign-off's reading of the
-layouts of run 05c.
+report with extracted parasitics. Runs 06 and 07 are sign-off's reading
+of the layouts of run 05c, run 07 with the testbench of commit 64b005f.

@@ -10,7 +10,7 @@ rtmr,exceptions,9
 rtmr,hold_slack_ns,0.014162
 rtmr,max_delays_ns,11.7776
 rtmr,period_ns,0.8888
-rtmr,power_mw,39.2518
+rtmr,power_mw,191.028
 rtmr,setup_slack_ns,0.051336
 rtmr,synth_cells,8248
 rtmr,timed_endpoints,8492

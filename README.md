@@ -14,11 +14,12 @@ and the housekeeping logic. The design has about 101,000 placed cells and
 
 ## Status
 
-Revision A is routed at both levels, and every level reaches GDS. It is
-**not signed off**: the sign-off command does not yet give SIGNOFF PASS at
-either level. The open items are listed in `signoff/pending` with their
-figures, and summarized below. Revision B (the hold and transition ECO)
-has not been started.
+Revision A is routed at both levels and reaches GDS. The partition
+`rxport` and the top `rtmr` are both **signed off**: the whole sign-off
+run gave SIGNOFF PASS at each level, in every mode and corner (run 07),
+and flat timing across the hierarchy is met. The RTL is frozen. Revision
+B (the hold and transition ECO) has not been started; the work it will
+meet was counted on the A databases (run 07).
 
 The status of each item is listed below.
 
@@ -28,15 +29,39 @@ The status of each item is listed below.
 | RTL of both levels, reference model, testbench | complete; 12 testbench runs pass in Verilator in about 35 s |
 | `ALIGN_CANDIDATES` | 16, set from the synthesis counts (run 01) |
 | Synthesis, placement, clock trees, routing, GDS, views | done at both levels, no overflow, no router or DRC violation |
-| Whole sign-off, `rxport` | 26 checks pass; gate-level simulation failed on a testbench fault and passes since (24 of 24, run 06); a new whole run is still to be made |
-| Sign-off, `rtmr` (all but mutants and levels) | 26 checks pass; gate-level simulation failed on the same fault and passes since (24 of 24, run 06) |
-| Mutants | `rxport` 27 of 30 and 17 of 20 (pass); `rtmr` 25 of 30 and 13 of 20 (open) |
+| Whole sign-off, `rxport` | SIGNOFF PASS, 27 checks (run 07, excerpt in `runs/excerpts/rxport.txt`) |
+| Whole sign-off, `rtmr` | SIGNOFF PASS, 29 checks, levels included (run 07, excerpt in `runs/excerpts/rtmr.txt`) |
 | Project checks (flat timing, hold buffers, SLVT, utilization, IR sum, scan shift, four-state) | all pass (`make check-own`) |
-| RTL freeze | not declared |
-| Revision B ECO | not started; readiness estimated in run 05 |
+| RTL freeze | declared: `rtl/` as of commit 60af1e4, unchanged since |
+| Revision B ECO | not started; counted on the A databases (`make eco-readiness`, run 07) |
 
-Figures come from commit a668a31 (layouts) with the testbench of 0a28287. Each names the run that made it,
+The open items and known weaknesses are listed below.
+
+- Revision B is not started, so the design is not yet delivered.
+- Three mutants of the top's draw survive. The configuration crossing's
+  capture one `clk_core` cycle late (#19) is not caught, because the
+  specification gives the crossing no cycle-exact latency. Two others (#21,
+  the scan-mode reset bypass, and #97, a lost reset on one aligner
+  register) change no output by the argument in run 07, but no proof was
+  run for them.
+- The register files have a typical view only, so timing and power on
+  their paths are estimates.
+- The locked cell-count limits (40,000 and 28,000) are twice the
+  specification's estimates, so that check is looser than the
+  specification.
+
+Sign-off figures come from the whole runs of run 07 at commit 64b005f.
+The layouts in them were built at commit a668a31, and no input of the
+layout flow has changed since. Each figure names the run that made it,
 recorded under `runs/`.
+
+### RTL freeze
+
+The RTL is frozen at commit 60af1e4, the last change to `rtl/`. The runs
+of this pass called for no RTL change: every sign-off check of both levels
+passes on it, and the testbench's new checks found no design fault. From
+here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
 
 ## Targets and results
 
@@ -46,29 +71,32 @@ uncertainty, hold at SS and FF with 5 ps.
 
 | Target | Limit | rxport | rtmr | Run |
 |---|---|---|---|---|
-| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 ps | +51.3 ps | 06 |
-| Hold slack, FF | >= 0 | +10.0 ps | +14.2 ps | 06 |
+| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 ps | +51.3 ps | 07 |
+| Hold slack, FF | >= 0 | +10.0 ps | +14.2 ps | 07 |
 | Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +3.3 / +9.3 ps (flat) | | `check-own` |
-| Maximum transition | 160 ps | met (electrical) | met | 06 |
+| Maximum transition | 160 ps | met (electrical) | met | 07 |
 | Hold buffers | < 10% of cell area | 2.1% | 4.4% | `check-own` |
 | SLVT cells | <= 28% | 0% | 0% | `check-own` |
-| Static IR drop | 1% + 2%, 3% in all | 0.67% | 1.23% (sum 1.84%) | 06, `check-own` |
-| Link rate, 48 Gbps workload | >= 47.9 Gbps | 48.0 Gbps | | 06 |
+| Static IR drop | 1% + 2%, 3% in all | 0.67% | 1.25% (sum 1.90%) | 07, `check-own` |
+| Link rate, 48 Gbps workload | >= 47.9 Gbps | 48.0 Gbps | | 07 |
 | Latency at full rate | <= 16 cycles | 15 cycles | | testbench `latency` |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 99.3% / 98.6% | 06 |
-| Mutants, all / control | 85% / 70% | 90% / 85% | 83% / 65% | 06 |
-| Placed cells | about 94,000 | 22,684 each | 10,292 | 06 |
+| Coverage, lines / branches | >= 90% | 100% / 100% | 99.3% / 98.6% | 07 |
+| Mutants, all / control | 85% / 70% | 90% / 90% | 93% / 95% | 07 |
+| Placed cells | about 94,000 | 22,684 each | 10,292 | 07 |
 | Utilization at start | 54% / 52% | 56.9% | 51.0% | 02 |
+| Revision B: nets over 110 ps / hold endpoints failing at 10 ps | within 3% added, 2% moved | 5 / 0 | 0 / 0 | 07 |
 
 The flat timing, cell-share and summed-drop figures come from the
 project's checks on the same layouts; `make check-own` reruns them. Flat
-setup has only 3.3 ps in hand. Its worst path is not one that crosses the
-partition boundary (those have +80 ps or more), and the flat run takes the
-port budgets from the mean clock arrival over all registers, which differs
-from each level's own. The cause was not read yet. The partition
-and the top's own logic both came out under their cell estimates (20,361
-and 8,248 synthesized cells against 20,000 and 14,000), so the design has
-about 101,000 placed cells against about 94,000 planned. The SRAMs have a
+setup has 3.3 ps in hand, on the `tx_data` outputs. In the flat netlist
+the output budget counts from a partition register, since most registers
+sit in the partitions, and the launch and reference clock paths then share
+only the root, so the 5% derate acts on both whole trees. The top's own
+run gives the same outputs +96.4 ps. Paths that cross the partition
+boundary have +80 ps or more (run 07). The partition and the top's own
+logic both came out under their cell estimates (20,361 and 8,248
+synthesized cells against 20,000 and 14,000), so the design has about
+101,000 placed cells against about 94,000 planned. The SRAMs have a
 typical view only, so timing and power figures that rest on them are
 estimates.
 
