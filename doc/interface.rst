@@ -13,29 +13,29 @@ The top ``rtmr`` has the ports below. Ports of the core domain are timed
 from the mean clock arrival at the block's registers, so a PHY must get a
 clock balanced to that arrival. ``P`` is the port number 0 to 3.
 
-=================== ===== ====== ======== ==========================================
-Port                Dir   Width  Edge     Function
-=================== ===== ====== ======== ==========================================
-``clk_core``        in    1      north    core clock, 888.8 ps
-``clk_hk``          in    1      west     housekeeping clock, 10 ns
-``rst_core_n``      in    1      west     core reset, asynchronous, active low
-``rst_hk_n``        in    1      west     housekeeping reset, asynchronous, active low
-``rxP_data``        in    72     south    four lanes of 18 bits, lane n at 18n+17:18n
-``rxP_valid``       in    4      south    one valid a lane
-``rxP_locked``      out   4      south    lane aligned and locked
-``tx_data``         out   72     north    four output lanes
-``tx_ready``        in    1      north    PHY takes ``tx_data`` at the end of the next cycle
-``ddc_scl``         in    5      west     SCL of inputs 0 to 3 and of the output (4)
-``ddc_sda``         in    5      west     SDA of inputs 0 to 3 and of the output (4)
-``ddc_sda_oe``      out   1      west     pulls the output's SDA low when high
-``ctl_irq_n``       out   1      west     interrupt, active low
-``ctl_strap_addr``  in    1      west     target address 0x2A when low, 0x2B when high
-``ctl_strap_port``  in    2      west     reset value of ``PORT_SELECT``
-``scan_en``         in    1      west     scan shift enable
-``scan_mode``       in    1      west     scan mode, bypasses reset synchronizers
+=================== ===== ====== =========== ==========================================
+Port                Dir   Width  Edge        Function
+=================== ===== ====== =========== ==========================================
+``clk_core``        in    1      north       core clock, 888.8 ps
+``clk_hk``          in    1      west        housekeeping clock, 10 ns
+``rst_core_n``      in    1      west        core reset, asynchronous, active low
+``rst_hk_n``        in    1      west        housekeeping reset, asynchronous, active low
+``rxP_data``        in    72     south       four lanes of 18 bits, lane n at 18n+17:18n
+``rxP_valid``       in    4      south       one valid a lane
+``rxP_locked``      out   4      south       lane aligned and locked
+``tx_data``         out   72     north       four output lanes
+``tx_ready``        in    1      north       PHY takes ``tx_data`` at the end of the next cycle
+``ddc_scl``         in    5      west        SCL of inputs 0 to 3 and of the output (4)
+``ddc_sda``         in    5      west        SDA of inputs 0 to 3 and of the output (4)
+``ddc_sda_oe``      out   1      west        pulls the output's SDA low when high
+``ctl_irq_n``       out   1      west        interrupt, active low
+``ctl_strap_addr``  in    1      west        target address 0x2A when low, 0x2B when high
+``ctl_strap_port``  in    2      west        reset value of ``PORT_SELECT``
+``scan_en``         in    1      west        scan shift enable
+``scan_mode``       in    1      west        scan mode, bypasses reset synchronizers
 ``scan_in``         in    20     south/west  chains 0 to 15 under the partitions, 16 to 19 west
 ``scan_out``        out   20     south/west  as ``scan_in``
-=================== ===== ====== ======== ==========================================
+=================== ===== ====== =========== ==========================================
 
 The straps are static. They are read while ``rst_hk_n`` is low and must not
 change while the block runs.
@@ -46,26 +46,26 @@ change while the block runs.
 The partition ``rxport`` has the ports below. Every port is registered
 inside the partition.
 
-==================== ===== ====== ======== ==========================================
-Port                 Dir   Width  Edge     Function
-==================== ===== ====== ======== ==========================================
-``clk_core``         in    1      north    core clock
-``rst_core_n``       in    1      north    released core reset, synchronous, active low
-``rx_data``          in    72     south    four lanes from the PHY
-``rx_valid``         in    4      south    one valid a lane
-``rx_locked``        out   4      south    lane locked
-``scan_in``          in    4      south    scan chain inputs
-``scan_out``         out   4      south    scan chain outputs
-``scan_en``          in    1      north    scan shift enable
-``scan_mode``        in    1      north    scan mode
-``lane_char``        out   72     north    deskewed characters
-``lane_valid``       out   4      north    character valid, equal on the active lanes
-``lane_mark``        out   4      north    the character closes a failed block
-``cfg_three_lane``   in    1      north    lanes 0 to 2 only
-``stat_locked``      out   4      north    lane locked, as ``rx_locked``
-``stat_block_fail``  out   4      north    one-cycle pulse for each failed block of a lane
-``stat_deskew_error`` out  1      north    one-cycle pulse for each deskew failure
-==================== ===== ====== ======== ==========================================
+===================== ===== ====== ======== ==========================================
+Port                  Dir   Width  Edge     Function
+===================== ===== ====== ======== ==========================================
+``clk_core``          in    1      north    core clock
+``rst_core_n``        in    1      north    released core reset, synchronous, active low
+``rx_data``           in    72     south    four lanes from the PHY
+``rx_valid``          in    4      south    one valid a lane
+``rx_locked``         out   4      south    lane locked
+``scan_in``           in    4      south    scan chain inputs
+``scan_out``          out   4      south    scan chain outputs
+``scan_en``           in    1      north    scan shift enable
+``scan_mode``         in    1      north    scan mode
+``lane_char``         out   72     north    deskewed characters
+``lane_valid``        out   4      north    character valid, equal on the active lanes
+``lane_mark``         out   4      north    the character closes a failed block
+``cfg_three_lane``    in    1      north    lanes 0 to 2 only
+``stat_locked``       out   4      north    lane locked, as ``rx_locked``
+``stat_block_fail``   out   4      north    one-cycle pulse for each failed block of a lane
+``stat_deskew_error`` out   1      north    one-cycle pulse for each deskew failure
+===================== ===== ====== ======== ==========================================
 
 3 Registers
 ===========
@@ -126,10 +126,19 @@ Status read while a status event lands         The byte returns the value latche
 cycle an event lands
 Add or drop decision in the cycle of a port    A splice start takes no add or drop. The decision
 switch                                         is kept and taken at the next block start.
-Switch while a block is half sent              The open block is closed with two forced parity
-                                               characters, then the new port's ``SB_START`` follows.
-Two ``PORT_SELECT`` writes before the switch   The later value wins. The switch goes to the port
-                                               selected when its ``SB_START`` arrives.
+Switch while a block is half sent              The old port's block is sent to its end with its
+                                               own parity, then ``GAP`` characters until the new
+                                               port's next ``SB_START``.
+New port's ``SB_START`` while the old port's   It is not taken. The switch waits for the new
+block is still being sent                      port's next ``SB_START``.
+Switch away from a port that has stopped       The buffer underflows and restarts, the cut block
+inside a block                                 is completed with filler and forced parity, and
+                                               ``GAP`` characters follow until the new port's
+                                               ``SB_START``.
+Two ``PORT_SELECT`` writes before the switch   The later value wins. A return to the current port
+                                               before its block ends cancels the switch. Once the
+                                               old port's block has ended, the switch goes to the
+                                               port selected when its ``SB_START`` arrives.
 Vendor write while SCDC traffic runs on the    The bus carries one transaction at a time. The
 same channel                                   target answers only its own address and the snoop
                                                follows only 0xA8 and 0xA9, each judged at every
@@ -138,6 +147,6 @@ Two lock changes in consecutive cycles         Both set the one sticky lock-chan
                                                raises ``IRQ_STATUS`` [0] once. ``LOCK_P`` shows
                                                the final levels.
 Lock drop during deskew or while the port is   Deskew restarts, and the port's output stops until
-selected                                       the window closes again. Blocks that were cut
-                                               short reach the sink without parity.
+selected                                       the window closes again. A block that was cut
+                                               short is completed with filler and forced parity.
 ============================================== ===================================================

@@ -64,7 +64,7 @@ Name            Code    Use
 =============== ======= ===========================================
 ``SB_START``    0xE4    first character of a super block
 ``B_START``     0xB1    first character of blocks 1 to 3 of a super block
-``GAP``         0x72    fill character, only directly after a start
+``GAP``         0x72    fill character, directly after a start or between blocks
 =============== ======= ===========================================
 
 Any other code is invalid. The whole characters are therefore
@@ -215,11 +215,32 @@ The selector is a registered tree of two levels. Level 1 chooses between
 ports 0 and 1 and between ports 2 and 3, and level 2 between the two pairs.
 The select travels with the data through both levels.
 
-A new ``PORT_SELECT`` takes effect at the new port's next ``SB_START`` on
-lane 0. The old port's characters are forwarded up to that point and the
-new port's from it on. The first character of the new port is flagged as a
-splice. After a core reset the selector forwards nothing until the
-selected port's first ``SB_START``, which is flagged as a splice.
+A new ``PORT_SELECT`` is carried out in three steps, so that every block
+sent is complete and no block holds characters of two ports.
+
+1. The old port's characters are forwarded up to the end of its current
+   block, which is the cycle before its next start character on lane 0.
+2. From its next start character on, the old port is no longer forwarded.
+   In each cycle in which the new port's lane 0 is valid, the selector
+   writes ``GAP`` on every lane instead, so that the buffer fills at the
+   new port's rate.
+3. The new port's next ``SB_START`` on lane 0 is forwarded, flagged as a
+   splice, and the new port's characters follow.
+
+Where the old port's start and the new port's ``SB_START`` arrive in the
+same cycle, step 2 is empty. A new port's ``SB_START`` that arrives during
+step 1 is not taken, so the switch waits for the next one, at most one
+super block later. A change of ``PORT_SELECT`` during step 1 back to the
+current port cancels the switch. During step 2 the selector waits for the
+``SB_START`` of whichever port is then selected, the old one included. The
+lane mode of the old port stays in force until the splice.
+
+Where the old port has stopped, its block cannot end. The buffer then
+underflows and restarts (4.2), and the selector goes on to step 2. The
+regenerator completes the cut block as in 4.3.
+
+After a core reset the selector forwards nothing until the selected
+port's first ``SB_START``, which is flagged as a splice.
 
 4.2 Elastic Buffer
 ------------------
@@ -247,7 +268,8 @@ word out of the regenerator's loop. Where the fill is below 3 * ``ELASTIC_START`
 most one gap is added or dropped per block, on every lane at the same
 block start. The buffer absorbs a difference of up to 0.5% between the
 input character rate and the take rate. An overflow or underflow restarts
-the buffer and sets the ``ELASTIC_ERROR`` event.
+the buffer and sets the ``ELASTIC_ERROR`` event. A block that is open at
+the restart is completed by the regenerator (4.3).
 
 4.3 Parity Regenerator
 ----------------------
@@ -258,12 +280,27 @@ replaces the two parity characters with them. The remainder advances two
 symbols a cycle.
 
 The parity of a block is forced as in 2.4 when the block's first parity
-character carries a mark, and when the block holds characters of two
-ports. The latter happens at a splice: when a splice-flagged start
-character arrives while a block is open, the regenerator holds the take
-for two cycles and closes the open block with two forced parity
-characters before the new start. Where the open block has already sent
-its first parity character, only the second is sent, forced.
+character carries a mark.
+
+Every block sent is complete. Where the buffer cannot finish an open
+block, the regenerator completes it on the following takes with filler
+data characters (18'h10000) up to its 60th data character, followed by
+both parity characters, forced. The filler counts in the codeword, so the
+sink sees a block of normal length that fails its parity check. A block
+is completed so in three cases:
+
+- the buffer restarts after an overflow or underflow,
+- the buffer has no character for a take inside the block (the underflow
+  itself, whose take already carries the first filler character),
+- a start character flagged as a splice arrives while the block is open,
+  which the selector's switch sequence in 4.1 leaves only to a block that
+  the regenerator frames later than the source (more than three gaps).
+
+Characters from the buffer wait during completion. Between blocks the
+regenerator sends ``GAP`` in place of any character other than a start or
+a ``GAP``, so the output carries only whole blocks and ``GAP`` characters.
+Such characters reach the buffer only after a restart, when the write side
+begins inside a block.
 
 The regenerator takes every ``GAP`` after a start character into the
 block, however many there are, and then counts 60 data characters. A block
@@ -362,6 +399,20 @@ reset. An event is held as a sticky bit on the core side until a
 transfer that carries it is acknowledged, so two events a few cycles
 apart both arrive. The lock bits cross as levels through two-flop
 synchronizers.
+
+Both held words have no reset, so a reset of either domain never changes
+a word while the other domain may capture it. After a reset of the sending
+domain, the request is withdrawn and a new word is loaded only once the
+synchronized acknowledge is low and a hold-off has passed. The hold-off
+is one housekeeping cycle for configuration and 48 core cycles for
+status, each longer than three cycles of the receiving clock, which is
+the latest that a request already in its synchronizer can be captured.
+The receiving side therefore captures either the old word or the whole
+new one. A reset of the receiving side must last at least two of its
+clock cycles, which the reset synchronizer guarantees. After a
+one-cycle reset, a request still in the receiving synchronizer can be
+taken as new, and the status word is then captured about one
+housekeeping cycle after it changed.
 
 
 5 Latency

@@ -440,11 +440,37 @@ def deskew(lanes, active=4):
 # Selection, elastic buffer and parity regeneration
 # --------------------------------------------------------------------
 
-def splice(old, new, cut):
-    """Old port's characters up to cut, then the new port from its SB_START."""
-    start = [char for char, _ in new].index(CHAR_SB_START)
-    head = [(char, mark, False) for char, mark in old[:cut]]
-    return head + [(char, mark, index == 0) for index, (char, mark) in enumerate(new[start:])]
+def switch(old, new, request):
+    """Port switch of 4.1 at full rate, one character a cycle per port.
+
+    old and new are (char, mark) lists on one time base, and the switch is
+    requested in cycle request. The old port runs to the end of its block,
+    GAP fills at the new port's rate, and the new port's next SB_START
+    after that end is the splice.
+    """
+    end = request
+    while old[end][0] not in START_CHARS:
+        end += 1
+    start = end
+    while new[start][0] != CHAR_SB_START:
+        start += 1
+    head = [(char, mark, False) for char, mark in old[:end]]
+    fill = [(CHAR_GAP, False, False)] * (start - end)
+    tail = [(char, mark, index == 0) for index, (char, mark) in enumerate(new[start:])]
+    return head + fill + tail
+
+
+def trailing_gaps(block):
+    """Number of GAP characters after a block's second parity character."""
+    count = 0
+    while count < len(block) and block[len(block) - 1 - count] == CHAR_GAP:
+        count += 1
+    return count
+
+
+def block_length(stream):
+    """Length of the first block of a stream, from its start to its parity."""
+    return stream.index(CHAR_B_START, 1) if CHAR_B_START in stream[1:] else len(stream)
 
 
 def fill_decision(fill, start_words, margin):
@@ -501,16 +527,46 @@ def move_marks(stream):
     return [tuple(entry) for entry in moved]
 
 
+FILLER = data_char(0, 0)
+CUT = ("cut",)
+
+
 def regenerate(stream):
-    """Parity regeneration and forcing of 4.3 on the elastic output."""
+    """Parity regeneration, forcing and block completion of 4.3.
+
+    CUT in the stream stands for a buffer restart or an empty take inside
+    a block. An open block is then completed with filler and forced
+    parity, as it is before a splice start.
+    """
     out = []
     message = []
     state = "closed"
     data = 0
-    for char, mark, spliced in stream:
+
+    def complete():
+        nonlocal message, data
+        if state == "second":
+            out.append(parity_chars(force(rs_parity(message)))[1])
+            return
+        if state == "parity":
+            out.extend(parity_chars(force(rs_parity(message))))
+            return
+        while data < DATA_CHARS:
+            out.append(FILLER)
+            message += char_symbols(FILLER)
+            data += 1
+        out.extend(parity_chars(force(rs_parity(message))))
+
+    for entry in stream:
+        if entry == CUT:
+            if state != "closed":
+                complete()
+            state = "closed"
+            continue
+        char, mark, spliced = entry
         if char in START_CHARS:
             if spliced and state != "closed":
-                out += parity_chars(force(rs_parity(message)))
+                complete()
             out.append(char)
             message = char_symbols(char)
             state = "gaps"
@@ -538,7 +594,7 @@ def regenerate(stream):
             out.append(regenerated[1])
             state = "closed"
             continue
-        out.append(char)
+        out.append(CHAR_GAP)
     return out
 
 
@@ -792,18 +848,41 @@ def selftest(seed):
         else:
             expect(errors >= 1, "no deskew error at skew %d" % skew)
 
-    # splice, elastic and regeneration
+    # switch, elastic and regeneration
     other, _ = port_streams(rng, set())
-    old = [(char, False) for char in lanes[0]]
-    new = [(char, False) for char in other[0]]
-    spliced = splice(old, new, 100)
-    sent = regenerate(elastic(move_marks(spliced), {1: 1}))
+    old = [(char, False) for char in lanes[0] * 3]
+    new = [(char, False) for char in other[0] * 3]
+    old_starts = [index for index, (char, _) in enumerate(old) if char in START_CHARS]
+    new_starts = [index for index, (char, _) in enumerate(new) if char == CHAR_SB_START]
+    # the new port's SB_START lands at the old block's 50th character
+    shift = old_starts[1] + 50 - new_starts[0]
+    new = new[-shift:] + new[:-shift]
+    sent = regenerate(elastic(move_marks(switch(old, new, old_starts[1] + 10)), {}))
     blocks = split_blocks(sent)
-    first = blocks[1]
-    expect(first[-2:] == parity_chars(force(rs_parity(
-        [s for char in first[:-2] for s in char_symbols(char)]))), "splice close not forced")
-    expect(check_block(blocks[0]), "first block changed")
-    expect(all(check_block(block) for block in blocks[2:-1]), "blocks after the splice")
+    expect(all(check_block(block[:len(block) - trailing_gaps(block)]) for block in blocks[:2]),
+           "old blocks not complete at a switch")
+    expect(sent[old_starts[2]:old_starts[2] + 1] == [CHAR_GAP], "no fill after the old block")
+    expect(sent[:old_starts[2]] == [char for char, _ in old[:old_starts[2]]],
+           "SB_START inside the old block taken")
+    next_start = [index for index, (char, _) in enumerate(new) if char == CHAR_SB_START and index >= old_starts[2]][0]
+    expect(sent.index(CHAR_SB_START, old_starts[2]) == next_start, "switch not at the next SB_START")
+    expect(all(check_block(block[:len(block) - trailing_gaps(block)]) for block in blocks[2:-1]),
+           "blocks after the switch")
+    fill_chars = set(sent[old_starts[2]:sent.index(CHAR_SB_START, old_starts[2])])
+    expect(fill_chars == {CHAR_GAP}, "fill holds other characters")
+
+    # completion of a cut block
+    stream = [(char, False, False) for char in lanes[0]]
+    cut_stream = stream[:40] + [CUT] + stream[55:]
+    sent = regenerate(cut_stream)
+    first = sent[:block_length(lanes[0])]
+    codeword = [s for char in first for s in char_symbols(char)]
+    expect(first[:40] == lanes[0][:40] and first[40:-2] == [FILLER] * (len(first) - 42),
+           "cut block not completed with filler")
+    expect(first[-2:] == parity_chars(force(rs_parity(codeword[:-4]))), "cut block parity not forced")
+    expect(decode_two(codeword)[0] == "uncorrectable", "completed block decodes")
+    after = sent[len(first):]
+    expect(set(after[:after.index(CHAR_B_START)]) == {CHAR_GAP}, "characters between blocks not GAP")
 
     damaged_stream = list(lanes[0])
     damaged_stream[10] ^= 0x0001

@@ -2,9 +2,9 @@
 .. 02_first_placement.rst  first placement of both levels
 .. ====================================================================
 
-====================================
+======================================
 Run 02: First Placement of Both Levels
-====================================
+======================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. 04_reset_crossing.rst  reset bypass seen by the crossings check
 .. ====================================================================
 
-=========================================
+============================================
 Run 04: Reset Bypass and the Crossings Check
-=========================================
+============================================
 
 1 Failure
 =========

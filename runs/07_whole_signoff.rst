@@ -2,9 +2,9 @@
 .. 07_whole_signoff.rst  whole sign-off runs, flat setup, B readiness
 .. ====================================================================
 
-==============================================
+================================================
 Run 07: Whole Sign-off Runs and Revision B Count
-==============================================
+================================================
 
 1 Runs
 ======
