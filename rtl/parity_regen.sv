@@ -9,6 +9,7 @@ module parity_regen
     input  logic        clk,
     input  logic        rst_n,
     input  logic        clear,
+    input  logic        cut,
     input  logic        take,
     input  logic        char_ready,
     input  logic [1:0]  head_slot,
@@ -58,6 +59,7 @@ module parity_regen
     endfunction
 
     localparam logic [31:0] GAP_TERM = payload_term(CHAR_GAP[15:0]);
+    localparam logic [17:0] FILLER   = {HDR_DATA, 16'h0000};
 
     // ----------------------------------------------------------------
     // State
@@ -75,7 +77,7 @@ module parity_regen
     logic [31:0] remainder;
     logic        force_q;
     logic        insert_q;
-    logic        close_q;
+    logic        pad_q;
 
     // ----------------------------------------------------------------
     // Head decode
@@ -94,35 +96,40 @@ module parity_regen
     assign head_is_start = (head_char == CHAR_SB_START) || (head_char == CHAR_B_START);
     assign head_is_gap   = (head_char == CHAR_GAP);
     assign next_is_gap   = (next_char == CHAR_GAP);
-    assign block_open    = (phase == GAPS) || (phase == DATA) || (phase == PARITY1);
+    assign block_open    = (phase != IDLE);
 
     // ----------------------------------------------------------------
     // Kind of take
     // ----------------------------------------------------------------
+    // A block that the buffer cannot finish is completed here with
+    // filler and forced parity: after a restart, on a take with no
+    // character inside the block, and before a splice start that meets
+    // the block still open. Buffer characters wait meanwhile.
+    logic starve;
+    logic ready_live;
+    logic pad_on_cut;
+    logic do_pad;
     logic do_insert;
-    logic do_close_second;
     logic do_wait;
     logic live;
-    logic at_start;
-    logic do_close_first;
-    logic do_close_last;
     logic send_start;
     logic start_add;
     logic start_drop;
     logic drop_here;
     logic send_char;
 
-    assign do_insert       = insert_q;
-    assign do_close_second = !insert_q && close_q;
-    assign do_wait         = !insert_q && !close_q && !char_ready;
-    assign live            = !insert_q && !close_q && char_ready;
-    assign at_start        = live && head_is_start;
-    assign do_close_first  = at_start && head_splice && block_open;
-    assign do_close_last   = at_start && head_splice && (phase == PARITY2);
-    assign send_start      = at_start && !do_close_first && !do_close_last;
-    assign start_add       = send_start && !head_splice && add_pending;
-    assign start_drop      = send_start && !head_splice && !add_pending && drop_pending;
-    assign send_char       = live && !head_is_start;
+    assign starve     = !insert_q && !pad_q && !char_ready;
+    assign ready_live = !insert_q && !pad_q && char_ready;
+    assign pad_on_cut = cut && block_open;
+    assign do_pad     = pad_q || pad_on_cut || (starve && block_open) ||
+                        (ready_live && head_is_start && head_splice && block_open);
+    assign do_insert  = !do_pad && insert_q;
+    assign do_wait    = !do_pad && starve;
+    assign live       = !do_pad && ready_live;
+    assign send_start = live && head_is_start;
+    assign start_add  = send_start && !head_splice && add_pending;
+    assign start_drop = send_start && !head_splice && !add_pending && drop_pending;
+    assign send_char  = live && !head_is_start;
 
     // A gap is dropped by stepping over it while its start goes out, so
     // the gap must sit in the same read word. A start in slot 2 keeps
@@ -152,16 +159,20 @@ module parity_regen
     // ----------------------------------------------------------------
     always_comb begin
         out_char = head_char;
-        if (do_insert || do_wait) begin
+        if (do_pad) begin
+            case (phase)
+                PARITY1: out_char = forced_high;
+                PARITY2: out_char = forced_low;
+                default: out_char = FILLER;
+            endcase
+        end else if (do_insert || do_wait) begin
             out_char = CHAR_GAP;
-        end else if (do_close_second || do_close_last) begin
-            out_char = forced_low;
-        end else if (do_close_first) begin
-            out_char = forced_high;
         end else if (send_char && (phase == PARITY1)) begin
             out_char = parity_high;
         end else if (send_char && (phase == PARITY2)) begin
             out_char = parity_low;
+        end else if (send_char && (phase == IDLE) && !head_is_gap) begin
+            out_char = CHAR_GAP;
         end
     end
 
@@ -174,10 +185,11 @@ module parity_regen
     logic [31:0] remainder_next;
 
     assign message_step = send_start || do_insert ||
-                          (send_char && ((phase == GAPS) || (phase == DATA)));
+                          ((send_char || do_pad) && ((phase == GAPS) || (phase == DATA)));
     assign loop_term    = send_start ? 32'h0 : remainder_term(remainder);
 
-    assign input_term = do_insert ? GAP_TERM : payload_term(head_char[15:0]);
+    // The filler payload is zero, so its term is zero.
+    assign input_term = do_insert ? GAP_TERM : (payload_term(head_char[15:0]) & {32{!do_pad}});
 
     assign remainder_next = loop_term ^ input_term;
 
@@ -196,15 +208,32 @@ module parity_regen
             data_count <= 6'd0;
             force_q    <= 1'b0;
             insert_q   <= 1'b0;
-            close_q    <= 1'b0;
+            pad_q      <= 1'b0;
         end else if (take) begin
-            if (do_insert) begin
+            if (do_pad) begin
                 insert_q <= 1'b0;
-            end else if (do_close_second || do_close_last) begin
-                close_q <= 1'b0;
-                phase   <= IDLE;
-            end else if (do_close_first) begin
-                close_q <= 1'b1;
+                pad_q    <= (phase != PARITY2);
+                case (phase)
+                    GAPS: begin
+                        phase      <= DATA;
+                        data_count <= 6'd1;
+                    end
+                    DATA: begin
+                        if (data_count == 6'(DATA_CHARS - 1)) begin
+                            phase <= PARITY1;
+                        end else begin
+                            data_count <= data_count + 6'd1;
+                        end
+                    end
+                    PARITY1: begin
+                        phase <= PARITY2;
+                    end
+                    default: begin
+                        phase <= IDLE;
+                    end
+                endcase
+            end else if (do_insert) begin
+                insert_q <= 1'b0;
             end else if (send_start) begin
                 phase      <= GAPS;
                 data_count <= 6'd0;
@@ -237,6 +266,9 @@ module parity_regen
                     end
                 endcase
             end
+        end else if (pad_on_cut) begin
+            insert_q <= 1'b0;
+            pad_q    <= 1'b1;
         end
     end
 
@@ -252,7 +284,7 @@ module parity_regen
         end
     end
 
-    assign need_char   = take && do_wait;
+    assign need_char   = take && starve;
     assign add_done    = take && start_add;
     assign drop_done   = take && drop_here;
     assign splice_done = take && send_start && head_splice;

@@ -10,6 +10,7 @@ module port_select
 
     input  logic [1:0]           cfg_port_select,
     input  logic [3:0]           cfg_lane_mode,
+    input  logic                 abandon,
 
     input  logic [3:0][71:0]     lane_char,
     input  logic [3:0][3:0]      lane_valid,
@@ -28,10 +29,16 @@ module port_select
     // ----------------------------------------------------------------
     logic [1:0] current_port;
     logic       current_valid;
+    logic       filling;
     logic [3:0] super_start;
+    logic       old_start;
+    logic       pending;
+    logic       old_done;
     logic       switch_now;
+    logic       fill_now;
     logic [1:0] chosen_port;
     logic       chosen_valid;
+    logic [1:0] mode_port;
 
     always_comb begin
         for (int port = 0; port < 4; port++) begin
@@ -39,19 +46,33 @@ module port_select
         end
     end
 
-    assign switch_now   = (!current_valid || (cfg_port_select != current_port)) && super_start[cfg_port_select];
-    assign chosen_port  = (switch_now || !current_valid) ? cfg_port_select : current_port;
-    assign chosen_valid = current_valid || switch_now;
+    assign old_start = lane_valid[current_port][0] &&
+                       ((lane_char[current_port][17:0] == CHAR_SB_START) ||
+                        (lane_char[current_port][17:0] == CHAR_B_START));
 
-    assign select_three_lane = cfg_lane_mode[chosen_port];
+    // The old port runs to the end of its block, then GAP is written at
+    // the new port's rate until the new port's SB_START. A restart of
+    // the buffer ends the wait for a port that has stopped.
+    assign pending    = current_valid && !filling && (cfg_port_select != current_port);
+    assign old_done   = pending && (old_start || abandon);
+    assign switch_now = super_start[cfg_port_select] && (!current_valid || filling || old_done);
+    assign fill_now   = !switch_now && (filling || old_done);
+
+    assign chosen_port  = (switch_now || fill_now || !current_valid) ? cfg_port_select : current_port;
+    assign chosen_valid = (current_valid || switch_now) && !(fill_now && !lane_valid[cfg_port_select][0]);
+    assign mode_port    = fill_now ? current_port : chosen_port;
+
+    assign select_three_lane = cfg_lane_mode[mode_port];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             current_port  <= 2'd0;
             current_valid <= 1'b0;
+            filling       <= 1'b0;
         end else begin
-            current_port  <= chosen_port;
-            current_valid <= chosen_valid;
+            current_port  <= fill_now ? current_port : chosen_port;
+            current_valid <= current_valid || switch_now;
+            filling       <= fill_now;
         end
     end
 
@@ -69,6 +90,7 @@ module port_select
     logic [3:0]  pair_high_mark;
     logic        pair_select;
     logic        level1_splice;
+    logic        level1_fill;
     logic        level1_three_lane;
 
     always_ff @(posedge clk) begin
@@ -84,12 +106,14 @@ module port_select
             pair_high_valid   <= 4'h0;
             pair_select       <= 1'b0;
             level1_splice     <= 1'b0;
+            level1_fill       <= 1'b0;
             level1_three_lane <= 1'b0;
         end else begin
             pair_low_valid    <= chosen_valid ? lane_valid[{1'b0, chosen_port[0]}] : 4'h0;
             pair_high_valid   <= chosen_valid ? lane_valid[{1'b1, chosen_port[0]}] : 4'h0;
             pair_select       <= chosen_port[1];
             level1_splice     <= switch_now;
+            level1_fill       <= fill_now;
             level1_three_lane <= select_three_lane;
         end
     end
@@ -98,8 +122,13 @@ module port_select
     // Level 2
     // ----------------------------------------------------------------
     always_ff @(posedge clk) begin
-        out_char <= pair_select ? pair_high_char : pair_low_char;
-        out_mark <= pair_select ? pair_high_mark : pair_low_mark;
+        if (level1_fill) begin
+            out_char <= {4{CHAR_GAP}};
+            out_mark <= 4'h0;
+        end else begin
+            out_char <= pair_select ? pair_high_char : pair_low_char;
+            out_mark <= pair_select ? pair_high_mark : pair_low_mark;
+        end
     end
 
     always_ff @(posedge clk) begin

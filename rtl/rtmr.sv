@@ -163,6 +163,7 @@ module rtmr (
     // ================================================================
     // Port selector
     // ================================================================
+    logic        elastic_restart;
     logic [71:0] select_char;
     logic [3:0]  select_valid;
     logic [3:0]  select_mark;
@@ -175,6 +176,7 @@ module rtmr (
         .rst_n             (core_rst_n),
         .cfg_port_select   (cfg_port_select),
         .cfg_lane_mode     (cfg_lane_mode),
+        .abandon           (elastic_restart),
         .lane_char         (lane_char),
         .lane_valid        (lane_valid),
         .lane_mark         (lane_mark),
@@ -198,7 +200,6 @@ module rtmr (
     logic [5:0] read_address;
     logic [1:0] read_slot;
     logic       char_ready;
-    logic       elastic_restart;
     logic       add_pending;
     logic       drop_pending;
     logic       out_three_lane;
@@ -269,17 +270,22 @@ module rtmr (
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         logic        lane_clk;
         logic        lane_clear;
+        logic        regen_clear;
         logic        lane_enable;
         logic [19:0] head;
         logic [17:0] next_char;
 
+        // A restart does not clear the regenerators, which complete the
+        // open block instead. Lane 3 is still cleared while it is idle.
         if (lane == 3) begin : g_gated
             assign lane_clk    = clk_lane3;
             assign lane_clear  = lane3_clear;
+            assign regen_clear = lane3_clear && !elastic_restart;
             assign lane_enable = lane3_enable;
         end else begin : g_free
             assign lane_clk    = clk_core;
             assign lane_clear  = elastic_restart;
+            assign regen_clear = 1'b0;
             assign lane_enable = 1'b1;
         end
 
@@ -306,7 +312,8 @@ module rtmr (
         parity_regen u_parity_regen (
             .clk          (lane_clk),
             .rst_n        (core_rst_n),
-            .clear        (lane_clear),
+            .clear        (regen_clear),
+            .cut          (elastic_restart),
             .take         (take),
             .char_ready   (char_ready),
             .head_slot    (read_slot),
