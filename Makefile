@@ -124,7 +124,8 @@ model:
 # hide the rest.
 CI_STEPS := model function-rxport function-rtmr synth-rxport place-rxport \
             equiv-rxport-placed views-rxport synth-rtmr \
-            signoff-early-rxport signoff-early-rtmr check-floorplan-rxport
+            signoff-early-rxport signoff-early-rtmr check-floorplan-rxport \
+            check-crossing-reset
 
 ci:
 	@mkdir -p $(BUILD)/ci

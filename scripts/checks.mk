@@ -13,7 +13,7 @@ IR_REPORT_rtmr   ?= $(BUILD)/signoff/rtmr/report.json
 CHECK_ENV = timeout $(CHECK_TIMEOUT) env CHECK_BUILD=$(BUILD) CHECK_THREADS=$(CHECK_THREADS)
 
 OWN_CHECKS := check-flat-timing check-cell-targets check-utilization check-ir \
-              check-scan-shift check-xprop
+              check-scan-shift check-xprop check-crossing-reset
 BAD_CASES  := $(addsuffix -bad,$(OWN_CHECKS))
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
@@ -188,3 +188,39 @@ check-own-bad:
 	done; \
 	echo "$$missed of $(words $(BAD_CASES)) bad inputs passed"; \
 	test $$missed -eq 0
+
+# --------------------------------------------------------------------
+# Resets against the crossings
+# --------------------------------------------------------------------
+# config_regs takes both resets from reset_sync, whose release follows
+# at least two edges of its clock, so shorter housekeeping resets are
+# not swept. With one-cycle resets the status capture can come within
+# two housekeeping cycles of a word change, as in run 08.
+CROSSING_RTL   = rtl/sync_2ff.sv rtl/cdc_handshake.sv rtl/config_regs.sv
+CROSSING_ARGS ?= +hk_reset_min=2
+
+# crossing_reset(output folder, RTL files)
+define crossing_reset
+	@mkdir -p $(1)
+	@$(CHECK_SIM) $(CHECK_SIM_TOP) tb_crossing_reset $(2) tb/unit/crossing_reset/tb_crossing_reset.sv \
+	    $(CROSSING_ARGS) > $(1)/crossing_reset.log 2>&1; status=$$?; \
+	{ grep -h '^crossing:\|^CROSSING' $(1)/crossing_reset.log; \
+	  [ $$status -eq 0 ] || echo "CROSSING FAIL exit status $$status ($(1)/crossing_reset.log)"; } \
+	    > $(1)/crossing_reset.rpt
+endef
+
+crossing_verdict = if grep -q '^CROSSING PASS' $(1)/crossing_reset.rpt && ! grep -q '^CROSSING FAIL' $(1)/crossing_reset.rpt; then \
+	    echo "PASS check-crossing-reset ($(1)/crossing_reset.rpt)"; \
+	else grep -h 'CROSSING FAIL' $(1)/crossing_reset.rpt; echo "FAIL check-crossing-reset ($(1)/crossing_reset.rpt)"; exit 1; fi
+
+check-crossing-reset:
+	$(call crossing_reset,$(CHECKS),$(CROSSING_RTL))
+	@$(call crossing_verdict,$(CHECKS))
+
+# A copy of the RTL whose held words are cleared by their own reset
+check-crossing-reset-bad:
+	@rm -rf $(CHECKS)/bad/crossing && mkdir -p $(CHECKS)/bad/crossing
+	@cp -r rtl $(CHECKS)/bad/crossing/rtl
+	patch -s -d $(CHECKS)/bad/crossing -p1 < tests/cases/crossing_word_reset.patch
+	$(call crossing_reset,$(CHECKS)/bad,$(addprefix $(CHECKS)/bad/crossing/,$(CROSSING_RTL)))
+	@$(call crossing_verdict,$(CHECKS)/bad)
