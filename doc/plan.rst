@@ -128,3 +128,10 @@ bumps, VDD and VSS in alternate columns, centred on the die. At 30 um the
 drop was 3.0% on VDD and 3.55% on VSS at placement, so 20 um was chosen.
 The 3% static limit is shared as 1% within the partition and 2% within the
 top.
+
+The top's sign-off drop is fed at the bumps, each taken as ten points
+along the M9 strap under it, and not over the whole straps. Each
+partition copy draws the power of the partition's own sign-off run at its
+supply pins, so the top's grid carries the whole current (about 152 mW of
+the 191 mW). The top's run must therefore follow a passing partition run,
+and the project's summed-drop check fails where a copy draws less.

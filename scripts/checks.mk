@@ -13,8 +13,8 @@ IR_REPORT_rtmr   ?= $(BUILD)/signoff/rtmr/report.json
 CHECK_ENV = timeout $(CHECK_TIMEOUT) env CHECK_BUILD=$(BUILD) CHECK_THREADS=$(CHECK_THREADS)
 
 OWN_CHECKS := check-flat-timing check-cell-targets check-utilization check-ir \
-              check-scan-shift check-xprop check-crossing-reset
-BAD_CASES  := $(addsuffix -bad,$(OWN_CHECKS))
+              check-scan-shift check-xprop check-crossing-reset check-bump-sources
+BAD_CASES  := $(addsuffix -bad,$(OWN_CHECKS)) check-ir-partition-bad
 
 .PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
 
@@ -84,11 +84,13 @@ check-utilization-bad:
 # --------------------------------------------------------------------
 # IR drop of both levels
 # --------------------------------------------------------------------
+# The top's drop analysis must also load every partition copy with the
+# power of the partition's own run.
 # ir_sum(output folder, extra options)
 define ir_sum
 	@mkdir -p $(1)
 	@if python3 scripts/ir_sum.py --report rxport=$(IR_REPORT_rxport) --report rtmr=$(IR_REPORT_rtmr) \
-	        $(2) --out $(1)/ir_sum.rpt > $(1)/ir_sum.log 2>&1; then \
+	        --block rxport $(2) --out $(1)/ir_sum.rpt > $(1)/ir_sum.log 2>&1; then \
 	    echo "PASS check-ir ($(1)/ir_sum.rpt)"; \
 	else cat $(1)/ir_sum.log | grep -h '^miss\|FAIL'; echo "FAIL check-ir ($(1)/ir_sum.rpt)"; exit 1; fi
 endef
@@ -96,10 +98,27 @@ endef
 check-ir:
 	$(call ir_sum,$(CHECKS))
 
+# Partition copies that draw nothing in the top's drop analysis
+check-ir-partition-bad: IR_REPORT_rxport = tests/cases/ir_partition_bad/rxport/report.json
+check-ir-partition-bad: IR_REPORT_rtmr = tests/cases/ir_partition_bad/rtmr/report.json
+check-ir-partition-bad:
+	$(call ir_sum,$(CHECKS)/bad/partition,--layout rxport=tests/cases/ir_bad/rxport.def --layout rtmr=tests/cases/ir_bad/rtmr.def)
+
 check-ir-bad: IR_REPORT_rxport = tests/cases/ir_bad/rxport_report.json
 check-ir-bad: IR_REPORT_rtmr = tests/cases/ir_bad/rtmr_report.json
 check-ir-bad:
 	$(call ir_sum,$(CHECKS)/bad,--layout rxport=tests/cases/ir_bad/rxport.def --layout rtmr=tests/cases/ir_bad/rtmr.def)
+
+# --------------------------------------------------------------------
+# Bump feed points of the top
+# --------------------------------------------------------------------
+# The top's IR drop is fed at the bump array, whose points are
+# generated from the routed die area. A die of another size fails.
+check-bump-sources:
+	@python3 scripts/bump_sources.py --def $(BUILD)/rtmr/6_final.def --out signoff/rtmr_bumps.toml --check
+
+check-bump-sources-bad:
+	@python3 scripts/bump_sources.py --def tests/cases/bump_sources_bad.def --out signoff/rtmr_bumps.toml --check
 
 # --------------------------------------------------------------------
 # Scan shift

@@ -67,11 +67,71 @@ def rail_drops(level, report_path, layout, misses):
     return drops
 
 
+def block_power_mw(level, report_path, misses):
+    """Power figure of a hardened block's own sign-off run."""
+    try:
+        figures = json.loads(report_path.read_text()).get("figures", {})
+    except (OSError, ValueError) as error:
+        misses.append(f"{level}: {report_path} can't be read ({error})")
+        return None
+    value = figures.get("power_mw")
+    if isinstance(value, dict):
+        value = value.get("value")
+    if not isinstance(value, (int, float)) or value <= 0:
+        misses.append(f"{level}: {report_path} gives no power_mw")
+        return None
+    return float(value)
+
+
+def drop_loads(top, report_path, block, power_mw, rails, misses, lines):
+    """Each copy of the block must load the top's drop analysis with its power.
+
+    The watts that the top's analysis gives each instance stand in its
+    script for each rail. A copy that draws less than its own run's power
+    leaves the top's grid with part of the real current.
+    """
+    folder = report_path.parent
+    table = folder / "power" / "instances.tsv"
+    try:
+        rows = [line.split("\t") for line in table.read_text().splitlines()[1:]]
+    except OSError as error:
+        misses.append(f"{top}: {table} can't be read ({error})")
+        return
+    copies = sorted(row[0] for row in rows if len(row) > 1 and row[1] == block)
+    if not copies:
+        misses.append(f"{top}: {table} holds no instance of {block}")
+        return
+    for rail in rails:
+        script = folder / "ir" / f"{rail}.tcl"
+        try:
+            text = script.read_text()
+        except OSError as error:
+            misses.append(f"{top}: {script} can't be read ({error})")
+            continue
+        match = re.search(r"^set ::so::watts \[list (.*)\]$", text, re.M)
+        if not match:
+            misses.append(f"{top}: {script} states no instance power")
+            continue
+        words = re.findall(r'"([^"]*)"', match.group(1))
+        watts = dict(zip(words[0::2], words[1::2]))
+        for copy in copies:
+            try:
+                drawn = 1000 * float(watts.get(copy, "nan"))
+            except ValueError:
+                drawn = float("nan")
+            lines.append(f"{top} {rail}: {copy} draws {drawn:.3f} mW, its own run {power_mw:.3f} mW")
+            if not drawn >= 0.99 * power_mw:
+                misses.append(f"{top} {rail}: {copy} draws {drawn:.3f} mW in the drop analysis, "
+                              f"its own run gives {power_mw:.3f} mW")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH", required=True)
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=PATH",
                         help="layout the report must be of (default build/LEVEL/6_final.def)")
+    parser.add_argument("--block", default=None, metavar="LEVEL",
+                        help="hardened block whose copies must load the other level's drop analysis")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -96,7 +156,17 @@ def main():
         if total > LIMIT_PCT:
             misses.append(f"{rail}: {total:.3f} % in all, more than {LIMIT_PCT} %")
 
-    for level, path in (entry.split("=", 1) for entry in args.report):
+    reports = dict(entry.split("=", 1) for entry in args.report)
+    if args.block:
+        if args.block not in reports:
+            misses.append(f"{args.block}: no report given for the block")
+        else:
+            power_mw = block_power_mw(args.block, Path(reports[args.block]), misses)
+            for level, path in reports.items():
+                if level != args.block and power_mw is not None:
+                    drop_loads(level, Path(path), args.block, power_mw, rails, misses, lines)
+
+    for level, path in reports.items():
         lines.append(f"report {level}: {path}")
     lines += [f"miss: {miss}" for miss in misses]
     lines.append(("FAIL" if misses else "PASS") + " ir sum")

@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # rtmr.toml  switch-retimer top sign-off configuration
 # ------------------------------------------------------------------
-include                     = "signoff/rtmr.limits.toml"
+include                     = ["signoff/rtmr.limits.toml", "signoff/rtmr_bumps.toml"]
 design                      = "design.json"
 
 [files]
