@@ -35,10 +35,10 @@ R3   Configuration crossed by a toggle. A core  serious   Whole-word request and
      during core reset was lost, and a                    NACK of writes while the core is in reset
      housekeeping reset could load defaults               (specification 4.8 and 6.2).
      mid-block or not at all.
-R4   One select drove both selector levels,     moderate  Select pipelined with the data, switch at  ``port_switch`` run
-     so a switch from input 0 to 3 passed one             the new port's super-block start, and the
-     character of input 2, and the spliced                open block closed with forced parity
-     block left with valid parity.                        (specification 4.1 and 4.3).
+R4   One select drove both selector levels,     moderate  Select pipelined with the data, and the    ``port_switch`` run
+     so a switch from input 0 to 3 passed one             switch made at the new port's super-block
+     character of input 2, and the spliced                start, so no block holds two ports (since
+     block left with valid parity.                        R10, after the old block has ended).
 R5   A locked lane could not unlock. After a    serious   The checker's block result feeds the       ``bit_slip`` run
      bit slip every block failed while                    aligner. Lock drops after four consecutive
      ``rx_locked`` stayed high, and only a core           failed blocks, the bank's gate reopens and
@@ -58,4 +58,20 @@ R8   The top strip at 52% came to 31.7 um,      serious   Strip height set by th
 R9   At 18 candidates the aligners fill the     serious   Regions sized by area: aligners in the     run 02, ``doc/img/rxport_place.png``
      partition's planned lower third, so a                lower 100 um or so, checkers and deskew
      fenced region cannot be legalized.                   above, SRAM pairs at the top.
+R10  A switch at the new port's super-block     serious   The old port runs to the end of its block, ``port_switch`` run
+     start cut the old block after about 50               then ``GAP`` fills at the new port's rate
+     characters and closed it with two forced             until the new port's next ``SB_START``. A
+     parity characters, so the sink got a short           block that the buffer cannot finish is
+     block. A port that had stopped left its              completed with filler and forced parity,
+     block without parity.                                and only ``GAP`` goes out between blocks
+                                                          (specification 4.1 to 4.3).
+R11  A reset of the sending domain alone could  serious   Held words have no reset, and after a      ``check-crossing-reset`` and its patched copy
+     change the held word while the other                 reset a new word waits for the withdrawn
+     domain captured it, giving a port select             acknowledge and a hold-off longer than
+     that nobody wrote.                                   three receiving cycles (specification
+                                                          4.8).
+R12  The top's IR analysis could leave out the  serious   Each partition copy draws its own run's    run 08, ``ir`` of ``rtmr``
+     partitions' current, about four fifths of            power at its supply pins in the top's drop
+     the total, so its grid would pass on a               analysis, which needs the partition's
+     fraction of the real load.                           whole run first (run 08).
 ==== ========================================== ========= ========================================== ==========================
