@@ -134,7 +134,10 @@ block is still being sent                      port's next ``SB_START``.
 Switch away from a port that has stopped       The buffer underflows and restarts, the cut block
 inside a block                                 is completed with filler and forced parity, and
                                                ``GAP`` characters follow until the new port's
-                                               ``SB_START``.
+                                               ``SB_START``. This holds whether the switch is
+                                               asked before or after the buffer runs dry.
+Switch to a port that sends nothing            The old port's block leaves whole, and ``GAP``
+                                               follows until the new port's first ``SB_START``.
 Two ``PORT_SELECT`` writes before the switch   The later value wins. A return to the current port
                                                before its block ends cancels the switch. Once the
                                                old port's block has ended, the switch goes to the

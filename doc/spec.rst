@@ -221,9 +221,10 @@ sent is complete and no block holds characters of two ports.
 1. The old port's characters are forwarded up to the end of its current
    block, which is the cycle before its next start character on lane 0.
 2. From its next start character on, the old port is no longer forwarded.
-   In each cycle in which the new port's lane 0 is valid, the selector
-   writes ``GAP`` on every lane instead, so that the buffer fills at the
-   new port's rate.
+   In each cycle in which the old port's lane 0 is valid, the selector
+   writes ``GAP`` on every lane instead. The buffer keeps the old port's
+   rate, and the old block's last word is written whatever the new port
+   sends.
 3. The new port's next ``SB_START`` on lane 0 is forwarded, flagged as a
    splice, and the new port's characters follow.
 
@@ -236,8 +237,10 @@ current port cancels the switch. During step 2 the selector waits for the
 lane mode of the old port stays in force until the splice.
 
 Where the old port has stopped, its block cannot end. The buffer then
-underflows and restarts (4.2), and the selector goes on to step 2. The
-regenerator completes the cut block as in 4.3.
+underflows and restarts (4.2), and the regenerator completes the cut
+block as in 4.3. A restart during step 1 ends it, and so does a switch
+requested after the old port has run the buffer dry with no character
+since. The new port's lane 0 valid then paces the ``GAP`` of step 2.
 
 After a core reset the selector forwards nothing until the selected
 port's first ``SB_START``, which is flagged as a splice.
@@ -286,8 +289,10 @@ Every block sent is complete. Where the buffer cannot finish an open
 block, the regenerator completes it on the following takes with filler
 data characters (18'h10000) up to its 60th data character, followed by
 both parity characters, forced. The filler counts in the codeword, so the
-sink sees a block of normal length that fails its parity check. A block
-is completed so in three cases:
+sink sees a block of normal length that fails its parity check. Where
+only the second parity character is missing, the block's data is whole,
+and the second parity character is sent as regenerated, forced only if
+the block is marked. A block is completed so in three cases:
 
 - the buffer restarts after an overflow or underflow,
 - the buffer has no character for a take inside the block (the underflow
@@ -299,8 +304,9 @@ is completed so in three cases:
 Characters from the buffer wait during completion. Between blocks the
 regenerator sends ``GAP`` in place of any character other than a start or
 a ``GAP``, so the output carries only whole blocks and ``GAP`` characters.
-Such characters reach the buffer only after a restart, when the write side
-begins inside a block.
+Such characters reach the buffer after a restart, when the write side
+begins inside a block, and as the tail of a block with more than three
+gaps.
 
 The regenerator takes every ``GAP`` after a start character into the
 block, however many there are, and then counts 60 data characters. A block

@@ -445,7 +445,7 @@ def switch(old, new, request):
 
     old and new are (char, mark) lists on one time base, and the switch is
     requested in cycle request. The old port runs to the end of its block,
-    GAP fills at the new port's rate, and the new port's next SB_START
+    GAP fills at the old port's rate, and the new port's next SB_START
     after that end is the splice.
     """
     end = request
@@ -542,11 +542,12 @@ def regenerate(stream):
     message = []
     state = "closed"
     data = 0
+    regenerated = []
 
     def complete():
         nonlocal message, data
         if state == "second":
-            out.append(parity_chars(force(rs_parity(message)))[1])
+            out.append(regenerated[1])
             return
         if state == "parity":
             out.extend(parity_chars(force(rs_parity(message))))
@@ -883,6 +884,9 @@ def selftest(seed):
     expect(decode_two(codeword)[0] == "uncorrectable", "completed block decodes")
     after = sent[len(first):]
     expect(set(after[:after.index(CHAR_B_START)]) == {CHAR_GAP}, "characters between blocks not GAP")
+    length = block_length(lanes[0])
+    sent = regenerate(stream[:length - 1] + [CUT] + stream[length:])
+    expect(sent[:length] == lanes[0][:length], "whole block cut before its last parity character changed")
 
     damaged_stream = list(lanes[0])
     damaged_stream[10] ^= 0x0001

@@ -147,12 +147,15 @@ module parity_regen
     logic [17:0] parity_high;
     logic [17:0] parity_low;
     logic [17:0] forced_high;
-    logic [17:0] forced_low;
+    logic [17:0] own_low;
 
     assign parity_high = {HDR_DATA, remainder[31:16] ^ (force_now ? FORCE_PATTERN[31:16] : 16'h0)};
     assign parity_low  = {HDR_DATA, remainder[15:0]  ^ (force_now ? FORCE_PATTERN[15:0]  : 16'h0)};
     assign forced_high = {HDR_DATA, remainder[31:16] ^ FORCE_PATTERN[31:16]};
-    assign forced_low  = {HDR_DATA, remainder[15:0]  ^ FORCE_PATTERN[15:0]};
+
+    // A block whose first parity character has gone out is whole, so its
+    // second keeps the block's own forcing decision.
+    assign own_low     = {HDR_DATA, remainder[15:0]  ^ (force_q ? FORCE_PATTERN[15:0] : 16'h0)};
 
     // ----------------------------------------------------------------
     // Output select
@@ -162,7 +165,7 @@ module parity_regen
         if (do_pad) begin
             case (phase)
                 PARITY1: out_char = forced_high;
-                PARITY2: out_char = forced_low;
+                PARITY2: out_char = own_low;
                 default: out_char = FILLER;
             endcase
         end else if (do_insert || do_wait) begin
@@ -226,7 +229,8 @@ module parity_regen
                         end
                     end
                     PARITY1: begin
-                        phase <= PARITY2;
+                        phase   <= PARITY2;
+                        force_q <= 1'b1;
                     end
                     default: begin
                         phase <= IDLE;

@@ -30,6 +30,7 @@ module port_select
     logic [1:0] current_port;
     logic       current_valid;
     logic       filling;
+    logic       stalled;
     logic [3:0] super_start;
     logic       old_start;
     logic       pending;
@@ -51,15 +52,27 @@ module port_select
                         (lane_char[current_port][17:0] == CHAR_B_START));
 
     // The old port runs to the end of its block, then GAP is written at
-    // the new port's rate until the new port's SB_START. A restart of
-    // the buffer ends the wait for a port that has stopped.
+    // the old port's rate until the new port's SB_START, which lets the
+    // old block's last word reach the buffer whatever the new port does.
+    // A port that has run the buffer dry since its last character
+    // (stalled) ends no block, so its wait ends at once and the new
+    // port paces the fill.
     assign pending    = current_valid && !filling && (cfg_port_select != current_port);
-    assign old_done   = pending && (old_start || abandon);
+    assign old_done   = pending && (old_start || abandon || stalled);
     assign switch_now = super_start[cfg_port_select] && (!current_valid || filling || old_done);
     assign fill_now   = !switch_now && (filling || old_done);
 
-    assign chosen_port  = (switch_now || fill_now || !current_valid) ? cfg_port_select : current_port;
-    assign chosen_valid = (current_valid || switch_now) && !(fill_now && !lane_valid[cfg_port_select][0]);
+    always_comb begin
+        if (switch_now || !current_valid) begin
+            chosen_port = cfg_port_select;
+        end else if (fill_now && (stalled || abandon)) begin
+            chosen_port = cfg_port_select;
+        end else begin
+            chosen_port = current_port;
+        end
+    end
+
+    assign chosen_valid = (current_valid || switch_now) && !(fill_now && !lane_valid[chosen_port][0]);
     assign mode_port    = fill_now ? current_port : chosen_port;
 
     assign select_three_lane = cfg_lane_mode[mode_port];
@@ -69,10 +82,13 @@ module port_select
             current_port  <= 2'd0;
             current_valid <= 1'b0;
             filling       <= 1'b0;
+            stalled       <= 1'b0;
         end else begin
             current_port  <= fill_now ? current_port : chosen_port;
             current_valid <= current_valid || switch_now;
             filling       <= fill_now;
+            stalled       <= !switch_now && current_valid &&
+                             (abandon || (stalled && !lane_valid[current_port][0]));
         end
     end
 
