@@ -32,6 +32,7 @@ module port_select
     logic       filling;
     logic       stalled;
     logic [3:0] super_start;
+    logic [3:0] block_start;
     logic       old_start;
     logic       pending;
     logic       old_done;
@@ -41,15 +42,16 @@ module port_select
     logic       chosen_valid;
     logic [1:0] mode_port;
 
+    // Each port's start is decoded before the port is chosen, so only a
+    // bit is selected on the path from the partition pins.
     always_comb begin
         for (int port = 0; port < 4; port++) begin
             super_start[port] = lane_valid[port][0] && (lane_char[port][17:0] == CHAR_SB_START);
+            block_start[port] = lane_valid[port][0] && (lane_char[port][17:0] == CHAR_B_START);
         end
     end
 
-    assign old_start = lane_valid[current_port][0] &&
-                       ((lane_char[current_port][17:0] == CHAR_SB_START) ||
-                        (lane_char[current_port][17:0] == CHAR_B_START));
+    assign old_start = super_start[current_port] || block_start[current_port];
 
     // The old port runs to the end of its block, then GAP is written at
     // the old port's rate until the new port's SB_START, which lets the
