@@ -58,7 +58,7 @@ R8   The top strip at 52% came to 31.7 um,      serious   Strip height set by th
 R9   At 18 candidates the aligners fill the     serious   Regions sized by area: aligners in the     run 02, ``doc/img/rxport_place.png``
      partition's planned lower third, so a                lower 100 um or so, checkers and deskew
      fenced region cannot be legalized.                   above, SRAM pairs at the top.
-R10  A switch at the new port's super-block     serious   The old port runs to the end of its block, ``port_switch`` run
+R10  A switch at the new port's super-block     serious   The old port runs to the end of its block, ``port_switch`` run, ``make model``
      start cut the old block after about 50               then ``GAP`` fills at the new port's rate
      characters and closed it with two forced             until the new port's next ``SB_START``. A
      parity characters, so the sink got a short           block that the buffer cannot finish is

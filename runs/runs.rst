@@ -36,8 +36,15 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 06     rtmr    sign-off         +51.3     0         +14.2    0         0      1,488        06
 07     rxport  sign-off, PASS   +84.0     0         +10.0    0         0      3,427        07
 07     rtmr    sign-off, PASS   +51.3     0         +14.2    0         0      1,488        07
+08     rxport  sign-off, PASS   +84.0     0         +10.0    0         0      3,427        08
+08     rtmr    placement        -13.1     n/a       +51.9    1         n/a    n/a          08
+08     rtmr    sign-off, PASS   +72.9     0         +13.2    0         0      1,538        08
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
 report with extracted parasitics. Runs 06 and 07 are sign-off's reading
 of the layouts of run 05c, run 07 with the testbench of commit 64b005f.
+Run 08 signs off the partition's rebuilt layout (the same DEF as run 05c)
+and the top's new layout of commit 52b26e0, with the testbench of commit
+c4345dd. Its placement row is the top of commit 3dee471, whose global
+route overflowed one gcell edge by one track.

@@ -2,19 +2,19 @@ name,figure,value
 rtmr,bench_cycles,12170
 rtmr,bench_latency_cycles,15
 rtmr,bench_link_gbps,48
-rtmr,cell_area_um2,1487.77
+rtmr,cell_area_um2,1537.52
 rtmr,core_area_um2,35250.9
 rtmr,die_area_um2,35668.5
-rtmr,excepted_endpoints,2442
+rtmr,excepted_endpoints,2448
 rtmr,exceptions,9
-rtmr,hold_slack_ns,0.014162
+rtmr,hold_slack_ns,0.013173
 rtmr,max_delays_ns,11.7776
 rtmr,period_ns,0.8888
-rtmr,power_mw,191.028
-rtmr,setup_slack_ns,0.051336
-rtmr,synth_cells,8248
-rtmr,timed_endpoints,8492
-rtmr,wire_length_um,56224.8
+rtmr,power_mw,191.106
+rtmr,setup_slack_ns,0.072901
+rtmr,synth_cells,8359
+rtmr,timed_endpoints,8504
+rtmr,wire_length_um,58865.5
 rxport,bench_cycles,12170
 rxport,bench_latency_cycles,15
 rxport,bench_link_gbps,48

@@ -7,7 +7,7 @@ four output lanes through elastic buffers and parity regenerators, so
 changing inputs never retrains a source. The receive-port partition
 `rxport` is hardened once and placed four times along the south edge, and
 the top `rtmr` holds the selector, the buffers, the output, link training
-and the housekeeping logic. The design has about 101,000 placed cells and
+and the housekeeping logic. The design has about 101,500 placed cells and
 20 SRAM macros.
 
 <img src="doc/img/rtmr_route.png" alt="Routed top with its four partitions" width="260">
@@ -16,52 +16,65 @@ and the housekeeping logic. The design has about 101,000 placed cells and
 
 Revision A is routed at both levels and reaches GDS. The partition
 `rxport` and the top `rtmr` are both **signed off**: the whole sign-off
-run gave SIGNOFF PASS at each level, in every mode and corner (run 07),
-and flat timing across the hierarchy is met. The RTL is frozen. Revision
-B (the hold and transition ECO) has not been started; the work it will
-meet was counted on the A databases (run 07).
+run gave SIGNOFF PASS at each level, in every mode and corner (run 08),
+and flat timing across the hierarchy is met. A second review of the plan
+changed the top's port switch, so that every block sent is complete, and
+moved the top's IR drop feed to the bumps (run 08). Revision B (the hold
+and transition ECO) has not been started; the work it will meet was
+counted on the A databases (run 08).
 
 The status of each item is listed below.
 
 | Item | State |
 |---|---|
-| Specification, interface, plan, review table | written (`doc/`) |
-| RTL of both levels, reference model, testbench | complete; 12 testbench runs pass in Verilator in about 35 s |
+| Specification, interface, plan, review table | written (`doc/`), review rows R1 to R12 |
+| RTL of both levels, reference model, testbench | complete; 12 testbench runs pass in Verilator in about 50 s |
 | `ALIGN_CANDIDATES` | 16, set from the synthesis counts (run 01) |
 | Synthesis, placement, clock trees, routing, GDS, views | done at both levels, no overflow, no router or DRC violation |
-| Whole sign-off, `rxport` | SIGNOFF PASS, 27 checks (run 07, excerpt in `runs/excerpts/rxport.txt`) |
-| Whole sign-off, `rtmr` | SIGNOFF PASS, 29 checks, levels included (run 07, excerpt in `runs/excerpts/rtmr.txt`) |
-| Project checks (flat timing, hold buffers, SLVT, utilization, IR sum, scan shift, four-state) | all pass (`make check-own`) |
-| RTL freeze | declared: `rtl/` as of commit 60af1e4, unchanged since |
-| Revision B ECO | not started; counted on the A databases (`make eco-readiness`, run 07) |
+| Whole sign-off, `rxport` | SIGNOFF PASS, 27 checks (run 08, excerpt in `runs/excerpts/rxport.txt`) |
+| Whole sign-off, `rtmr` | SIGNOFF PASS, 29 checks, levels included (run 08, excerpt in `runs/excerpts/rtmr.txt`) |
+| Project checks (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed) | all pass (`make check-own`), each fails its bad input (`make check-own-bad`) |
+| RTL freeze | declared at 60af1e4; the top's selector and regenerator changed after review (commits 8cceed8, 3dee471, 52b26e0) |
+| Revision B ECO | not started; counted on the A databases (`make eco-readiness`, run 08) |
 
 The open items and known weaknesses are listed below.
 
 - Revision B is not started, so the design is not yet delivered.
-- Three mutants of the top's draw survive. The configuration crossing's
-  capture one `clk_core` cycle late (#19) is not caught, because the
-  specification gives the crossing no cycle-exact latency. Two others (#21,
-  the scan-mode reset bypass, and #97, a lost reset on one aligner
-  register) change no output by the argument in run 07, but no proof was
-  run for them.
+- Mutants survive at both levels: three of each level's "all" draw and
+  three of each "control" draw (run 08, listed there with a reading).
+  Six in the partition's logic (#3, #5, #16, #92, #99, #102 of its draw)
+  are not yet answered by better tests. In the top's draw, #20 (the
+  configuration capture a cycle late) and #22 (the scan-mode reset
+  bypass) change no output by argument, and #96 (lane 3's second parity
+  forcing) shows only when the buffer runs dry between the two parity
+  characters of a marked block, which no run does.
+- The testbench misses two one-line faults of the new switch logic (run
+  08): a forced second parity character alone, and a fill after a stall
+  paced by the stopped port.
+- The crossings are safe against a reset of either domain only when the
+  receiving side's reset lasts two cycles, which the reset synchronizer
+  gives. A one-cycle housekeeping reset makes the status capture follow a
+  word change within one housekeeping cycle (run 08).
 - The register files have a typical view only, so timing and power on
   their paths are estimates.
 - The locked cell-count limits (40,000 and 28,000) are twice the
   specification's estimates, so that check is looser than the
   specification.
 
-Sign-off figures come from the whole runs of run 07 at commit 64b005f.
-The layouts in them were built at commit a668a31, and no input of the
-layout flow has changed since. Each figure names the run that made it,
-recorded under `runs/`.
+Sign-off figures come from the whole runs of run 08, on the layouts and
+testbench of commit c4345dd (the partition's layout is the same DEF as
+run 05c). Each figure names the run that made it, recorded under
+`runs/`.
 
 ### RTL freeze
 
-The RTL is frozen at commit 60af1e4, the last change to `rtl/`. The runs
-of this pass called for no RTL change: every sign-off check of both levels
-passes on it, and the testbench's new checks found no design fault. From
-here an RTL change needs a reason from a report, a review or a failing
-test, written in its commit message.
+The RTL was frozen at commit 60af1e4. Since then only the top's
+selector, regenerator and their wiring changed (commits 8cceed8, 3dee471
+and 52b26e0), for a review case in which a port switch cut a block short,
+two faults that the testbench then found, and a path that the change
+lengthened. Each commit message gives its reason. The partition's RTL is
+unchanged. An RTL change still needs a reason from a report, a review or
+a failing test, written in its commit message.
 
 ## Targets and results
 
@@ -71,32 +84,32 @@ uncertainty, hold at SS and FF with 5 ps.
 
 | Target | Limit | rxport | rtmr | Run |
 |---|---|---|---|---|
-| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 ps | +51.3 ps | 07 |
-| Hold slack, FF | >= 0 | +10.0 ps | +14.2 ps | 07 |
-| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +3.3 / +9.3 ps (flat) | | `check-own` |
-| Maximum transition | 160 ps | met (electrical) | met | 07 |
-| Hold buffers | < 10% of cell area | 2.1% | 4.4% | `check-own` |
-| SLVT cells | <= 28% | 0% | 0% | `check-own` |
-| Static IR drop | 1% + 2%, 3% in all | 0.67% | 1.25% (sum 1.90%) | 07, `check-own` |
-| Link rate, 48 Gbps workload | >= 47.9 Gbps | 48.0 Gbps | | 07 |
+| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 ps | +72.9 ps | 08 |
+| Hold slack, FF | >= 0 | +10.0 ps | +13.2 ps | 08 |
+| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +7.9 / +9.3 ps (flat) | | 08, `check-own` |
+| Maximum transition | 160 ps | met (electrical) | met | 08 |
+| Hold buffers | < 10% of cell area | 2.1% | 5.6% | 08, `check-own` |
+| SLVT cells | <= 28% | 0% | 0% | 08, `check-own` |
+| Static IR drop, top fed at the bumps | 1% + 2%, 3% in all | 0.67% | 1.55% (sum 2.21%) | 08, `check-own` |
+| Link rate, 48 Gbps workload | >= 47.9 Gbps | 48.0 Gbps | | 08 |
 | Latency at full rate | <= 16 cycles | 15 cycles | | testbench `latency` |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 99.3% / 98.6% | 07 |
-| Mutants, all / control | 85% / 70% | 90% / 90% | 93% / 95% | 07 |
-| Placed cells | about 94,000 | 22,684 each | 10,292 | 07 |
+| Coverage, lines / branches | >= 90% | 100% / 100% | 98.9% / 98.4% | 08 |
+| Mutants, all / control | 85% / 70% | 90% / 85% | 90% / 85% | 08 |
+| Placed cells | about 94,000 | 22,684 each | 10,804 | 08 |
 | Utilization at start | 54% / 52% | 56.9% | 51.0% | 02 |
-| Revision B: nets over 110 ps / hold endpoints failing at 10 ps | within 3% added, 2% moved | 5 / 0 | 0 / 0 | 07 |
+| Revision B: nets over 110 ps / hold endpoints failing at 10 ps | within 3% added, 2% moved | 5 / 0 | 2 / 0 | 08 |
 
 The flat timing, cell-share and summed-drop figures come from the
 project's checks on the same layouts; `make check-own` reruns them. Flat
-setup has 3.3 ps in hand, on the `tx_data` outputs. In the flat netlist
+setup has 7.9 ps in hand, on the `tx_data` outputs. In the flat netlist
 the output budget counts from a partition register, since most registers
 sit in the partitions, and the launch and reference clock paths then share
 only the root, so the 5% derate acts on both whole trees. The top's own
-run gives the same outputs +96.4 ps. Paths that cross the partition
-boundary have +80 ps or more (run 07). The partition and the top's own
-logic both came out under their cell estimates (20,361 and 8,248
-synthesized cells against 20,000 and 14,000), so the design has about
-101,000 placed cells against about 94,000 planned. The SRAMs have a
+run gave the same outputs +96.4 ps (run 07). Paths that cross the
+partition boundary have +74 ps or more (run 08). The partition and the
+top's own logic both came out under their cell estimates (20,357 and
+8,359 synthesized cells against 20,000 and 14,000), so the design has
+about 101,500 placed cells against about 94,000 planned. The SRAMs have a
 typical view only, so timing and power figures that rest on them are
 estimates.
 
@@ -108,8 +121,9 @@ The test command, which CI runs, is
 
 It runs the function checks of both levels (lock, design, testbench),
 synthesis, the flow through placement of the partition, the equivalence
-proof of the placed partition, the early sign-off of both levels and the
-floorplan check, and ends with a count of passed and failed steps.
+proof of the placed partition, the early sign-off of both levels, the
+floorplan check and the crossing reset check, and ends with a count of
+passed and failed steps.
 
 Other targets:
 
@@ -117,7 +131,8 @@ Other targets:
 |---|---|
 | `make synth` | both levels' netlists under `build/LEVEL/` |
 | `make handoff-rxport handoff-rtmr` | routed databases, GDS, netlists, SPEF, SDC, partition LEF and Liberty |
-| `make check-own` | the project's own checks (flat timing, hold buffers, SLVT, utilization, summed IR drop, scan shift, four-state reset) |
+| `make check-own` | the project's own checks (flat timing, hold buffers, SLVT, utilization, summed IR drop with the partitions' current, scan shift, four-state reset, crossing resets, bump feed points) |
+| `make check-own-bad` | each own check on its bad input, which it must fail |
 | `make signoff` | the whole sign-off of both levels, after rebuilding them |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
