@@ -137,35 +137,52 @@ hold +30.3 ps at SS and +9.3 ps at FF, the summed drop 2.08% (VDD) and
 ``make eco-readiness`` counts two nets over 110 ps in the new top (110.6
 and 110.0 ps) and no hold endpoint failing at 10 ps (worst +9.5 ps at FF).
 
-6 Open
-======
+6 Mutants
+=========
 
-The mutants that survived are listed below. The top's draw includes the
-partition's logic, so its list holds partition mutants too.
+The first whole runs (testbench of commit c4345dd) left three survivors
+in each draw at both levels. Better tests were then written for the
+partition's: ``failed_blocks`` now drops and regains the lock of lane 1 of
+port 0 at full rate and requires no extra block error, and
+``reset_core`` ends with a restart from idle after a core reset, in which
+lane 2 of port 0 must lock on the second block. Both levels were run
+whole again on the testbench of commit 6ef5d8b, with the results below.
 
-====== ======= ================================================== ============================================
-Level  Mutant  Change                                             Reading
-====== ======= ================================================== ============================================
-rxport #3      aligner window bit inverted into one candidate's   A lane locked at that offset would carry a
-               payload, lane 0                                    wrong bit; no run locks lane 0 there
-rxport #5      ``lane_valid`` loses its reset                     Not analysed
-rxport #16     window primed stuck at 1, lane 2                   Not analysed
-rxport #92     one candidate's ``in_block`` loses reset and       Not analysed
-               restart
-rxport #99     ``aligned_locked`` stuck at 1, lane 1              Not analysed
-rxport #102    offset bit inverted into one candidate's data,     Not analysed
-               lane 1
-rtmr   #12     deskew ``locked_last`` bit stuck at 1, port 0      A relock of lane 1 of port 0 would not
-                                                                  restart deskew; no run relocks it
-rtmr   #20     configuration capture takes ``acknowledge`` in     Captures the same held word a cycle later,
-               place of its complement                            as run 07's #19
-rtmr   #22     housekeeping reset bypass select stuck             Differs in scan mode only, as run 07's #21
-rtmr   #96     lane 3's ``force_q`` set outside the first parity  Differs only where the buffer runs dry
-               character                                          between the two parity characters of a
-                                                                  marked block, which no run does
-rtmr   #99     one candidate's ``block_last`` loses its reset     As run 07's #97
-rtmr   #110    window primed without a valid word, port 3 lane 0  Not analysed
-====== ======= ================================================== ============================================
+================================ ================== ==================
+Figure                           rxport             rtmr
+================================ ================== ==================
+Verdict                          PASS, 27 checks    PASS, 29 checks
+Mutants, all                     28 of 30 (93%)     27 of 30 (90%)
+Mutants, control                 20 of 20 (100%)    17 of 20 (85%)
+================================ ================== ==================
+
+Sign-off set the partition's control mutant #102 aside by its own rule,
+without proof, and drew another. The survivors left are listed below.
+
+====== ======= ============================================== ================================================
+Level  Mutant  Change                                         Reading
+====== ======= ============================================== ================================================
+rxport #3      aligner window bit inverted into candidate 5's Argued unseen: with 16 candidates, candidate 5
+               payload, lane 0                                of group 1 would test offset 21, so it is held
+                                                              idle for the whole group and its syndromes are
+                                                              cleared at the next start
+rxport #5      ``lane_valid`` loses its reset                 Seen only after a core reset shorter than a
+                                                              cycle, which ends the top's reset a cycle before
+                                                              the partition's; no run makes one
+rtmr   #12     deskew ``locked_last`` bit stuck at 1, port 0  A relock of lane 1 of port 0 would not restart
+                                                              deskew; the run that relocks it does not select
+                                                              port 0 until later
+rtmr   #20     configuration capture takes ``acknowledge`` in Captures the same held word a cycle later, as
+               place of its complement                        run 07's #19
+rtmr   #22     housekeeping reset bypass select stuck         Differs in scan mode only, as run 07's #21
+rtmr   #96     lane 3's ``force_q`` set outside the first     Differs only where the buffer runs dry between
+               parity character                               the two parity characters of a marked block,
+                                                              which no run does
+rtmr   #99     one candidate's ``block_last`` loses its       As run 07's #97
+               reset, port 3
+rtmr   #110    window primed without a valid word, port 3     Not analysed
+               lane 0
+====== ======= ============================================== ================================================
 
 The testbench also misses two one-line faults of the new logic (a forced
 second parity character alone, and a fill after a stall paced by the

@@ -45,6 +45,6 @@ Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
 report with extracted parasitics. Runs 06 and 07 are sign-off's reading
 of the layouts of run 05c, run 07 with the testbench of commit 64b005f.
 Run 08 signs off the partition's rebuilt layout (the same DEF as run 05c)
-and the top's new layout of commit 52b26e0, with the testbench of commit
-c4345dd. Its placement row is the top of commit 3dee471, whose global
+and the top's new layout of commit 52b26e0, first with the testbench of
+commit c4345dd and again with that of commit 6ef5d8b. Its placement row is the top of commit 3dee471, whose global
 route overflowed one gcell edge by one track.

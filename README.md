@@ -40,14 +40,14 @@ The status of each item is listed below.
 The open items and known weaknesses are listed below.
 
 - Revision B is not started, so the design is not yet delivered.
-- Mutants survive at both levels: three of each level's "all" draw and
-  three of each "control" draw (run 08, listed there with a reading).
-  Six in the partition's logic (#3, #5, #16, #92, #99, #102 of its draw)
-  are not yet answered by better tests. In the top's draw, #20 (the
-  configuration capture a cycle late) and #22 (the scan-mode reset
-  bypass) change no output by argument, and #96 (lane 3's second parity
-  forcing) shows only when the buffer runs dry between the two parity
-  characters of a marked block, which no run does.
+- Mutants survive at both levels (run 08, each listed there with a
+  reading). In the partition's draw #3 is argued unobservable and #5
+  shows only after a core reset shorter than a cycle. In the top's draw
+  #20 (the configuration capture a cycle late) and #22 (the scan-mode
+  reset bypass) change no output by argument, #96 (lane 3's second
+  parity forcing) shows only when the buffer runs dry between the two
+  parity characters of a marked block, and #12, #99 and #110 (partition
+  logic of ports 0 and 3) are not yet answered by better tests.
 - The testbench misses two one-line faults of the new switch logic (run
   08): a forced second parity character alone, and a fill after a stall
   paced by the stopped port.
@@ -61,9 +61,9 @@ The open items and known weaknesses are listed below.
   specification's estimates, so that check is looser than the
   specification.
 
-Sign-off figures come from the whole runs of run 08, on the layouts and
-testbench of commit c4345dd (the partition's layout is the same DEF as
-run 05c). Each figure names the run that made it, recorded under
+Sign-off figures come from the whole runs of run 08, on the layouts of
+commit 52b26e0 and the testbench of commit 6ef5d8b (the partition's
+layout is the same DEF as run 05c). Each figure names the run that made it, recorded under
 `runs/`.
 
 ### RTL freeze
@@ -94,7 +94,7 @@ uncertainty, hold at SS and FF with 5 ps.
 | Link rate, 48 Gbps workload | >= 47.9 Gbps | 48.0 Gbps | | 08 |
 | Latency at full rate | <= 16 cycles | 15 cycles | | testbench `latency` |
 | Coverage, lines / branches | >= 90% | 100% / 100% | 98.9% / 98.4% | 08 |
-| Mutants, all / control | 85% / 70% | 90% / 85% | 90% / 85% | 08 |
+| Mutants, all / control | 85% / 70% | 93% / 100% | 90% / 85% | 08 |
 | Placed cells | about 94,000 | 22,684 each | 10,804 | 08 |
 | Utilization at start | 54% / 52% | 56.9% | 51.0% | 02 |
 | Revision B: nets over 110 ps / hold endpoints failing at 10 ps | within 3% added, 2% moved | 5 / 0 | 2 / 0 | 08 |
