@@ -88,6 +88,36 @@ sets the height (30.16 um), and 52% of the strip's area gives about the
 same. The partition is taller than 185 um because its cells, with scan
 flops, came to 3,380 um2 at placement against 3,000.
 
+3.3 Frozen Outline
+------------------
+
+The outline was frozen at RTL freeze from the sizes of section 3.2, and
+the floorplan scripts now take it as fixed dimensions (``outline_height``
+of the partition, ``die_width`` and ``die_height`` of the top) instead of
+deriving it from the netlist. Each dimension was derived once as listed in
+the following table, with a core margin of 0.54 um on every side and
+heights rounded up to a row pair of 0.54 um.
+
+======================== ============================================== ============
+Dimension                Derivation                                     Frozen
+======================== ============================================== ============
+rxport width             set by the register files and lane quarters    34.02 um
+rxport core height       (3,174.3 + 408.6) um2 / 0.54 / 32.94 um        201.96 um
+rxport outline           34.02 x (201.96 + 1.08) um                     6,907 um2
+top core width           4 x 34.02 + 3 x 4.32 um                        149.04 um
+top partition zone       1.08 + 203.04 + 1.08 um                        205.20 um
+top strip                28.00 + 2 x 1.08 + 1.08 um, over the 28.76 um  31.32 um
+                         that 52% of the strip's cells would need
+top die                  150.12 x (205.20 + 31.32 + 1.08) um            35,669 um2
+======================== ============================================== ============
+
+The outline is a goal of both levels' sign-off (``die_area_um2`` at most
+6,910 um2 and 35,670 um2). A later netlist must fit the frozen outline.
+The floorplan stops when the partition's cells and register files need
+more than 56% of its core or the top's strip needs more than 54%, and the
+utilization check holds the routed layout to its target within 2 points
+below and 65% above.
+
 4 Floorplan
 ===========
 

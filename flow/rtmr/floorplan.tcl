@@ -50,21 +50,32 @@ set partition_height [microns [$partition_master getHeight]]
 set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
-# The die is as wide as the row of partitions. The strip above them is
-# as tall as the larger of the register file with its halos and the
-# height that holds the top's own cells at the target.
+# The die is frozen at the size that the first routed netlists took. The
+# row of partitions with its channels must fill the core's width, and the
+# strip above them takes the rest of the core's height. The strip must
+# still hold the register files with their halos and the top's own cells
+# at the target.
 set row_pair 0.54
-set core_width [expr {4 * $partition_width + 3 * $channel_width}]
-set strip_for_macros [expr {$sram_height + 2 * $sram_halo + $strip_spare}]
-set strip_for_area [expr {($cell_area + $macro_area) / $target_util / $core_width}]
-set strip_height [expr {ceil(max($strip_for_macros, $strip_for_area) / $row_pair) * $row_pair}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set row_width [expr {4 * $partition_width + 3 * $channel_width}]
 set zone_height [expr {$south_gap + $partition_height + $block_halo}]
 set zone_height [expr {ceil($zone_height / $row_pair) * $row_pair}]
-set core_height [expr {$zone_height + $strip_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, strip %.2f um (macros %.2f, area %.2f), die %.2f x %.2f um" \
-    $cell_area $macro_area $strip_height $strip_for_macros $strip_for_area $die_width $die_height]
+set strip_height [expr {round(($core_height - $zone_height) / $row_pair) * $row_pair}]
+set strip_for_macros [expr {$sram_height + 2 * $sram_halo + $strip_spare}]
+set start_util [expr {($cell_area + $macro_area) / ($core_width * $strip_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, strip %.2f um (macros %.2f), utilization %.1f %%, die %.2f x %.2f um" \
+    $cell_area $macro_area $strip_height $strip_for_macros [expr {100 * $start_util}] $die_width $die_height]
+if {abs($row_width - $core_width) > 0.001} {
+    error [format "floorplan: the partitions and channels take %.2f um of the %.2f um core" $row_width $core_width]
+}
+if {$strip_height < $strip_for_macros} {
+    error [format "floorplan: the strip of %.2f um cannot hold the register files (%.2f um)" $strip_height $strip_for_macros]
+}
+if {$start_util > $target_util + $util_tolerance} {
+    error [format "floorplan: the strip needs %.1f %% for its cells, over %.0f %%" \
+        [expr {100 * $start_util}] [expr {100 * ($target_util + $util_tolerance)}]]
+}
 
 set strap_offset_m9 [expr {[bump_origin $die_width] - $core_margin}]
 

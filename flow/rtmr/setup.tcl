@@ -23,6 +23,8 @@ set block_libs      [list \
 # ------------------------------------------------------------------
 
 set site            asap7sc7p5t
+set die_width       150.12
+set die_height      237.60
 set target_util     0.52
 set util_tolerance  0.02
 set util_limit      0.65

@@ -28,14 +28,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# The core stands a row pair inside the die, so the outer rails stay
-# inside the outline.
-set row_pair 0.54
+# The outline is frozen at the size that the first routed netlist took
+# at the target, so a later netlist must still fit it. The core stands
+# a row pair inside the die, so the outer rails stay inside the outline.
 set core_width [expr {$outline_width - 2 * $core_margin}]
-set core_height [expr {ceil(($cell_area + $macro_area) / $target_util / $core_width / $row_pair) * $row_pair}]
-set outline_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, outline %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $outline_width $outline_height]
+set core_height [expr {$outline_height - 2 * $core_margin}]
+set start_util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, outline %.2f x %.2f um, utilization %.1f %%" \
+    $cell_area $macro_area $core_width $core_height $outline_width $outline_height [expr {100 * $start_util}]]
+if {$start_util > $target_util + $util_tolerance} {
+    error [format "floorplan: the netlist needs %.1f %% of the frozen core, over %.0f %%" \
+        [expr {100 * $start_util}] [expr {100 * ($target_util + $util_tolerance)}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $outline_width $outline_height] \
     -core_area [list $core_margin $core_margin [expr {$outline_width - $core_margin}] [expr {$outline_height - $core_margin}]] \

@@ -24,6 +24,7 @@ set target_util     0.54
 set util_tolerance  0.02
 set util_limit      0.65
 set outline_width   34.02
+set outline_height  203.04
 set core_margin     0.54
 set sram_halo       1.08
 set block_halo      0
