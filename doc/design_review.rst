@@ -59,12 +59,13 @@ R9   At 18 candidates the aligners fill the     serious   Regions sized by area:
      partition's planned lower third, so a                lower 100 um or so, checkers and deskew
      fenced region cannot be legalized.                   above, SRAM pairs at the top.
 R10  A switch at the new port's super-block     serious   The old port runs to the end of its block, ``port_switch`` run, ``make model``
-     start cut the old block after about 50               then ``GAP`` fills at the new port's rate
-     characters and closed it with two forced             until the new port's next ``SB_START``. A
-     parity characters, so the sink got a short           block that the buffer cannot finish is
-     block. A port that had stopped left its              completed with filler and forced parity,
-     block without parity.                                and only ``GAP`` goes out between blocks
-                                                          (specification 4.1 to 4.3).
+     start cut the old block after about 50               then ``GAP`` fills at the old port's rate,
+     characters and closed it with two forced             or at the new port's once the old port has
+     parity characters, so the sink got a short           stalled, until the new port's next
+     block. A port that had stopped left its              ``SB_START``. A block that the buffer
+     block without parity.                                cannot finish is completed with filler and
+                                                          forced parity, and only ``GAP`` goes out
+                                                          between blocks (specification 4.1 to 4.3).
 R11  A reset of the sending domain alone could  serious   Held words have no reset, and after a      ``check-crossing-reset`` and its patched copy
      change the held word while the other                 reset a new word waits for the withdrawn
      domain captured it, giving a port select             acknowledge and a hold-off longer than
