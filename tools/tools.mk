@@ -9,6 +9,9 @@ EQUIVALENCE ?= eqcheck
 
 TOOL_THREADS ?= 4
 
+# Layout stamps hold the version, so a new release reruns the stages.
+LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null | head -1)
+
 # --------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------
