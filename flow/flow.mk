@@ -5,6 +5,7 @@
 LAYOUT_THREADS ?= 8
 VIEWER         ?= openroad
 VIEW_CORNERS   := ss tt ff
+LAYOUT_STAGES  := 2_floorplan 3_place 4_cts 5_route 6_final
 
 LAYOUT_COMMON  := flow/common/load.tcl flow/common/scan.tcl
 FLOORPLAN_DEPS  = $(LAYOUT_COMMON) flow/common/floorplan.tcl flow/common/pdn.tcl \
@@ -29,12 +30,22 @@ endef
 # --------------------------------------------------------------------
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/2_floorplan.odb: $(call FLOORPLAN_DEPS,$(level))))
 
-$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/synth.v
+# Each stage has a stamp of its inputs' content: its settings, scripts
+# and the DEF of the stage before, which is written in a fixed order.
+# A stage is redone when that content changes, never for a new date.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/2_floorplan.stamp: $(call FLOORPLAN_DEPS,$(level))))
+
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/synth.v FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(BUILD)/%/3_place.stamp: $(BUILD)/%/2_floorplan.def $(PLACE_DEPS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.stamp
 	$(call layout_run,$*,flow/common/floorplan.tcl,2_floorplan)
 
-$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.rpt: $(BUILD)/%/2_floorplan.odb $(PLACE_DEPS)
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def $(BUILD)/%/3_place.rpt: $(BUILD)/%/3_place.stamp
 	$(call layout_run,$*,flow/common/place.tcl,3_place)
 	@cat $(BUILD)/$*/3_place.rpt
 
@@ -46,18 +57,28 @@ FINAL_DEPS := $(LAYOUT_COMMON) flow/common/final.tcl flow/common/figures.tcl
 
 $(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/4_cts.odb $(BUILD)/$(level)/5_route.odb: flow/$(level)/clock.tcl))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/4_cts.stamp $(BUILD)/$(level)/5_route.stamp: flow/$(level)/clock.tcl))
+$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD)/$(level)/$(stage).stamp: flow/$(level)/setup.tcl)))
 
-$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/3_place.odb $(CTS_DEPS)
+$(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.def $(CTS_DEPS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.def $(ROUTE_DEPS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(BUILD)/%/6_final.stamp: $(BUILD)/%/5_route.def $(FINAL_DEPS) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.stamp
 	$(call layout_run,$*,flow/common/cts.tcl,4_cts,FLOW_CORNERS="ss ff")
 
-$(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def: $(BUILD)/%/4_cts.odb $(ROUTE_DEPS)
+$(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.stamp
 	$(call layout_run,$*,flow/common/route.tcl,5_route,FLOW_CORNERS="ss ff")
 
 $(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds))
 
 FINAL_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc $(foreach corner,$(VIEW_CORNERS),6_final_$(corner).spef)
-$(foreach file,$(FINAL_FILES),$(BUILD)/%/$(file)) &: $(BUILD)/%/5_route.odb $(FINAL_DEPS)
+$(foreach file,$(FINAL_FILES),$(BUILD)/%/$(file)) &: $(BUILD)/%/6_final.stamp
 	$(call layout_run,$*,flow/common/final.tcl,6_final,FLOW_CORNERS="ss ff")
 	@cat $(BUILD)/$*/6_final.rpt
 
@@ -89,8 +110,10 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/stream.py
 	    > $(BUILD)/$*/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*/6_final_gds.log; exit 1; }
 	@grep '^stream:' $(BUILD)/$*/6_final_gds.log | tail -5
 
-# The top places the partition by its abstract and timing views.
-$(BUILD)/rtmr/2_floorplan.odb: $(BUILD)/rxport/rxport.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxport/rxport_$(corner).lib)
+# The top places and times the partition by its abstract and timing
+# views at every stage.
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD)/rtmr/$(stage).stamp: $(BUILD)/rxport/rxport.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/rxport/rxport_$(corner).lib)))
 
 # --------------------------------------------------------------------
 # Hand-off views

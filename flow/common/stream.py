@@ -72,6 +72,9 @@ for cell in result.each_cell():
         print(f"stream: error, {cell.name} is not placed")
         errors += 1
 
-result.write(out_file)
+# No time stamp, so that the same layout always gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(out_file, options)
 print(f"stream: wrote {out_file}, {result.cells()} cells")
 sys.exit(1 if errors else 0)
