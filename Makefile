@@ -120,25 +120,38 @@ model:
 # --------------------------------------------------------------------
 # Continuous integration
 # --------------------------------------------------------------------
-# Each step runs in its own make call, so that one failure does not
-# hide the rest.
-CI_STEPS := model function-rxport function-rtmr synth-rxport place-rxport \
-            equiv-rxport-placed views-rxport synth-rtmr \
-            signoff-early-rxport signoff-early-rtmr check-floorplan-rxport \
-            check-crossing-reset
+# Three lanes run side by side at pinned thread counts: the function
+# checks of each level, and the partition's flow with the early runs.
+# Each step runs in its own make call, so that one failure does not hide
+# the rest, and the results are listed in a fixed order at the end.
+CI_LANES       := rtmr rxport flow
+CI_STEPS_rtmr   := function-rtmr
+CI_STEPS_rxport := function-rxport
+CI_STEPS_flow   := model synth-rxport place-rxport equiv-rxport-placed views-rxport synth-rtmr \
+                   signoff-early-rxport signoff-early-rtmr check-floorplan-rxport check-crossing-reset
+CI_ARGS_rtmr    := SIGNOFF_JOBS=8
+CI_ARGS_rxport  := SIGNOFF_JOBS=5
+CI_ARGS_flow    := SIGNOFF_JOBS=2 LAYOUT_THREADS=2 TOOL_THREADS=2 CHECK_THREADS=2
+CI_STEPS        := $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 ci:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@start=$$(date +%s); \
+	$(foreach lane,$(CI_LANES),( for step in $(CI_STEPS_$(lane)); do \
+	    begin=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step $(CI_ARGS_$(lane)) > $(BUILD)/ci/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	    echo "$$verdict $$step ($$(( $$(date +%s) - begin )) s)" > $(BUILD)/ci/$$step.result; \
+	done ) & ) \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=PASS; \
+	    if grep -q '^PASS' $(BUILD)/ci/$$step.result 2>/dev/null; then \
+	        passed=$$((passed + 1)); cat $(BUILD)/ci/$$step.result; \
 	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; \
-	        tail -40 $(BUILD)/ci/$$step.log; \
+	        failed=$$((failed + 1)); tail -40 $(BUILD)/ci/$$step.log 2>/dev/null; \
+	        cat $(BUILD)/ci/$$step.result 2>/dev/null || echo "FAIL $$step (no result)"; \
 	    fi; \
-	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
+	echo "wall time $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed" | tee $(BUILD)/ci/summary.txt; \
 	test $$failed -eq 0
