@@ -2,35 +2,75 @@
 # checks.mk  project checks beyond the sign-off command
 # ====================================================================
 
-CHECKS          := $(BUILD)/checks
 CHECK_THREADS   ?= 4
 CHECK_TIMEOUT   ?= 1200
 CHECK_SEED      ?= 1
 
-IR_REPORT_rxport ?= $(BUILD)/signoff/rxport/report.json
-IR_REPORT_rtmr   ?= $(BUILD)/signoff/rtmr/report.json
+# --------------------------------------------------------------------
+# Revisions
+# --------------------------------------------------------------------
+# Revision A is the closed layout and revision B the hold and
+# transition ECO on its routed databases. CHECK_REV picks the folders,
+# constraints, reports and hold uncertainty that the checks read.
+CHECK_REV ?= a
+ifeq ($(filter $(CHECK_REV),a b),)
+$(error CHECK_REV is $(CHECK_REV), not a or b)
+endif
+
+REV_SUFFIX_a :=
+REV_SUFFIX_b := _b
+REV_SDC_DIR_a := constraints
+REV_SDC_DIR_b ?= constraints
+REV_HOLD_UNCERTAINTY_a := 5
+REV_HOLD_UNCERTAINTY_b := 10
+
+# rev_dir(revision, level) and rev_sdc(revision, level, mode)
+rev_dir = $(BUILD)/$(2)$(REV_SUFFIX_$(1))
+rev_sdc = $(REV_SDC_DIR_$(1))/$(2)$(REV_SUFFIX_$(1))_$(3).sdc
+rev_report = $(BUILD)/signoff/$(2)$(REV_SUFFIX_$(1))/report.json
+
+CHECKS := $(BUILD)/checks$(REV_SUFFIX_$(CHECK_REV))
+
+IR_REPORT_rxport ?= $(call rev_report,$(CHECK_REV),rxport)
+IR_REPORT_rtmr   ?= $(call rev_report,$(CHECK_REV),rtmr)
 
 CHECK_ENV = timeout $(CHECK_TIMEOUT) env CHECK_BUILD=$(BUILD) CHECK_THREADS=$(CHECK_THREADS)
 
-OWN_CHECKS := check-flat-timing check-cell-targets check-utilization check-ir \
-              check-scan-shift check-xprop check-crossing-reset check-bump-sources
-BAD_CASES  := $(addsuffix -bad,$(OWN_CHECKS)) check-ir-partition-bad
+OWN_CHECKS   := check-flat-timing check-cell-targets check-utilization check-ir \
+                check-scan-shift check-xprop check-crossing-reset check-bump-sources
+BAD_CASES    := $(addsuffix -bad,$(OWN_CHECKS)) check-ir-partition-bad
+OWN_CHECKS_B := check-flat-timing check-cell-targets check-ir check-scan-shift check-xprop
+BAD_CASES_B  := check-flat-timing-b-files-bad check-flat-timing-b-hold-bad
 
-.PHONY: check-own check-own-bad $(OWN_CHECKS) $(BAD_CASES)
+.PHONY: check-own check-own-bad check-own-b check-own-b-bad $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B)
 
 # Every check runs, so that one miss does not hide the rest.
-check-own:
+# own_checks(checks, make arguments, label)
+define own_checks
 	@failed=0; \
-	for check in $(OWN_CHECKS); do \
-	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed=$$((failed + 1)); \
+	for check in $(1); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check $(2) || failed=$$((failed + 1)); \
 	done; \
-	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
+	echo "$$failed of $(words $(1)) $(3) failed"; \
 	test $$failed -eq 0
+endef
+
+check-own:
+	$(call own_checks,$(OWN_CHECKS),,own checks)
+
+# The same checks on revision B, each with B's files
+check-own-b:
+	$(call own_checks,$(OWN_CHECKS_B),CHECK_REV=b,own checks of revision B)
 
 # --------------------------------------------------------------------
 # Flat timing
 # --------------------------------------------------------------------
-# One corner a session: setup and hold at SS, hold at FF.
+# One corner a session: setup and hold at SS, hold at FF. Revision A
+# runs on the script's own defaults.
+FLAT_ENV_a :=
+FLAT_ENV_b  = CHECK_REVISION=b CHECK_PARTITION_DIR=$(call rev_dir,b,rxport) CHECK_TOP_DIR=$(call rev_dir,b,rtmr) \
+              CHECK_SDC=$(call rev_sdc,b,rtmr,func) CHECK_HOLD_UNCERTAINTY=$(REV_HOLD_UNCERTAINTY_b)
+
 # flat_timing(output folder, extra environment)
 define flat_timing
 	@mkdir -p $(1)
@@ -39,7 +79,8 @@ define flat_timing
 	    analyses=hold; [ $$corner = ss ] && analyses="setup hold"; \
 	    $(CHECK_ENV) CHECK_OUT=$(1) CHECK_CORNER=$$corner CHECK_ANALYSES="$$analyses" $(2) \
 	        $(LAYOUT) -exit -no_splash scripts/flat_timing.tcl > $(1)/flat_timing_$$corner.log 2>&1 || status=1; \
-	    test -f $(1)/flat_timing_$$corner.rpt || echo "FAIL flat timing $$corner: no report, see $(1)/flat_timing_$$corner.log" > $(1)/flat_timing_$$corner.rpt; \
+	    test -f $(1)/flat_timing_$$corner.rpt || { grep -h -m1 'flat timing:' $(1)/flat_timing_$$corner.log | sed 's/^/miss: /'; \
+	        echo "FAIL flat timing $$corner: no report, see $(1)/flat_timing_$$corner.log"; } > $(1)/flat_timing_$$corner.rpt; \
 	done; \
 	cat $(1)/flat_timing_ss.rpt $(1)/flat_timing_ff.rpt > $(1)/flat_timing.rpt; \
 	if [ $$status -eq 0 ]; then echo "PASS check-flat-timing ($(1)/flat_timing.rpt)"; \
@@ -47,10 +88,18 @@ define flat_timing
 endef
 
 check-flat-timing:
-	$(call flat_timing,$(CHECKS))
+	$(call flat_timing,$(CHECKS),$(FLAT_ENV_$(CHECK_REV)))
 
 check-flat-timing-bad:
 	$(call flat_timing,$(CHECKS)/bad,CHECK_SDC=tests/cases/flat_timing_tight.sdc)
+
+# Revision B timed with the partition files of revision A
+check-flat-timing-b-files-bad:
+	$(call flat_timing,$(BUILD)/checks_b/bad/files,$(FLAT_ENV_b) CHECK_PARTITION_DIR=$(call rev_dir,a,rxport))
+
+# Revision B constraints that lost the hold uncertainty of revision B
+check-flat-timing-b-hold-bad:
+	$(call flat_timing,$(BUILD)/checks_b/bad/hold,$(FLAT_ENV_b) CHECK_SDC=tests/cases/flat_timing_b_hold.sdc)
 
 # --------------------------------------------------------------------
 # Cell targets and utilization
@@ -60,7 +109,7 @@ define level_check
 	@mkdir -p $(3)
 	@status=0; \
 	for level in $(4); do \
-	    $(CHECK_ENV) CHECK_OUT=$(3) CHECK_LEVEL=$$level CHECK_EDIT=$(5) \
+	    $(CHECK_ENV) CHECK_OUT=$(3) CHECK_LEVEL=$$level CHECK_DIR=$(BUILD)/$${level}$(REV_SUFFIX_$(CHECK_REV)) CHECK_EDIT=$(5) \
 	        $(LAYOUT) -exit -no_splash scripts/$(1).tcl > $(3)/$(1)_$$level.log 2>&1 || status=1; \
 	    test -f $(3)/$(1)_$$level.rpt || echo "FAIL $(1) $$level: no report, see $(3)/$(1)_$$level.log" > $(3)/$(1)_$$level.rpt; \
 	done; \
@@ -85,7 +134,12 @@ check-utilization-bad:
 # IR drop of both levels
 # --------------------------------------------------------------------
 # The top's drop analysis must also load every partition copy with the
-# power of the partition's own run.
+# power of the partition's own run. Revision B's reports must name B's
+# layouts among their inputs.
+IR_OPTIONS_a :=
+IR_OPTIONS_b  = $(foreach level,$(LEVELS),--layout $(level)=$(call rev_dir,b,$(level))/6_final.def \
+                --recorded $(level)=build/$(level)$(REV_SUFFIX_b)/6_final.def)
+
 # ir_sum(output folder, extra options)
 define ir_sum
 	@mkdir -p $(1)
@@ -96,7 +150,7 @@ define ir_sum
 endef
 
 check-ir:
-	$(call ir_sum,$(CHECKS))
+	$(call ir_sum,$(CHECKS),$(IR_OPTIONS_$(CHECK_REV)))
 
 # Partition copies that draw nothing in the top's drop analysis
 check-ir-partition-bad: IR_REPORT_rxport = tests/cases/ir_partition_bad/rxport/report.json
@@ -129,30 +183,32 @@ $(SCAN)/cells.v: scripts/scan_shift.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_shift.py cells --out $@
 
+SCAN_TOP = $(call rev_dir,$(CHECK_REV),rtmr)/6_final.v
+
 # scan_shift(output folder, rxport netlist, chains traced from)
 define scan_shift
 	@mkdir -p $(1)
 	@status=0; \
 	python3 scripts/scan_shift.py chains --level rxport --netlist $(3) \
 	    --out $(1)/rxport_chains.txt > $(1)/rxport_chains.log 2>&1 || status=1; \
-	python3 scripts/scan_shift.py chains --level rtmr --netlist $(BUILD)/rtmr/6_final.v --partition $(3) \
+	python3 scripts/scan_shift.py chains --level rtmr --netlist $(SCAN_TOP) --partition $(3) \
 	    --out $(1)/rtmr_chains.txt > $(1)/rtmr_chains.log 2>&1 || status=1; \
 	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rxport_scan_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v $(2) \
 	    tb/scan/scan_shift_check.sv tb/scan/rxport_scan_tb.sv +chains=$(1)/rxport_chains.txt \
 	    > $(1)/rxport_shift.log 2>&1 && grep -q '^SCAN PASS' $(1)/rxport_shift.log || status=1; \
 	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rtmr_scan_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v \
-	    rtl/models/fakeregfile_64x64.v $(2) $(BUILD)/rtmr/6_final.v \
+	    rtl/models/fakeregfile_64x64.v $(2) $(SCAN_TOP) \
 	    tb/scan/scan_shift_check.sv tb/scan/rtmr_scan_tb.sv +chains=$(1)/rtmr_chains.txt \
 	    > $(1)/rtmr_shift.log 2>&1 && grep -q '^SCAN PASS' $(1)/rtmr_shift.log || status=1; \
 	{ echo "rxport $(2)"; cat $(1)/rxport_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rxport_shift.log; \
-	  echo "rtmr $(BUILD)/rtmr/6_final.v"; cat $(1)/rtmr_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rtmr_shift.log; } \
+	  echo "rtmr $(SCAN_TOP)"; cat $(1)/rtmr_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rtmr_shift.log; } \
 	    > $(1)/scan_shift.rpt; \
 	if [ $$status -eq 0 ]; then echo "PASS check-scan-shift ($(1)/scan_shift.rpt)"; \
 	else grep -h 'FAIL\|fault' $(1)/scan_shift.rpt; echo "FAIL check-scan-shift ($(1)/scan_shift.rpt)"; exit 1; fi
 endef
 
 check-scan-shift: $(SCAN)/cells.v
-	$(call scan_shift,$(SCAN),$(BUILD)/rxport/6_final.v,$(BUILD)/rxport/6_final.v)
+	$(call scan_shift,$(SCAN),$(call rev_dir,$(CHECK_REV),rxport)/6_final.v,$(call rev_dir,$(CHECK_REV),rxport)/6_final.v)
 
 # The broken copy is simulated against the chains of the sound netlist.
 check-scan-shift-bad: $(SCAN)/cells.v
@@ -164,25 +220,30 @@ check-scan-shift-bad: $(SCAN)/cells.v
 # --------------------------------------------------------------------
 # Unknowns after reset
 # --------------------------------------------------------------------
+# Revision B changes no RTL, so it runs only its routed netlists.
 XPROP_RTL = $(call json_list,design.json,files)
+XPROP_RTL_a = $(XPROP_RTL)
+XPROP_RTL_b =
 
-# xprop(output folder, RTL files)
+# xprop(output folder, RTL files, final netlists)
 define xprop
 	@mkdir -p $(1)
 	@status=0; \
-	$(CHECK_SIM) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v $(2) tb/xprop/rtmr_xprop_tb.sv \
-	    > $(1)/xprop_rtl.log 2>&1 && grep -q '^XPROP PASS' $(1)/xprop_rtl.log || status=1; \
+	$(if $(2),$(CHECK_SIM) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v $(2) tb/xprop/rtmr_xprop_tb.sv \
+	    > $(1)/xprop_rtl.log 2>&1 && grep -q '^XPROP PASS' $(1)/xprop_rtl.log || status=1;) \
 	$(if $(3),$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v \
-	    rtl/models/fakeregfile_64x64.v $(BUILD)/rxport/6_final.v $(BUILD)/rtmr/6_final.v tb/xprop/rtmr_xprop_tb.sv \
+	    rtl/models/fakeregfile_64x64.v $(3) tb/xprop/rtmr_xprop_tb.sv \
 	    > $(1)/xprop_final.log 2>&1 && grep -q '^XPROP PASS' $(1)/xprop_final.log || status=1;) \
-	{ echo "rtl"; grep -h '^xprop:\|XPROP' $(1)/xprop_rtl.log; \
+	{ $(if $(2),echo "rtl"; grep -h '^xprop:\|XPROP' $(1)/xprop_rtl.log;) \
 	  $(if $(3),echo "final netlist"; grep -h '^xprop:\|XPROP' $(1)/xprop_final.log;) } > $(1)/xprop.rpt; \
 	if [ $$status -eq 0 ]; then echo "PASS check-xprop ($(1)/xprop.rpt)"; \
 	else grep -h 'XPROP FAIL' $(1)/xprop.rpt; echo "FAIL check-xprop ($(1)/xprop.rpt)"; exit 1; fi
 endef
 
+XPROP_NETLISTS = $(foreach level,rxport rtmr,$(call rev_dir,$(CHECK_REV),$(level))/6_final.v)
+
 check-xprop: $(SCAN)/cells.v
-	$(call xprop,$(CHECKS),$(XPROP_RTL),final)
+	$(call xprop,$(CHECKS),$(XPROP_RTL_$(CHECK_REV)),$(XPROP_NETLISTS))
 
 # A copy of the RTL with the lock flag's reset taken out
 check-xprop-bad: $(SCAN)/cells.v
@@ -194,19 +255,34 @@ check-xprop-bad: $(SCAN)/cells.v
 # --------------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------------
-# Each check is run on its bad input, which it must fail.
-check-own-bad:
-	@mkdir -p $(CHECKS)/bad
+# Each check is run on its bad input, which it must fail. Where a case
+# names a reason, the check must fail for that reason and no other.
+BAD_REASON_check-flat-timing-b-files-bad := of revision A
+BAD_REASON_check-flat-timing-b-hold-bad  := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_b)
+
+# bad_cases(cases, log folder)
+define bad_cases
+	@mkdir -p $(2)
 	@missed=0; \
-	for case in $(BAD_CASES); do \
-	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$case > $(CHECKS)/bad/$$case.log 2>&1; then \
-	        echo "MISSED $$case: the check passed its bad input"; missed=$$((missed + 1)); \
+	run_case() { \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$1 > $(2)/$$1.log 2>&1; then \
+	        echo "MISSED $$1: the check passed its bad input"; missed=$$((missed + 1)); \
+	    elif ! grep -qF -- "$$2" $(2)/$$1.log; then \
+	        echo "MISSED $$1: it failed, but not for '$$2' ($(2)/$$1.log)"; missed=$$((missed + 1)); \
 	    else \
-	        echo "caught $$case: $$(grep -h '^FAIL' $(CHECKS)/bad/$$case.log | tail -1)"; \
+	        echo "caught $$1: $$(grep -h '^FAIL' $(2)/$$1.log | tail -1)"; \
 	    fi; \
-	done; \
-	echo "$$missed of $(words $(BAD_CASES)) bad inputs passed"; \
+	}; \
+	$(foreach case,$(1),run_case $(case) '$(BAD_REASON_$(case))';) \
+	echo "$$missed of $(words $(1)) bad inputs passed"; \
 	test $$missed -eq 0
+endef
+
+check-own-bad:
+	$(call bad_cases,$(BAD_CASES),$(CHECKS)/bad)
+
+check-own-b-bad:
+	$(call bad_cases,$(BAD_CASES_B),$(BUILD)/checks_b/bad)
 
 # --------------------------------------------------------------------
 # Resets against the crossings

@@ -2,29 +2,60 @@
 # flat_timing.tcl  top and partitions timed flat at one corner
 # ==================================================================
 
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
 set build_dir $::env(CHECK_BUILD)
 set out_dir   $::env(CHECK_OUT)
 set scene     [string tolower $::env(CHECK_CORNER)]
 set analyses  $::env(CHECK_ANALYSES)
-set sdc_file  [expr {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne "" ? $::env(CHECK_SDC) : "constraints/rtmr_func.sdc"}]
-set platform  [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set revision  [setting CHECK_REVISION a]
+set platform  [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set partitions {u_rxport0 u_rxport1 u_rxport2 u_rxport3}
 set sram_masters {fakeregfile_32x46 fakeregfile_64x64}
 
+# Revision A by default. A later revision names its own folders,
+# constraints and hold uncertainty.
+set partition_dir [setting CHECK_PARTITION_DIR $build_dir/rxport]
+set top_dir       [setting CHECK_TOP_DIR $build_dir/rtmr]
+set sdc_file      [setting CHECK_SDC constraints/rtmr_func.sdc]
+
 set setup_uncertainty_ps 27.0
-set hold_uncertainty_ps  5.0
+set hold_uncertainty_ps  [setting CHECK_HOLD_UNCERTAINTY 5.0]
 set boundary_paths       5
 
-set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+set_thread_count [setting CHECK_THREADS 4]
 file mkdir $out_dir
 set report_file $out_dir/flat_timing_$scene.rpt
 file delete -force $report_file
 
-set inputs [list $build_dir/rxport/6_final.v $build_dir/rtmr/6_final.v \
-    $build_dir/rxport/6_final_$scene.spef $build_dir/rtmr/6_final_$scene.spef $sdc_file]
+proc level_files {partition top sdc} {
+    global scene
+    list $partition/6_final.v $top/6_final.v $partition/6_final_$scene.spef $top/6_final_$scene.spef $sdc
+}
+set inputs [level_files $partition_dir $top_dir $sdc_file]
 foreach file $inputs {
     if {![file exists $file]} {
         error "flat timing: $file is missing"
+    }
+}
+
+# A later revision that timed a file of revision A would pass on A's
+# slack. Copies are allowed, the same file under a second name is not.
+if {$revision ne "a"} {
+    set revision_a {}
+    foreach file [level_files $build_dir/rxport $build_dir/rtmr constraints/rtmr_func.sdc] {
+        if {[file exists $file]} {
+            file stat $file status
+            dict set revision_a "$status(dev):$status(ino)" $file
+        }
+    }
+    foreach file $inputs {
+        file stat $file status
+        if {[dict exists $revision_a "$status(dev):$status(ino)"]} {
+            error "flat timing: revision $revision reads $file, which is [dict get $revision_a "$status(dev):$status(ino)"] of revision A"
+        }
     }
 }
 
@@ -59,8 +90,8 @@ foreach master $sram_masters {
 
 # The partition is linked as its routed netlist, not as its view, and
 # the hierarchy is kept so that each copy takes its own parasitics.
-read_verilog $build_dir/rxport/6_final.v
-read_verilog $build_dir/rtmr/6_final.v
+read_verilog $partition_dir/6_final.v
+read_verilog $top_dir/6_final.v
 link_design -hier rtmr
 
 foreach instance $partitions {
@@ -69,9 +100,9 @@ foreach instance $partitions {
     }
 }
 
-read_spef $build_dir/rtmr/6_final_$scene.spef
+read_spef $top_dir/6_final_$scene.spef
 foreach instance $partitions {
-    read_spef -path $instance $build_dir/rxport/6_final_$scene.spef
+    read_spef -path $instance $partition_dir/6_final_$scene.spef
 }
 
 # A driver without parasitics is allowed only where nothing loads it,
@@ -182,6 +213,9 @@ if {$unannotated} {
 # ------------------------------------------------------------------
 
 set writer [open $report_file w]
+if {$revision ne "a"} {
+    puts $writer "revision   [string toupper $revision]"
+}
 foreach file $inputs {
     puts $writer [format "input      %s  %s" [clock format [file mtime $file] -format {%Y-%m-%d %H:%M}] $file]
 }

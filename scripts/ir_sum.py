@@ -21,7 +21,7 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def rail_drops(level, report_path, layout, misses):
+def rail_drops(level, report_path, layout, recorded_as, misses):
     """Drop in percent of each supply net, from one sign-off report."""
     if not report_path.is_file():
         misses.append(f"{level}: {report_path} is missing, run the ir check of sign-off")
@@ -36,7 +36,7 @@ def rail_drops(level, report_path, layout, misses):
         misses.append(f"{level}: {report_path} is the report of {report.get('top')}")
 
     # The figures must be of the layout that is there now.
-    def_file = f"build/{level}/6_final.def"
+    def_file = recorded_as
     recorded = report.get("inputs", {}).get(def_file)
     if recorded is None:
         misses.append(f"{level}: {report_path} names no {def_file} among its inputs")
@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=PATH", required=True)
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=PATH",
                         help="layout the report must be of (default build/LEVEL/6_final.def)")
+    parser.add_argument("--recorded", action="append", default=[], metavar="LEVEL=NAME",
+                        help="name of the layout among the report's inputs (default build/LEVEL/6_final.def)")
     parser.add_argument("--block", default=None, metavar="LEVEL",
                         help="hardened block whose copies must load the other level's drop analysis")
     parser.add_argument("--out", required=True)
@@ -138,10 +140,12 @@ def main():
     misses = []
     levels = {}
     layouts = dict(entry.split("=", 1) for entry in args.layout)
+    recorded = dict(entry.split("=", 1) for entry in args.recorded)
     for entry in args.report:
         level, _, path = entry.partition("=")
         layout = layouts.get(level, f"build/{level}/6_final.def")
-        levels[level] = rail_drops(level, Path(path), layout, misses)
+        name = recorded.get(level, f"build/{level}/6_final.def")
+        levels[level] = rail_drops(level, Path(path), layout, name, misses)
 
     rails = sorted({rail for drops in levels.values() for rail in drops})
     lines = [f"{'rail':<6}" + "".join(f"{level:>10}" for level in levels) + f"{'sum':>10}{'limit':>10}"]

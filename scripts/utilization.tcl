@@ -5,7 +5,8 @@
 set level     $::env(CHECK_LEVEL)
 set build_dir $::env(CHECK_BUILD)
 set out_dir   $::env(CHECK_OUT)
-set database  $build_dir/$level/6_final.odb
+set level_dir [expr {[info exists ::env(CHECK_DIR)] && $::env(CHECK_DIR) ne "" ? $::env(CHECK_DIR) : "$build_dir/$level"}]
+set database  $level_dir/6_final.odb
 
 # Starting targets of the outline, and the band that the final layout
 # may take: the outline is not to have been drawn larger than the
