@@ -10,6 +10,7 @@ LEVELS           := rxport rtmr
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all synth equiv signoff-early signoff ci FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level))

@@ -133,6 +133,10 @@ Other targets:
 | `make handoff-rxport handoff-rtmr` | routed databases, GDS, netlists, SPEF, SDC, partition LEF and Liberty |
 | `make check-own` | the project's own checks (flat timing, hold buffers, SLVT, utilization, summed IR drop with the partitions' current, scan shift, four-state reset, crossing resets, bump feed points) |
 | `make check-own-bad` | each own check on its bad input, which it must fail |
+| `make check-own-b`, `check-own-b-bad` | the own checks on revision B (flat timing at 10 ps hold uncertainty, hold buffers, SLVT, summed IR drop, scan shift, four-state reset), and its bad inputs |
+| `make handoff` | one folder per revision and level under `build/handoff/`, with layout, netlist, SPEF, resolved SDC, LEF, Liberty, timing summary and manifest |
+| `make check-handoff-sdc`, `check-handoff-sdc-b` | the resolved SDC of each mode timed alone in the open timer, against the level's own constraints |
+| `make check-handoff-bad` | the hand-off SDC check and the timing summary on their bad inputs |
 | `make signoff` | the whole sign-off of both levels, after rebuilding them |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
