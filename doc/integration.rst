@@ -68,3 +68,236 @@ block is fed at an assumed flip-chip bump array. The static IR drop limit
 of 3% is shared as 1% within the partitions and 2% within the top, since
 the drops add. The SRAMs are taken as 1.5 mW for each 32x46 and 2.5 mW for
 each 64x64.
+
+6 Hand-off Folders
+==================
+
+Each revision is handed off as one folder per level, ``handoff/a/rxport``,
+``handoff/a/rtmr``, ``handoff/b/rxport`` and ``handoff/b/rtmr`` under the
+build folder (``make handoff``). A folder holds the files of the following
+table, named after its level (``LEVEL``).
+
+============================ ===============================================
+File                         Contents
+============================ ===============================================
+``LEVEL.odb``                routed layout database
+``LEVEL.def``                routed layout, for tools that do not read the
+                             database
+``LEVEL.gds``                layout, with the partitions' layout merged in
+                             at the top
+``LEVEL.v``                  routed netlist without fill, decap and tap cells
+``LEVEL_ss.spef``, ``_tt``,  parasitics of each corner
+``_ff``
+``LEVEL_func_ss.sdc``, ...   resolved constraints of each mode and corner
+``LEVEL_shift_ff.sdc``       (section 7)
+``LEVEL.lef``                abstract
+``LEVEL_ss.lib``, ``_tt``,   timing view of each corner
+``_ff``
+``timing_summary.txt``       signed-off slack and transition
+``MANIFEST.txt``             size and SHA-256 of every file above
+============================ ===============================================
+
+The platform has one set of extraction rules, so the three SPEF files of a
+level hold the same values and the corners differ by their cell libraries
+alone. The register files have no layout and stay empty in the GDS.
+
+6.1 Manifest
+------------
+
+The manifest names the commit that the folder was built from and states
+whether the work tree was clean, and it lists the paths that differed when
+it was not. A folder built from a tree that was not clean must not be
+released. Each file is listed with its size in bytes and its SHA-256, so
+that a copy can be checked with ``sha256sum``.
+
+6.2 Timing Summary
+------------------
+
+The timing summary gives the worst and total negative slack of setup and
+hold, and the worst transition, for each mode at SS and FF, with the start
+and end of each worst path. Every figure is taken from the level's
+sign-off run, and the summary is refused when that run was made on another
+routed DEF than the one handed off, or when a report or section is
+missing. The figures of revision A are listed in the following table.
+
+====== ====== ====== ========== ========= ============== ==========
+Level  Mode   Corner Setup WNS  Hold WNS  TNS (both)     Transition
+====== ====== ====== ========== ========= ============== ==========
+rxport func   SS     84.0 ps    30.9 ps   0              118.4 ps
+rxport func   FF     213.2 ps   10.0 ps   0              61.7 ps
+rxport shift  SS     7763.9 ps  30.9 ps   0              118.4 ps
+rxport shift  FF     7874.6 ps  10.0 ps   0              61.7 ps
+rtmr   func   SS     72.9 ps    34.8 ps   0              112.5 ps
+rtmr   func   FF     194.3 ps   13.2 ps   0              72.3 ps
+rtmr   shift  SS     222.6 ps   34.8 ps   0              112.5 ps
+rtmr   shift  FF     540.9 ps   13.2 ps   0              72.3 ps
+====== ====== ====== ========== ========= ============== ==========
+
+7 Resolved Constraints
+======================
+
+The project's constraints count each port budget from the register clock
+pin nearest the mean clock arrival, which a helper of the sign-off tools
+finds in the routed clock tree. The hand-off constraints need no such
+helper. They are written out from the routed netlist and its parasitics,
+one file for each mode and corner, with the reference pin of each budget
+given by name and each delay as a number. A plain timer reads them with
+the cell libraries, the netlist and the SPEF of the same corner alone.
+
+Each corner has its own file because the register nearest the mean is
+chosen at one corner, as in each sign-off session. A pin chosen for all
+three corners at once moved the partition's scan output budget by 2.6 ps
+at SS in shift mode.
+
+Times are in ps and loads in fF, as in the cell libraries. Clocks are
+propagated, and each mode holds its own case analysis on ``scan_en`` and
+``scan_mode``. The port drivers name ``BUFx4_ASAP7_75t_R`` without a
+library, so that the timer takes the cell of the corner it has loaded.
+
+The kit's clock-gate cells carry a ``when`` condition on their clock arc.
+A timer that reads the sequential libraries as shipped takes the arc as
+disabled while ``scan_en`` is held high, so in shift mode every register
+behind a clock gate loses its clock (3,557 endpoints of the partition go
+unconstrained). The sign-off timer reads the clock-gate arcs without the
+condition, and the integrator's timer must do the same.
+
+Each resolved file is timed once in the open timer against the level's own
+constraints, at each corner in each mode, on the handed-off netlist and SPEF
+(``make check-handoff-sdc``). The resolved file must read without a
+message, leave no endpoint unconstrained, and give the same worst setup
+and hold slack within 1 ps. An input without an input delay must start a
+timed path, as the resets do, which are bounded by ``set_max_delay``
+alone.
+
+8 Partition Pins and Timing Views
+=================================
+
+The ports of ``rxport`` are listed in the Mollymawk-RTMR Interface,
+section 2. Its pins are on M5 along the north and south edges, and its
+supply pins are M6 straps. The partition's abstract covers its whole
+outline of 34.02 x 203.04 um, and the top keeps a halo of 1.08 um around
+it and channels of 4.32 um between the copies, which hold no cells.
+
+Each pin is registered inside the partition. The budgets of the
+partition's own constraints are listed in the following table. They are
+counted from the partition's mean clock arrival.
+
+=============================== ======================== ==================
+Pins                            Input or output delay    Minimum delay
+=============================== ======================== ==================
+``rx_data``, ``rx_valid``       400 ps                   400 ps
+``rx_locked``                   400 ps                   400 ps
+``lane_*``, ``stat_*`` (out)    533.28 ps                0
+``cfg_*``, ``rst_core_n`` (in)  533.28 ps                0
+``scan_in``, ``scan_out``       20% of the period        20% of the period
+=============================== ======================== ==================
+
+The timing views ``rxport_ss.lib``, ``_tt`` and ``_ff`` are written from
+the routed partition and its SPEF, one corner in each session, because a
+view written with several corners loaded takes the slow clock-to-output
+at every corner. They are written from the constraints without the port
+driving cells, because a view would otherwise count the clock port's
+driver (about 25 ps) into every arc. The top's views are written the same
+way. Path exceptions with ``-through`` or ``-to`` are left out of a view,
+so the top's view is tighter than the top on its crossing paths.
+
+9 Clock Insertion
+=================
+
+The top's clock tree reaches the clock pin of each partition and is
+balanced against the partition's insertion delay from its timing view, so
+that the partition's port registers and the selector's registers are
+clocked together. The PHYs must add the top's mean insertion delay to
+their own clock. The mean arrivals of sign-off run 08 are listed in the
+following table.
+
+=================================== ========== ========== ==========
+Mean clock arrival                  SS         TT         FF
+=================================== ========== ========== ==========
+``clk_core`` at the top's registers 429.3 ps   301.9 ps   230.1 ps
+``clk_hk`` at the top's registers   121.8 ps   85.1 ps    65.2 ps
+``clk_core`` inside the partition   315.2 ps   225.9 ps   174.9 ps
+=================================== ========== ========== ==========
+
+The top's port registers lie within 6.5 ps of the mean at SS. The top's
+figure counts only its own registers, so a PHY that is aligned to it is
+aligned to the partitions' port registers as far as the top's tree
+balances them. Flat timing across the hierarchy is checked by the
+project's own flat timing check.
+
+10 Bump Array
+=============
+
+The top is fed at an assumed flip-chip bump array of 20 um pitch with
+10 um bumps, VDD and VSS in alternate columns, centred on the die of
+150.12 x 237.60 um. Each M9 strap runs under one column. The top's drop
+analysis takes each bump as ten feed points along the strap under it. The
+feed points are generated from the routed die area and checked against it
+(``make check-bump-sources``), so a die of another size fails. A package
+with another bump pitch or placement needs a new drop analysis.
+
+11 IR Drop Share
+================
+
+The static drop limit of 3% is shared as 1% within the partition and 2%
+within the top, because the drops add along the grid. The top's analysis
+loads each partition copy with the power of the partition's own sign-off
+run (37.9 mW each), so the top's grid carries the whole current of
+191.1 mW. The drops of revision A are listed in the following table.
+
+====== ========= ========= ========= =======
+Rail   rxport    rtmr      Sum       Limit
+====== ========= ========= ========= =======
+VDD    0.614%    1.462%    2.075%    3%
+VSS    0.666%    1.545%    2.211%    3%
+====== ========= ========= ========= =======
+
+12 Register-File Views
+======================
+
+The register files ``fakeregfile_32x46`` (four in each partition) and
+``fakeregfile_64x64`` (four in the top) have a typical view only (0.7 V,
+25 C). It is used at every corner with a 10% derate, early and late, on
+their cell delays. The figures that rest on it are estimates, in
+particular:
+
+- the top's worst setup slack at SS (72.9 ps), whose path starts at the
+  read data of a 64x64 register file;
+- every path to and from the register files in the timing views and in
+  flat timing;
+- the register files' power (1.5 mW for each 32x46 and 2.5 mW for each
+  64x64), and so the total power and both levels' IR drop.
+
+A characterized view of the register files at SS and FF must replace the
+typical one before these figures are taken as signed off.
+
+13 Changes from A to B
+======================
+
+Revision B is a hold and transition ECO on the routed databases of
+revision A. The hold uncertainty is raised from 5 ps to 10 ps and the
+maximum transition is lowered from 160 ps to 110 ps, at both levels and
+in both modes. The clock trees are frozen, and the macros, the partition
+placement, the pins and the power grid are those of revision A. The
+hold-buffer share stays below 10% of the cell area and the SLVT share at
+28% or less. The changes are listed in the following table.
+
+.. The measured columns are filled in from the revision B results.
+
+============================= ================ ================ ==========
+Item                          Revision A       Revision B       Measured
+============================= ================ ================ ==========
+Hold uncertainty              5 ps             10 ps            (to fill)
+Maximum transition            160 ps           110 ps           (to fill)
+Worst transition, rxport      118.4 ps         at most 110 ps   (to fill)
+Worst transition, rtmr        112.5 ps         at most 110 ps   (to fill)
+Hold WNS at FF, rxport        10.0 ps          met at 10 ps     (to fill)
+Hold WNS at FF, rtmr          13.2 ps          met at 10 ps     (to fill)
+Flat hold WNS at FF           9.3 ps           met at 10 ps     (to fill)
+Hold buffers, rxport / rtmr   2.09% / 5.61%    below 10%        (to fill)
+SLVT cells                    0% / 0%          at most 28%      (to fill)
+Clock trees                   built            frozen           (to fill)
+Macros and partitions         placed           unchanged        (to fill)
+Pins                          placed           unchanged        (to fill)
+Power grid                    built            unchanged        (to fill)
+============================= ================ ================ ==========
