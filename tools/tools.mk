@@ -52,6 +52,13 @@ define synth_run
 endef
 
 # --------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------
+# laypnr's hold repair also pads ends that meet the margin narrowly. In
+# an ECO only the ends under the margin get buffers.
+LAYOUT_ECO_HOLD_OPTIONS ?= -hold_missed_only
+
+# --------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------
 EQ_WALL_S ?= 1800
