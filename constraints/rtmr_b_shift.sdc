@@ -1,0 +1,11 @@
+# ====================================================================
+# rtmr_b_shift.sdc  switch-retimer top, revision B scan shift mode
+# ====================================================================
+
+source [file join [file dirname [info script]] rtmr_shift.sdc]
+
+# --------------------------------------------------------------------
+# Revision B
+# --------------------------------------------------------------------
+set_max_transition 110 [current_design]
+set_clock_uncertainty -hold 10 [get_clocks {clk_core clk_hk}]
