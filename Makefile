@@ -47,7 +47,7 @@ synth-rxport: $(BUILD)/rxport/synth.v
 synth-rtmr: $(BUILD)/rtmr/synth.v
 
 $(BUILD)/rxport/synth.stamp: FORCE
-	$(call content_stamp,$(RXPORT_RTL) $(wildcard constraints/rxport*.sdc) $(SYNTH_COMMON),$(SYNTH_SETTINGS) $(ALIGN_CANDIDATES))
+	$(call content_stamp,$(RXPORT_RTL) $(call level_sdc,rxport) $(SYNTH_COMMON),$(SYNTH_SETTINGS) $(ALIGN_CANDIDATES))
 
 $(BUILD)/rxport/synth.v: $(BUILD)/rxport/synth.stamp
 	$(call synth_run,rxport,rxport,constraints/rxport_func.sdc,$(RXPORT_RTL),ALIGN_CANDIDATES=$(ALIGN_CANDIDATES),,rst_core_n)
@@ -55,7 +55,7 @@ $(BUILD)/rxport/synth.v: $(BUILD)/rxport/synth.stamp
 # The partition is a hardened block at the top, so the top is built
 # around it as a black box.
 $(BUILD)/rtmr/synth.stamp: FORCE
-	$(call content_stamp,$(RTMR_RTL) $(wildcard constraints/rtmr*.sdc) $(SYNTH_COMMON),$(SYNTH_SETTINGS))
+	$(call content_stamp,$(RTMR_RTL) $(call level_sdc,rtmr) $(SYNTH_COMMON),$(SYNTH_SETTINGS))
 
 $(BUILD)/rtmr/synth.v: $(BUILD)/rtmr/synth.stamp
 	$(call synth_run,rtmr,rtmr,constraints/rtmr_func.sdc,$(RTMR_RTL),,rxport,rst_core_n rst_hk_n)

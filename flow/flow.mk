@@ -8,8 +8,11 @@ VIEW_CORNERS   := ss tt ff
 LAYOUT_STAGES  := 2_floorplan 3_place 4_cts 5_route 6_final
 
 LAYOUT_COMMON  := flow/common/load.tcl flow/common/scan.tcl
+
+# Revision B's constraints (LEVEL_b_*.sdc) feed its ECO alone.
+level_sdc       = $(filter-out constraints/$(1)_b_%,$(wildcard constraints/$(1)*.sdc))
 FLOORPLAN_DEPS  = $(LAYOUT_COMMON) flow/common/floorplan.tcl flow/common/pdn.tcl \
-                  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard constraints/$(1)*.sdc)
+                  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call level_sdc,$(1))
 PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
 
 .PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
@@ -185,3 +188,5 @@ $(foreach level,$(LEVELS),$(eval $(call layout_checks,$(level))))
 # and none is deleted as intermediate.
 .NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_route,$(BUILD)/$(level)/$(stage).def \
                   $(BUILD)/$(level)/$(stage).odb) $(foreach file,$(FINAL_FILES),$(BUILD)/$(level)/$(file)))
+
+include flow/eco.mk

@@ -12,11 +12,12 @@ set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "c
 
 set sram_masters    {fakeregfile_64x64}
 set block_masters   {rxport}
-set block_lefs      [list $build_dir/rxport/rxport.lef]
+set block_dir       [expr {[info exists ::env(FLOW_BLOCK_DIR)] ? $::env(FLOW_BLOCK_DIR) : "$build_dir/rxport"}]
+set block_lefs      [list $block_dir/rxport.lef]
 set block_libs      [list \
-    SS [list $build_dir/rxport/rxport_ss.lib] \
-    TT [list $build_dir/rxport/rxport_tt.lib] \
-    FF [list $build_dir/rxport/rxport_ff.lib]]
+    SS [list $block_dir/rxport_ss.lib] \
+    TT [list $block_dir/rxport_tt.lib] \
+    FF [list $block_dir/rxport_ff.lib]]
 
 # ------------------------------------------------------------------
 # Floorplan

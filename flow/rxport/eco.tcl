@@ -12,6 +12,15 @@ set eco_hold_area_share     0.10
 set eco_slvt_share          0.28
 
 # ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+# On the start the flow read the worst slews 1 to 5 ps above sign-off,
+# but the new and rerouted wires are only estimated while they are
+# repaired, so the repair aims 2% under the limit.
+set eco_slew_margin_pct     2
+
+# ------------------------------------------------------------------
 # Bounds on the A database
 # ------------------------------------------------------------------
 
