@@ -113,3 +113,14 @@ reason                      = "reset states, lock levels, requests and acknowled
 scheme                      = "qualified"
 from                        = ["u_config_regs.u_config_crossing.word*", "u_config_regs.u_status_crossing.word*"]
 reason                      = "whole words held from the request until the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Faults the testbench must catch
+# ------------------------------------------------------------------
+[[fault]]
+patch                       = "tests/cases/regen_second_parity_forced.patch"
+fails                       = "bench"
+
+[[fault]]
+patch                       = "tests/cases/select_fill_stalled_port.patch"
+fails                       = "bench"

@@ -68,3 +68,14 @@ reason                      = "scan flops are swapped in and chains stitched aft
 what                        = "unread_input"
 names                       = ["scan_mode"]
 reason                      = "the partition has no reset synchronizer to bypass, so scan_mode only keeps the scan interface of both levels alike"
+
+# ------------------------------------------------------------------
+# Faults the testbench must catch
+# ------------------------------------------------------------------
+[[fault]]
+patch                       = "tests/cases/regen_second_parity_forced.patch"
+fails                       = "bench"
+
+[[fault]]
+patch                       = "tests/cases/select_fill_stalled_port.patch"
+fails                       = "bench"
