@@ -13,7 +13,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 
 .PHONY: all synth equiv signoff-early signoff ci FORCE
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level))
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level) signoff-$(level)-b)
 
 all: synth
 
@@ -100,13 +100,25 @@ function-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
 
-signoff: signoff-rxport signoff-rtmr
+# The release: both revisions of every level from the committed files
+# to GDS, one whole run at a time, then the project's own checks. Each
+# run is recorded where SIGNOFF_FLAGS holds --record.
+SIGNOFF_FLAGS ?=
+
+signoff: signoff-rxport signoff-rtmr signoff-rxport-b signoff-rtmr-b
+	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b
 
 signoff-rxport: final-rxport
-	signoff run signoff/rxport.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rxport.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-rtmr: final-rtmr signoff-rxport
-	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-rxport-b: final-rxport-b views-rxport-b signoff-rtmr
+	signoff run signoff/rxport_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-rtmr-b: final-rtmr-b signoff-rxport-b
+	signoff run signoff/rtmr_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # --------------------------------------------------------------------
 # Reference model

@@ -139,3 +139,14 @@ max                         = 324
 [[goal]]
 figure                      = "cells_moved"
 max                         = 216
+
+# ------------------------------------------------------------------
+# Faults the testbench must catch
+# ------------------------------------------------------------------
+[[fault]]
+patch                       = "tests/cases/regen_second_parity_forced.patch"
+fails                       = "bench"
+
+[[fault]]
+patch                       = "tests/cases/select_fill_stalled_port.patch"
+fails                       = "bench"

@@ -93,3 +93,14 @@ max                         = 680
 [[goal]]
 figure                      = "cells_moved"
 max                         = 453
+
+# ------------------------------------------------------------------
+# Faults the testbench must catch
+# ------------------------------------------------------------------
+[[fault]]
+patch                       = "tests/cases/regen_second_parity_forced.patch"
+fails                       = "bench"
+
+[[fault]]
+patch                       = "tests/cases/select_fill_stalled_port.patch"
+fails                       = "bench"

@@ -27,7 +27,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------
-# Helpers
+# Procedures
 # ------------------------------------------------------------------
 
 proc is_cell {inst} {
