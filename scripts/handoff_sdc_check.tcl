@@ -99,9 +99,13 @@ silent setup {check_setup -verbose -no_output_delay -multiple_clock -no_clock -l
 
 # An endpoint whose data the mode's case analysis holds constant, such
 # as a reset synchronizer's first stage while scan_mode bypasses it, has
-# nothing to time. Every other unconstrained endpoint is a miss.
+# nothing to time. The timer also lists endpoints that only a
+# set_max_delay bounds, such as those that the resets reach through the
+# scan-mode bypass, since no clock checks them. They count as timed when
+# the bound gives them a finite slack. Every other one is a miss.
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set constant 0
+set bounded 0
 foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name]} {
@@ -111,6 +115,13 @@ foreach line [split $text \n] {
     if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
         incr constant
         continue
+    }
+    if {$pin ne ""} {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+            incr bounded
+            continue
+        }
     }
     lappend misses "setup: unconstrained endpoint $name"
 }
@@ -196,6 +207,7 @@ foreach file [list $netlist $spef_file $sdc_file {*}$block_libs] {
 }
 puts $writer "read       [expr {$original ? "original constraints with the sign-off helper" : "alone, sourcing refused"}]"
 puts $writer "constant   $constant unconstrained endpoints held by case analysis"
+puts $writer "bounded    $bounded endpoints timed by a path delay alone"
 foreach line $lines {
     puts $writer $line
 }
