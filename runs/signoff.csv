@@ -15,6 +15,22 @@ rtmr,setup_slack_ns,0.072901
 rtmr,synth_cells,8359
 rtmr,timed_endpoints,8504
 rtmr,wire_length_um,58865.5
+rtmr_b,bench_cycles,12170
+rtmr_b,bench_latency_cycles,15
+rtmr_b,bench_link_gbps,48
+rtmr_b,cell_area_um2,1538.38
+rtmr_b,core_area_um2,35250.9
+rtmr_b,die_area_um2,35668.5
+rtmr_b,excepted_endpoints,2448
+rtmr_b,exceptions,9
+rtmr_b,hold_slack_ns,0.01
+rtmr_b,max_delays_ns,11.7776
+rtmr_b,period_ns,0.8888
+rtmr_b,power_mw,191.122
+rtmr_b,setup_slack_ns,0.072901
+rtmr_b,synth_cells,8359
+rtmr_b,timed_endpoints,8504
+rtmr_b,wire_length_um,58875
 rxport,bench_cycles,12170
 rxport,bench_latency_cycles,15
 rxport,bench_link_gbps,48
@@ -30,3 +46,18 @@ rxport,setup_slack_ns,0.084003
 rxport,synth_cells,20357
 rxport,timed_endpoints,15780
 rxport,wire_length_um,94377.9
+rxport_b,bench_cycles,12170
+rxport_b,bench_latency_cycles,15
+rxport_b,bench_link_gbps,48
+rxport_b,cell_area_um2,3428.84
+rxport_b,core_area_um2,6652.56
+rxport_b,die_area_um2,6907.42
+rxport_b,excepted_endpoints,0
+rxport_b,exceptions,2
+rxport_b,hold_slack_ns,0.009997
+rxport_b,period_ns,0.8888
+rxport_b,power_mw,37.9476
+rxport_b,setup_slack_ns,0.084001
+rxport_b,synth_cells,20357
+rxport_b,timed_endpoints,15780
+rxport_b,wire_length_um,94395.9

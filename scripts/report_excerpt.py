@@ -11,7 +11,7 @@ import json
 import pathlib
 import sys
 
-SHOWN = ("coverage", "mutants", "ir", "goals", "levels")
+SHOWN = ("coverage", "mutants", "ir", "goals", "levels", "frozen", "faults")
 
 FIGURES = [
     "setup_slack_ns", "hold_slack_ns", "setup_slack_func_SS_ns",
@@ -19,7 +19,8 @@ FIGURES = [
     "hold_slack_shift_FF_ns", "clock_latency_ns", "clock_skew_ns",
     "port_skew_ns", "clock_slew_ps", "placed_cells", "utilisation_pct",
     "ir_drop_pct", "power_mw", "router_violations", "drc_violations",
-    "bench_link_gbps", "bench_latency_cycles",
+    "bench_link_gbps", "bench_latency_cycles", "die_area_um2",
+    "cells_added", "cells_moved",
 ]
 
 
