@@ -282,22 +282,27 @@ placement, the pins and the power grid are those of revision A. The
 hold-buffer share stays below 10% of the cell area and the SLVT share at
 28% or less. The changes are listed in the following table.
 
-.. The measured columns are filled in from the revision B results.
+============================= ================ ================ ====================
+Item                          Revision A       Revision B       Revision B measured
+============================= ================ ================ ====================
+Hold uncertainty              5 ps             10 ps            10 ps in every run
+Maximum transition            160 ps           110 ps           met on every net
+Worst transition, rxport      118.4 ps         at most 110 ps   106.0 ps
+Worst transition, rtmr        112.5 ps         at most 110 ps   104.3 ps
+Hold WNS at FF, rxport        10.0 ps          met at 10 ps     10.0 ps
+Hold WNS at FF, rtmr          13.2 ps          met at 10 ps     10.0 ps
+Flat hold WNS at FF           9.3 ps           met at 10 ps     11.2 ps
+Flat setup WNS at SS          7.9 ps           met              0.8 ps
+Hold buffers, rxport / rtmr   2.09% / 5.61%    below 10%        2.12% / 5.65%
+SLVT cells                    0% / 0%          at most 28%      0% / 0%
+Cells added, rxport / rtmr    none             3% of A          25 / 12
+Cells moved, rxport / rtmr    none             2% of A          0 / 0
+Clock trees                   built            frozen           unchanged
+Macros and partitions         placed           unchanged        unchanged
+Pins                          placed           unchanged        unchanged
+Power grid                    built            unchanged        unchanged
+============================= ================ ================ ====================
 
-============================= ================ ================ ==========
-Item                          Revision A       Revision B       Measured
-============================= ================ ================ ==========
-Hold uncertainty              5 ps             10 ps            (to fill)
-Maximum transition            160 ps           110 ps           (to fill)
-Worst transition, rxport      118.4 ps         at most 110 ps   (to fill)
-Worst transition, rtmr        112.5 ps         at most 110 ps   (to fill)
-Hold WNS at FF, rxport        10.0 ps          met at 10 ps     (to fill)
-Hold WNS at FF, rtmr          13.2 ps          met at 10 ps     (to fill)
-Flat hold WNS at FF           9.3 ps           met at 10 ps     (to fill)
-Hold buffers, rxport / rtmr   2.09% / 5.61%    below 10%        (to fill)
-SLVT cells                    0% / 0%          at most 28%      (to fill)
-Clock trees                   built            frozen           (to fill)
-Macros and partitions         placed           unchanged        (to fill)
-Pins                          placed           unchanged        (to fill)
-Power grid                    built            unchanged        (to fill)
-============================= ================ ================ ==========
+The measured figures come from the whole sign-off runs of revision B and
+the project's checks on them (run 10). No RTL changed, so the
+synthesized netlists of both revisions are the same.

@@ -39,6 +39,10 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 08     rxport  sign-off, PASS   +84.0     0         +10.0    0         0      3,427        08
 08     rtmr    placement        -13.1     n/a       +51.9    1         n/a    n/a          08
 08     rtmr    sign-off, PASS   +72.9     0         +13.2    0         0      1,538        08
+09     rxport  sign-off, PASS   +84.0     0         +10.0    0         0      3,427        09
+09     rtmr    sign-off, PASS   +72.9     0         +13.2    0         0      1,538        09
+10     rxport  B ECO, PASS      +84.0     0         +10.0    0         0      3,429        10
+10     rtmr    B ECO, PASS      +72.9     0         +10.0    0         0      1,538        10
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -48,3 +52,8 @@ Run 08 signs off the partition's rebuilt layout (the same DEF as run 05c)
 and the top's new layout of commit 52b26e0, first with the testbench of
 commit c4345dd and again with that of commit 6ef5d8b. Its placement row is the top of commit 3dee471, whose global
 route overflowed one gcell edge by one track.
+
+Runs 09 and 10 are the whole runs of a clean checkout of commit 0fd723e,
+revision A with the frozen outline, the testbench of run 09 and the
+outline goal (09), and revision B, the ECO on those layouts, with 10 ps
+of hold uncertainty (10).

@@ -14,57 +14,71 @@ and the housekeeping logic. The design has about 101,500 placed cells and
 
 ## Status
 
-Revision A is routed at both levels and reaches GDS. The partition
-`rxport` and the top `rtmr` are both **signed off**: the whole sign-off
-run gave SIGNOFF PASS at each level, in every mode and corner (run 08),
-and flat timing across the hierarchy is met. A second review of the plan
-changed the top's port switch, so that every block sent is complete, and
-moved the top's IR drop feed to the bumps (run 08). Revision B (the hold
-and transition ECO) has not been started; the work it will meet was
-counted on the A databases (run 08).
+Both revisions of both levels are **signed off**. Revision A is the
+design as frozen, and revision B is its hold and transition ECO for the
+B stepping (10 ps hold uncertainty, 110 ps maximum transition), made by
+a script on A's routed databases at each level. The whole sign-off runs
+of `rxport`, `rtmr`, `rxport_b` and `rtmr_b` each gave SIGNOFF PASS, one
+at a time from a clean checkout of commit 0fd723e into an empty build
+folder (runs 09 and 10, recorded in `runs/signoff.csv`), and flat timing
+across the hierarchy is met in both revisions. The outline is a goal of
+both levels' limits and is frozen in the floorplan scripts.
+
+Release 1.0 has not been made: `signoff run --release` compares with the
+record and cannot write it in the same run, so the release runs follow
+the recorded ones and are still to come.
 
 The status of each item is listed below.
 
 | Item | State |
 |---|---|
 | Specification, interface, plan, review table | written (`doc/`), review rows R1 to R12 |
-| RTL of both levels, reference model, testbench | complete; 12 testbench runs pass in Verilator in about 50 s |
-| `ALIGN_CANDIDATES` | 16, set from the synthesis counts (run 01) |
+| RTL of both levels, reference model, testbench | complete; 12 testbench runs pass in Verilator in 19.0 s (run 09) |
 | Synthesis, placement, clock trees, routing, GDS, views | done at both levels, no overflow, no router or DRC violation |
-| Whole sign-off, `rxport` | SIGNOFF PASS, 27 checks (run 08, excerpt in `runs/excerpts/rxport.txt`) |
-| Whole sign-off, `rtmr` | SIGNOFF PASS, 29 checks, levels included (run 08, excerpt in `runs/excerpts/rtmr.txt`) |
-| Project checks (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed) | all pass (`make check-own`), each fails its bad input (`make check-own-bad`) |
-| RTL freeze | declared at 60af1e4; the top's selector and regenerator changed after review (commits 8cceed8, 3dee471, 52b26e0) |
-| Revision B ECO | not started; counted on the A databases (`make eco-readiness`, run 08) |
+| Outline | frozen at 34.02 x 203.04 um and 150.12 x 237.60 um, a goal of both levels (run 09) |
+| Whole sign-off, revision A | SIGNOFF PASS, `rxport` 29 checks and `rtmr` 30 (run 09, excerpts in `runs/excerpts/`) |
+| Revision B ECO | `make final-rxport-b final-rtmr-b`: 25 and 12 cells added, none moved (run 10) |
+| Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
+| Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
+| Hand-off | `make handoff`: one folder per revision and level with a manifest; the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
+| CI | 12 steps in three lanes, 12 min 28 s on a clean copy of commit d2b9ba6 |
+| Release 1.0 | not made |
 
 The open items and known weaknesses are listed below.
 
-- Revision B is not started, so the design is not yet delivered.
-- Mutants survive at both levels (run 08, each listed there with a
-  reading). In the partition's draw #3 is argued unobservable and #5
-  shows only after a core reset shorter than a cycle. In the top's draw
-  #20 (the configuration capture a cycle late) and #22 (the scan-mode
-  reset bypass) change no output by argument, #96 (lane 3's second
-  parity forcing) shows only when the buffer runs dry between the two
-  parity characters of a marked block, and #12, #99 and #110 (partition
-  logic of ports 0 and 3) are not yet answered by better tests.
-- The testbench misses two one-line faults of the new switch logic (run
-  08): a forced second parity character alone, and a fill after a stall
-  paced by the stopped port.
+- Release 1.0 (`make signoff` from a clean checkout, then `signoff run
+  --release` on each configuration) is still to be run.
+- Four mutants survive, each with the output that would have to differ
+  and the reason no test reaches it in run 09. At the top, #20 (the
+  configuration capture a cycle late) delays a new setting at `tx_data`
+  by a cycle, which the specification gives no latency to judge, #22
+  (the scan-mode reset bypass) needs a state that the asynchronous reset
+  clears, and #99 (a candidate's `block_last` without reset) needs a
+  one-edge partition reset (argued, not proved). In the partition, #3
+  (and #102 of the control draw, which the whole runs set aside) reaches
+  only an idle candidate (argued, not proved).
+- Flat setup has little in hand on the `tx_data` outputs: +7.9 ps in
+  revision A and +0.8 ps in revision B (runs 09 and 10, `check-own`). In
+  the flat netlist the output budget counts from a register inside a
+  partition, through two clock gates in revision B, so that launch and
+  reference share only the clock root and the 5% derate acts on both
+  whole trees. The top's own runs give these outputs +96 ps.
+- To stay under sign-off's 40 s, the testbench stops the core clock
+  during register accesses that have nothing to check in the core, so
+  bus traffic meets running core traffic only where a test needs it.
 - The crossings are safe against a reset of either domain only when the
   receiving side's reset lasts two cycles, which the reset synchronizer
-  gives. A one-cycle housekeeping reset makes the status capture follow a
-  word change within one housekeeping cycle (run 08).
+  gives (run 08).
 - The register files have a typical view only, so timing and power on
-  their paths are estimates.
+  their paths are estimates. The top's worst setup path starts at a
+  64x64 register file's read data.
 - The locked cell-count limits (40,000 and 28,000) are twice the
   specification's estimates, so that check is looser than the
   specification.
 
-Sign-off figures come from the whole runs of run 08, on the layouts of
-commit 52b26e0 and the testbench of commit 6ef5d8b (the partition's
-layout is the same DEF as run 05c). Each figure names the run that made it, recorded under
-`runs/`.
+Sign-off figures come from the whole runs of runs 09 (revision A) and 10
+(revision B), made from a clean checkout of commit 0fd723e. Each figure
+names the run that made it, recorded under `runs/`.
 
 ### RTL freeze
 
@@ -72,46 +86,40 @@ The RTL was frozen at commit 60af1e4. Since then only the top's
 selector, regenerator and their wiring changed (commits 8cceed8, 3dee471
 and 52b26e0), for a review case in which a port switch cut a block short,
 two faults that the testbench then found, and a path that the change
-lengthened. Each commit message gives its reason. The partition's RTL is
-unchanged. An RTL change still needs a reason from a report, a review or
-a failing test, written in its commit message.
+lengthened. The partition's RTL is unchanged, and revision B changes no
+RTL.
 
 ## Targets and results
 
 The specification's targets are listed below against the measured
-results. Timing is sign-off's, at SS with 5% derates and 27 ps setup
-uncertainty, hold at SS and FF with 5 ps.
+results of both revisions. Timing is sign-off's, at SS with 5% derates
+and 27 ps setup uncertainty, hold at SS and FF with 5 ps (A) or 10 ps
+(B). Each cell gives the partition's figure, then the top's.
 
-| Target | Limit | rxport | rtmr | Run |
+| Target | Limit A / B | Revision A, rxport / rtmr | Revision B, rxport / rtmr | Run |
 |---|---|---|---|---|
-| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 ps | +72.9 ps | 08 |
-| Hold slack, FF | >= 0 | +10.0 ps | +13.2 ps | 08 |
-| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +7.9 / +9.3 ps (flat) | | 08, `check-own` |
-| Maximum transition | 160 ps | met (electrical) | met | 08 |
-| Hold buffers | < 10% of cell area | 2.1% | 5.6% | 08, `check-own` |
-| SLVT cells | <= 28% | 0% | 0% | 08, `check-own` |
-| Static IR drop, top fed at the bumps | 1% + 2%, 3% in all | 0.67% | 1.55% (sum 2.21%) | 08, `check-own` |
-| Link rate, 48 Gbps workload | >= 47.9 Gbps | 48.0 Gbps | | 08 |
-| Latency at full rate | <= 16 cycles | 15 cycles | | testbench `latency` |
-| Coverage, lines / branches | >= 90% | 100% / 100% | 98.9% / 98.4% | 08 |
-| Mutants, all / control | 85% / 70% | 93% / 100% | 90% / 85% | 08 |
-| Placed cells | about 94,000 | 22,684 each | 10,804 | 08 |
-| Utilization at start | 54% / 52% | 56.9% | 51.0% | 02 |
-| Revision B: nets over 110 ps / hold endpoints failing at 10 ps | within 3% added, 2% moved | 5 / 0 | 2 / 0 | 08 |
+| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 / +72.9 ps | +84.0 / +72.9 ps | 09, 10 |
+| Hold slack, FF | >= 0 | +10.0 / +13.2 ps | +10.0 / +10.0 ps | 09, 10 |
+| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +7.9 / +9.3 ps | +0.8 / +11.2 ps | 09, 10, `check-own` |
+| Maximum transition | 160 / 110 ps | 118.4 / 112.5 ps | 106.0 / 104.3 ps | 09, 10 |
+| Hold buffers | < 10% of cell area | 2.09% / 5.61% | 2.12% / 5.65% | 09, 10, `check-own` |
+| SLVT cells | <= 28% | 0% / 0% | 0% / 0% | 09, 10, `check-own` |
+| Static IR drop, top fed at the bumps | 1% + 2%, 3% in all | 0.67% / 1.55% (sum 2.21%) | 0.67% / 1.55% (sum 2.21%) | 09, 10, `check-own` |
+| Link rate, 48 Gbps workload | >= 47.9 Gbps | 48.0 Gbps | 48.0 Gbps | 09, 10 |
+| Latency at full rate | <= 16 cycles | 15 cycles | 15 cycles | testbench `latency` |
+| Coverage, lines / branches | >= 90% | 100/100% / 98.9/98.4% | 100/100% / 98.9/98.4% | 09, 10 |
+| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 97/100% / 93/95% | 09, 10 |
+| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | unchanged | 09, 10 |
+| Placed cells | about 94,000 | 22,684 / 10,804 | 22,709 / 10,816 | 09, 10 |
+| ECO cells added / moved | 3% / 2% of A | | 25 of 680, 0 of 453 / 12 of 324, 0 of 216 | 10 |
 
 The flat timing, cell-share and summed-drop figures come from the
-project's checks on the same layouts; `make check-own` reruns them. Flat
-setup has 7.9 ps in hand, on the `tx_data` outputs. In the flat netlist
-the output budget counts from a partition register, since most registers
-sit in the partitions, and the launch and reference clock paths then share
-only the root, so the 5% derate acts on both whole trees. The top's own
-run gave the same outputs +96.4 ps (run 07). Paths that cross the
-partition boundary have +74 ps or more (run 08). The partition and the
-top's own logic both came out under their cell estimates (20,357 and
-8,359 synthesized cells against 20,000 and 14,000), so the design has
-about 101,500 placed cells against about 94,000 planned. The SRAMs have a
-typical view only, so timing and power figures that rest on them are
-estimates.
+project's checks on the same layouts; `make check-own check-own-b` reruns
+them. The partition and the top's own logic both came out under their
+cell estimates (20,357 and 8,367 synthesized cells against 20,000 and
+14,000), so the design has about 101,500 placed cells against about
+94,000 planned. The SRAMs have a typical view only, so timing and power
+figures that rest on them are estimates.
 
 ## Use
 
@@ -119,11 +127,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the function checks of both levels (lock, design, testbench),
-synthesis, the flow through placement of the partition, the equivalence
-proof of the placed partition, the early sign-off of both levels, the
-floorplan check and the crossing reset check, and ends with a count of
-passed and failed steps.
+It runs the function checks of both levels (lock, design, testbench,
+coverage, mutants), synthesis, the flow through placement of the
+partition, the equivalence proof of the placed partition, the early
+sign-off of both levels, the floorplan check and the crossing reset check
+in three lanes side by side, and ends with a count of passed and failed
+steps. A clean copy of commit d2b9ba6 passed it with an empty HOME in
+12 min 28 s.
 
 Other targets:
 
@@ -131,13 +141,15 @@ Other targets:
 |---|---|
 | `make synth` | both levels' netlists under `build/LEVEL/` |
 | `make handoff-rxport handoff-rtmr` | routed databases, GDS, netlists, SPEF, SDC, partition LEF and Liberty |
+| `make final-rxport-b final-rtmr-b` | revision B, the ECO on A's routed databases, under `build/LEVEL_b/` |
+| `make check-frozen-b`, `check-frozen-b-bad` | B's grid shapes and macro places against A's, and its bad inputs |
 | `make check-own` | the project's own checks (flat timing, hold buffers, SLVT, utilization, summed IR drop with the partitions' current, scan shift, four-state reset, crossing resets, bump feed points) |
 | `make check-own-bad` | each own check on its bad input, which it must fail |
 | `make check-own-b`, `check-own-b-bad` | the own checks on revision B (flat timing at 10 ps hold uncertainty, hold buffers, SLVT, summed IR drop, scan shift, four-state reset), and its bad inputs |
 | `make handoff` | one folder per revision and level under `build/handoff/`, with layout, netlist, SPEF, resolved SDC, LEF, Liberty, timing summary and manifest |
 | `make check-handoff-sdc`, `check-handoff-sdc-b` | the resolved SDC of each mode timed alone in the open timer, against the level's own constraints |
 | `make check-handoff-bad` | the hand-off SDC check and the timing summary on their bad inputs |
-| `make signoff` | the whole sign-off of both levels, after rebuilding them |
+| `make signoff` | both revisions of both levels rebuilt and signed off one at a time, then the project's checks of both |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
 the committed files.
@@ -161,8 +173,8 @@ installed flow platform.
 | `tb/` | top-level testbench, DDC agent, unit testbenches, scan and four-state benches |
 | `model/` | reference model and the proof of the forced parity pattern |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock, routing and view scripts |
-| `scripts/` | the project's own checks |
+| `flow/` | floorplan, grid, scan, placement, clock, routing, ECO and view scripts |
+| `scripts/` | the project's own checks, hand-off and timing summaries |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | run table and records |
 | `tools/` | tool include, synthesis and equivalence scripts, tool notes |
