@@ -137,9 +137,9 @@ rtmr   shift  FF     540.9 ps   13.2 ps   0              72.3 ps
 ======================
 
 The project's constraints count each port budget from the register clock
-pin nearest the mean clock arrival, which a helper of the sign-off tools
+pin nearest the mean clock arrival, which a procedure of the sign-off tools
 finds in the routed clock tree. The hand-off constraints need no such
-helper. They are written out from the routed netlist and its parasitics,
+procedure. They are written out from the routed netlist and its parasitics,
 one file for each mode and corner, with the reference pin of each budget
 given by name and each delay as a number. A plain timer reads them with
 the cell libraries, the netlist and the SPEF of the same corner alone.

@@ -138,7 +138,7 @@ timing-summary-b: $(foreach level,$(LEVELS),$(HANDOFF)/b/$(level)/timing_summary
 # --------------------------------------------------------------------
 # Each mode and corner is timed twice on the handed-off netlist and
 # parasitics: with the level's own constraints and the sign-off
-# helper, then with the resolved file alone. The second must read
+# SDC library, then with the resolved file alone. The second must read
 # without a message, leave no endpoint unconstrained and give the
 # first one's worst slack within 1 ps.
 HANDOFF_SDC_CORNERS := $(VIEW_CORNERS)
@@ -186,11 +186,11 @@ check-handoff-sdc-b: $(call handoff_sdc_reports,b)
 # Broken copies of the partition's functional file of revision A,
 # timed at SS alone, and a summary whose report lost a section.
 HANDOFF_BAD := $(BUILD)/checks/bad/handoff
-HANDOFF_BAD_CASES := check-handoff-sdc-name-bad check-handoff-sdc-endpoint-bad check-handoff-sdc-helper-bad \
+HANDOFF_BAD_CASES := check-handoff-sdc-name-bad check-handoff-sdc-endpoint-bad check-handoff-sdc-library-bad \
                      timing-summary-bad
 BAD_REASON_check-handoff-sdc-name-bad     := not found
 BAD_REASON_check-handoff-sdc-endpoint-bad := unconstrained endpoint rx_locked[0]
-BAD_REASON_check-handoff-sdc-helper-bad   := names source
+BAD_REASON_check-handoff-sdc-library-bad   := names source
 BAD_REASON_timing-summary-bad             := the electrical check did not run
 
 .PHONY: $(HANDOFF_BAD_CASES)
@@ -215,8 +215,8 @@ check-handoff-sdc-endpoint-bad: $(HANDOFF)/a/rxport/rxport_func_ss.sdc $(HANDOFF
 	grep -v 'set_output_delay.*{rx_locked\[0\]}' $< > $(HANDOFF_BAD)/endpoint.sdc
 	$(call handoff_sdc_bad,$@,$(HANDOFF_BAD)/endpoint.sdc)
 
-# The level's own constraints, which need the sign-off helper
-check-handoff-sdc-helper-bad: $(HANDOFF)/a/rxport/rxport.v $(HANDOFF)/a/rxport/rxport_ss.spef $(TIMER_SEQ_LIBS)
+# The level's own constraints, which need the sign-off SDC library
+check-handoff-sdc-library-bad: $(HANDOFF)/a/rxport/rxport.v $(HANDOFF)/a/rxport/rxport_ss.spef $(TIMER_SEQ_LIBS)
 	$(call handoff_sdc_bad,$@,constraints/rxport_func.sdc)
 
 # A sign-off report whose electrical check is gone

@@ -15,7 +15,7 @@ set seq_dir     $::env(HANDOFF_SEQ_DIR)
 # The file is resolved in the open timer, not in the layout tool. In
 # shift mode the layout tool took a register behind a clock gate as the
 # reference pin, which the open timer gives no clock arrival, and every
-# budget counted from it was dropped without a message. Here the helper
+# budget counted from it was dropped without a message. Here the library
 # can only choose among pins that the open timer clocks.
 set blocks [expr {$level eq "rtmr" ? {rxport} : {}}]
 set inputs [list $level_dir/6_final.v $constraints]
@@ -101,5 +101,5 @@ file delete $raw_file
 set pins [regexp -all -- {-reference_pin} $text]
 puts "hand-off sdc: $out_file, [llength [split $text \n]] lines, $pins reference pins, $dropped driving cells without library"
 if {[regexp {at_mean_arrival|/opt/signoff} $text]} {
-    error "hand-off sdc: $out_file still names the helper"
+    error "hand-off sdc: $out_file still names the sign-off SDC library"
 }

@@ -76,7 +76,7 @@ silent parasitics [list read_spef $spef_file]
 
 # The hand-off file must stand alone: nothing it sources is there for
 # the reader, so sourcing is refused outright. The original
-# constraints, read for the comparison, keep the sign-off helper.
+# constraints, read for the comparison, keep the sign-off SDC library.
 if {$original} {
     set ::clock_tree_built 1
 } else {
@@ -205,7 +205,7 @@ puts $writer "corner     $scene"
 foreach file [list $netlist $spef_file $sdc_file {*}$block_libs] {
     puts $writer "input      $file"
 }
-puts $writer "read       [expr {$original ? "original constraints with the sign-off helper" : "alone, sourcing refused"}]"
+puts $writer "read       [expr {$original ? "original constraints with the sign-off SDC library" : "alone, sourcing refused"}]"
 puts $writer "constant   $constant unconstrained endpoints held by case analysis"
 puts $writer "bounded    $bounded endpoints timed by a path delay alone"
 foreach line $lines {
