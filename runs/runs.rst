@@ -43,6 +43,10 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 09     rtmr    sign-off, PASS   +72.9     0         +13.2    0         0      1,538        09
 10     rxport  B ECO, PASS      +84.0     0         +10.0    0         0      3,429        10
 10     rtmr    B ECO, PASS      +72.9     0         +10.0    0         0      1,538        10
+11     rxport  release, PASS    +84.0     0         +10.0    0         0      3,427        11
+11     rtmr    release, PASS    +72.9     0         +13.2    0         0      1,538        11
+11     rxport  B release, PASS  +84.0     0         +10.0    0         0      3,429        11
+11     rtmr    B release, PASS  +72.9     0         +10.0    0         0      1,538        11
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -56,4 +60,6 @@ route overflowed one gcell edge by one track.
 Runs 09 and 10 are the whole runs of a clean checkout of commit 0fd723e,
 revision A with the frozen outline, the testbench of run 09 and the
 outline goal (09), and revision B, the ECO on those layouts, with 10 ps
-of hold uncertainty (10).
+of hold uncertainty (10). Run 11 is the
+release 1.0 run of both revisions from a clean checkout of commit
+f1897c3, with sign-off's release bars.

@@ -14,19 +14,19 @@ and the housekeeping logic. The design has about 101,500 placed cells and
 
 ## Status
 
-Both revisions of both levels are **signed off**. Revision A is the
-design as frozen, and revision B is its hold and transition ECO for the
-B stepping (10 ps hold uncertainty, 110 ps maximum transition), made by
-a script on A's routed databases at each level. The whole sign-off runs
-of `rxport`, `rtmr`, `rxport_b` and `rtmr_b` each gave SIGNOFF PASS, one
-at a time from a clean checkout of commit 0fd723e into an empty build
-folder (runs 09 and 10, recorded in `runs/signoff.csv`), and flat timing
-across the hierarchy is met in both revisions. The outline is a goal of
-both levels' limits and is frozen in the floorplan scripts.
-
-Release 1.0 has not been made: `signoff run --release` compares with the
-record and cannot write it in the same run, so the release runs follow
-the recorded ones and are still to come.
+Both revisions of both levels are **signed off**, and release 1.0 is
+commit f1897c3. Revision A is the design as frozen, and revision B is its
+hold and transition ECO for the B stepping (10 ps hold uncertainty,
+110 ps maximum transition), made by a script on A's routed databases at
+each level. From a clean checkout of the release commit into an empty
+build folder, `make signoff` rebuilt every level to GDS, the ECOs
+included, and `signoff run --release` gave SIGNOFF PASS on `rxport`,
+`rtmr`, `rxport_b` and `rtmr_b`, one at a time (run 11). The project's
+checks of both revisions passed, and flat timing across the hierarchy is
+met in both. The figures were recorded by the whole runs of runs 09 and
+10 (a clean checkout of commit 0fd723e, the same layouts), and the
+release runs found every main figure within 2% of them. The outline is a
+goal of both levels' limits and is frozen in the floorplan scripts.
 
 The status of each item is listed below.
 
@@ -40,14 +40,12 @@ The status of each item is listed below.
 | Revision B ECO | `make final-rxport-b final-rtmr-b`: 25 and 12 cells added, none moved (run 10) |
 | Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
 | Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
-| Hand-off | `make handoff`: one folder per revision and level with a manifest; the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
+| Hand-off | `make handoff`: one folder per revision and level with a manifest, built from the release commit (run 11); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
 | CI | 12 steps in three lanes, 12 min 28 s on a clean copy of commit d2b9ba6 |
-| Release 1.0 | not made |
+| Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 
 The open items and known weaknesses are listed below.
 
-- Release 1.0 (`make signoff` from a clean checkout, then `signoff run
-  --release` on each configuration) is still to be run.
 - Four mutants survive, each with the output that would have to differ
   and the reason no test reaches it in run 09. At the top, #20 (the
   configuration capture a cycle late) delays a new setting at `tx_data`
@@ -77,8 +75,9 @@ The open items and known weaknesses are listed below.
   specification.
 
 Sign-off figures come from the whole runs of runs 09 (revision A) and 10
-(revision B), made from a clean checkout of commit 0fd723e. Each figure
-names the run that made it, recorded under `runs/`.
+(revision B), made from a clean checkout of commit 0fd723e, and equal
+those of the release run (run 11, commit f1897c3). Each figure names the
+run that made it, recorded under `runs/`.
 
 ### RTL freeze
 
@@ -149,7 +148,7 @@ Other targets:
 | `make handoff` | one folder per revision and level under `build/handoff/`, with layout, netlist, SPEF, resolved SDC, LEF, Liberty, timing summary and manifest |
 | `make check-handoff-sdc`, `check-handoff-sdc-b` | the resolved SDC of each mode timed alone in the open timer, against the level's own constraints |
 | `make check-handoff-bad` | the hand-off SDC check and the timing summary on their bad inputs |
-| `make signoff` | both revisions of both levels rebuilt and signed off one at a time, then the project's checks of both |
+| `make signoff` | both revisions of both levels rebuilt and signed off one at a time, then the project's checks of both; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
 the committed files.
