@@ -22,7 +22,10 @@ the recorded runs of runs 09 and 10 wrote. The command does not take
 first. The hand-off folders of both revisions were then built in the
 same checkout (``make handoff-a handoff-b``), and each manifest names
 commit f1897c3 with a clean tree. The partition's LEF is the same file in
-both revisions, since its pins are frozen.
+both revisions, since its pins are frozen. The resolved constraints of
+every mode and corner of both revisions then timed alone in the open
+timer, in that checkout, within 0.05 ps of the originals (``make
+check-handoff-sdc check-handoff-sdc-b``, 10 minutes).
 
 2 Verdicts
 ==========
