@@ -169,11 +169,11 @@ installed flow platform.
 |---|---|
 | `doc/` | specification, interface, plan, review table, integration notes |
 | `rtl/` | SystemVerilog, one module a file, with the SRAM models in `rtl/models/` |
-| `tb/` | top-level testbench, DDC agent, unit testbenches, scan and four-state benches |
+| `tb/` | top-level testbench, DDC agent, unit testbenches, scan and four-state benches, the list of open sign-off items (`tb/pending`) |
 | `model/` | reference model and the proof of the forced parity pattern |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, grid, scan, placement, clock, routing, ECO and view scripts |
 | `scripts/` | the project's own checks, hand-off and timing summaries |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | run table and records |
 | `tools/` | tool include, synthesis and equivalence scripts, tool notes |
