@@ -67,13 +67,14 @@ EQ_WALL_S ?= 1800
 # all three.
 EQ_LIBS = $(call kit_libs,RVT LVT SLVT) $(MACRO_LIBS)
 
-# equiv_run(level, netlist, files, parameters, black boxes, clocks, scan outputs)
+# equiv_run(level, netlist, files, parameters, black boxes, clocks, scan outputs, top)
+# The top defaults to the level's name.
 define equiv_run
 	EQ_BUILD='$(BUILD)' EQ_FILES='$(3)' EQ_PARAMS='$(4)' EQ_BLACKBOXES='$(5)' \
 	EQ_CLOCKS='$(6)' EQ_SCAN_OUTPUTS='$(7)' EQ_LIBS='$(EQ_LIBS)' \
 	EQ_REF='$(SYNTH) ref' EQUIVALENCE='$(EQUIVALENCE)' \
 	EQ_THREADS='$(TOOL_THREADS)' EQ_WALL_S='$(EQ_WALL_S)' \
-	tools/eqcheck.sh $(1) $(1) $(2) $(BUILD)/$(1)/stages
+	tools/eqcheck.sh $(1) $(or $(8),$(1)) $(2) $(BUILD)/$(1)/stages
 endef
 
 # --------------------------------------------------------------------
