@@ -6,6 +6,7 @@ BUILD            ?= build
 ALIGN_CANDIDATES ?= 16
 SIGNOFF_JOBS     ?= 4
 LEVELS           := rxport rtmr
+GRADE_LEVELS     := rxport_fast rtmr_fast
 
 include tools/tools.mk
 include flow/flow.mk

@@ -1,8 +1,9 @@
 # ====================================================================
 # rtmr.sdc  switch-retimer top constraints for both modes
 # ====================================================================
-# The mode file sets core_period, scan_level and reset_bound before
-# sourcing this. Times are in ps and loads in fF.
+# The mode file sets core_period, func_period (the functional core
+# period, which the crossing bound follows in every mode), scan_level
+# and reset_bound before sourcing this. Times are in ps and loads in fF.
 
 # --------------------------------------------------------------------
 # Clocks
@@ -122,7 +123,7 @@ set_output_delay {*}$hk_edge -min $hk_scan_budget [get_ports {scan_out[19]}]
 # word that a synchronized handshake qualifies. The bound of one core
 # period keeps the skew across a held word below one sampling clock,
 # and hold does not apply between unrelated clocks.
-set crossing_bound 888.8
+set crossing_bound $func_period
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_hk] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] -to [get_clocks clk_hk]
 set_false_path -hold -from [get_clocks clk_hk] -to [get_clocks clk_core]

@@ -3,6 +3,7 @@
 # ====================================================================
 
 set core_period 888.8
+set func_period 888.8
 set scan_level  0
 set reset_bound 888.8
 

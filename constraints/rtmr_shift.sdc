@@ -3,6 +3,7 @@
 # ====================================================================
 
 set core_period 10000
+set func_period 888.8
 set scan_level  1
 set reset_bound 5000
 

@@ -1,7 +1,9 @@
 # ====================================================================
 # rxport.sdc  receive-port partition constraints for both modes
 # ====================================================================
-# The mode file sets core_period and scan_level before sourcing this.
+# The mode file sets core_period, func_period (the functional core
+# period, which the north budget follows in every mode) and scan_level
+# before sourcing this.
 # Times are in ps and loads in fF.
 
 # --------------------------------------------------------------------
@@ -62,9 +64,9 @@ set_output_delay {*}$core_edge -min $rx_budget [get_ports rx_locked*]
 # A north path runs between this partition's edge register and a
 # register of the top (selector level 1, configuration, reset). The top
 # keeps 60% of the functional period for the channel wire and its mux,
-# which leaves 355.5 ps on this side of the pin. The minimum delay of
+# which leaves 40% on this side of the pin (355.5 ps at 888.8 ps). The minimum delay of
 # 0 makes the partition hold its own inputs and outputs.
-set north_budget [expr {0.6 * 888.8}]
+set north_budget [expr {0.6 * $func_period}]
 
 set north_outputs [get_ports {lane_char* lane_valid* lane_mark* stat_*}]
 set north_inputs  [get_ports {cfg_* rst_core_n}]

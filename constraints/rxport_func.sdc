@@ -3,6 +3,7 @@
 # ====================================================================
 
 set core_period 888.8
+set func_period 888.8
 set scan_level  0
 
 source [file join [file dirname [info script]] rxport.sdc]

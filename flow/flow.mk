@@ -9,13 +9,21 @@ LAYOUT_STAGES  := 2_floorplan 3_place 4_cts 5_route 6_final
 
 LAYOUT_COMMON  := flow/common/load.tcl flow/common/scan.tcl
 
-# Revision B's constraints (LEVEL_b_*.sdc) feed its ECO alone.
-level_sdc       = $(filter-out constraints/$(1)_b_%,$(wildcard constraints/$(1)*.sdc))
+# Levels laid out from a netlist: the base's and the grade's. A grade
+# level (LEVEL_fast) wraps its base level's scripts and constraints.
+LAYOUT_LEVELS   := $(LEVELS) $(GRADE_LEVELS)
+level_base      = $(patsubst %_fast,%,$(1))
+level_scripts   = $(sort flow/$(1)/$(2) flow/$(call level_base,$(1))/$(2))
+
+# Revision B's constraints (LEVEL_b_*.sdc) feed its ECO alone, and the
+# grade's (LEVEL_fast_*.sdc) the grade alone.
+level_sdc       = $(if $(filter %_fast,$(1)),constraints/$(call level_base,$(1)).sdc $(wildcard constraints/$(1)_*.sdc),\
+                  $(filter-out constraints/$(1)_b_% constraints/$(1)_fast_%,$(wildcard constraints/$(1)*.sdc)))
 FLOORPLAN_DEPS  = $(LAYOUT_COMMON) flow/common/floorplan.tcl flow/common/pdn.tcl \
-                  flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(call level_sdc,$(1))
+                  $(call level_scripts,$(1),setup.tcl) $(call level_scripts,$(1),floorplan.tcl) $(call level_sdc,$(1))
 PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
 
-.PHONY: $(foreach level,$(LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
+.PHONY: $(foreach level,$(LAYOUT_LEVELS),floorplan-$(level) place-$(level) cts-$(level) route-$(level) \
         final-$(level) gds-$(level) netlist-$(level) spef-$(level) sdc-$(level) views-$(level) \
         handoff-$(level) clocks-$(level) image-$(level) power-$(level) check-floorplan-$(level))
 .PHONY: lef-rxport liberty-rxport eco-readiness
@@ -31,13 +39,13 @@ endef
 # --------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------
-$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
-$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): $(BUILD)/$(level)/2_floorplan.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): $(BUILD)/$(level)/3_place.odb))
 
 # Each stage has a stamp of its inputs' content: its settings, scripts
 # and the DEF of the stage before, which is written in a fixed order.
 # A stage is redone when that content changes, never for a new date.
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/2_floorplan.stamp: $(call FLOORPLAN_DEPS,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD)/$(level)/2_floorplan.stamp: $(call FLOORPLAN_DEPS,$(level))))
 
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/synth.v FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
@@ -58,10 +66,10 @@ CTS_DEPS   := $(LAYOUT_COMMON) flow/common/cts.tcl flow/common/clock_view.tcl fl
 ROUTE_DEPS := $(LAYOUT_COMMON) flow/common/route.tcl flow/common/figures.tcl
 FINAL_DEPS := $(LAYOUT_COMMON) flow/common/final.tcl flow/common/figures.tcl
 
-$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
-$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/4_cts.stamp $(BUILD)/$(level)/5_route.stamp: flow/$(level)/clock.tcl))
-$(foreach level,$(LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD)/$(level)/$(stage).stamp: flow/$(level)/setup.tcl)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): $(BUILD)/$(level)/4_cts.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): $(BUILD)/$(level)/5_route.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD)/$(level)/4_cts.stamp $(BUILD)/$(level)/5_route.stamp: $(call level_scripts,$(level),clock.tcl)))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD)/$(level)/$(stage).stamp: $(call level_scripts,$(level),setup.tcl))))
 
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.def $(CTS_DEPS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
@@ -78,7 +86,7 @@ $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.stamp
 $(BUILD)/%/5_route.odb $(BUILD)/%/5_route.def: $(BUILD)/%/5_route.stamp
 	$(call layout_run,$*,flow/common/route.tcl,5_route,FLOW_CORNERS="ss ff")
 
-$(foreach level,$(LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds))
+$(foreach level,$(LAYOUT_LEVELS),$(eval final-$(level): $(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds))
 
 FINAL_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc $(foreach corner,$(VIEW_CORNERS),6_final_$(corner).spef)
 $(foreach file,$(FINAL_FILES),$(BUILD)/%/$(file)) &: $(BUILD)/%/6_final.stamp
@@ -103,7 +111,7 @@ STREAM_GDS_rtmr    := $(KIT_GDS) $(BUILD)/rxport/6_final.gds
 PIN_METAL_rxport   := 1
 PIN_METAL_rtmr     := 0
 
-$(foreach level,$(LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
+$(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): $(BUILD)/$(level)/6_final.gds))
 $(BUILD)/rtmr/6_final.gds: $(BUILD)/rxport/6_final.gds
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/common/stream.py
@@ -142,7 +150,7 @@ clocks-$(1): $(BUILD)/$(1)/6_final.odb scripts/clock_report.tcl flow/common/cloc
 	$$(call layout_run,$(1),scripts/clock_report.tcl,6_final_clocks,FLOW_CORNERS="tt ss ff" CLOCK_STAGE=6_final)
 	@cat $(BUILD)/$(1)/6_final_clocks.rpt
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_views,$(level))))
 
 # Revision B work counted on the routed A database, one corner a session
 eco-readiness: $(foreach level,$(LEVELS),$(foreach corner,ss ff,$(BUILD)/$(level)/eco_readiness_$(corner).rpt))
@@ -156,7 +164,7 @@ views-rxport: lef-rxport liberty-rxport
 # --------------------------------------------------------------------
 # Pictures, power and checks
 # --------------------------------------------------------------------
-$(foreach level,$(LEVELS),$(eval image-$(level): doc/img/$(level)_place.png doc/img/$(level)_route.png))
+$(foreach level,$(LAYOUT_LEVELS),$(eval image-$(level): doc/img/$(level)_place.png doc/img/$(level)_route.png))
 
 doc/img/%_place.png: $(BUILD)/%/3_place.def flow/common/image.tcl
 	FLOW_LEVEL=$* IMAGE_DEF=$< IMAGE_FILE=$@ DENSITY_FILE=$(BUILD)/$*/3_place_density.png \
@@ -182,11 +190,12 @@ check-floorplan-$(1): $(BUILD)/$(1)/3_place.odb scripts/check_floorplan.tcl
 	$$(call layout_run,$(1),scripts/check_floorplan.tcl,check_floorplan,CHECK_EDIT=$(CHECK_EDIT))
 	@cat $(BUILD)/$(1)/check_floorplan.rpt
 endef
-$(foreach level,$(LEVELS),$(eval $(call layout_checks,$(level))))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_checks,$(level))))
 
 # Stage files are ordinary targets, so that a missing one is rebuilt
 # and none is deleted as intermediate.
-.NOTINTERMEDIATE: $(foreach level,$(LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_route,$(BUILD)/$(level)/$(stage).def \
+.NOTINTERMEDIATE: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,2_floorplan 3_place 4_cts 5_route,$(BUILD)/$(level)/$(stage).def \
                   $(BUILD)/$(level)/$(stage).odb) $(foreach file,$(FINAL_FILES),$(BUILD)/$(level)/$(file)))
 
 include flow/eco.mk
+include flow/fast.mk

@@ -86,6 +86,62 @@ source flow/common/pdn.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
+# A level that keeps another layout's pins (pin_source_def in its
+# setup) moves each signal pin onto the place that the other layout's
+# floorplan gave it, on the same layer. Every pin must be found there.
+if {[info exists pin_source_def]} {
+    set reader [open $pin_source_def]
+    set text [read $reader]
+    close $reader
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {$start < 0 || $end < 0} {
+        error "floorplan: no PINS section in $pin_source_def"
+    }
+    set places [dict create]
+    foreach entry [lrange [split [string map [list "\n    - " "\x01"] [string range $text $start $end]] "\x01"] 1 end] {
+        if {[string match "* + SPECIAL *" $entry]} {
+            continue
+        }
+        if {[regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} \
+                $entry -> name layer x1 y1 x2 y2 x y]} {
+            if {$x1 + $x2 != 0 || $y1 + $y2 != 0} {
+                error "floorplan: pin $name of $pin_source_def is not centred on its place"
+            }
+            dict set places [string map {"\\" ""} $name] [list $layer $x $y]
+        }
+    }
+    set block [ord::get_db_block]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$bterm getName]
+        if {![dict exists $places $name]} {
+            error "floorplan: pin $name has no place in $pin_source_def"
+        }
+        lassign [dict get $places $name] layer x y
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $layer} {
+                    error "floorplan: pin $name is on [[$box getTechLayer] getName] here and on $layer in $pin_source_def"
+                }
+                set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2}]
+                set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2}]
+                set rect [list [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+                set tech_layer [$box getTechLayer]
+                odb::dbBox_destroy $box
+                odb::dbBox_create $bpin $tech_layer {*}$rect
+                if {$dx != 0 || $dy != 0} {
+                    incr moved
+                }
+            }
+        }
+    }
+    puts "floorplan: [dict size $places] pin places read from $pin_source_def, $moved pins moved onto them"
+}
+
 # ------------------------------------------------------------------
 # Scan swap
 # ------------------------------------------------------------------
