@@ -29,16 +29,35 @@ def fail(message):
     sys.exit(1)
 
 
-def first_path(report):
-    """The first path of an OpenSTA path report, up to its slack line."""
+def worst_path(report):
+    """The path of least slack in an OpenSTA path report, over every path
+    group, from its Startpoint line to its slack line, and the groups."""
     if not report.is_file():
         fail(f"{report} is missing")
-    lines = []
+    paths = []
+    current = None
     for line in report.read_text().splitlines():
-        lines.append(line)
+        if line.startswith("Startpoint:"):
+            current = []
+        if current is None:
+            continue
+        current.append(line)
         if "slack (" in line:
-            return lines
-    fail(f"{report} holds no path with a slack line")
+            try:
+                slack = float(line.split()[0])
+            except (IndexError, ValueError):
+                fail(f"{report}: cannot read the slack in '{line.strip()}'")
+            group = next((entry.split(":", 1)[1].strip() for entry in current
+                          if entry.startswith("Path Group:")), None)
+            if group is None:
+                fail(f"{report}: a path has no Path Group line")
+            paths.append((slack, group, current))
+            current = None
+    if not paths:
+        fail(f"{report} holds no path with a slack line")
+    groups = sorted({group for _, group, _ in paths})
+    slack, group, lines = min(paths, key=lambda path: path[0])
+    return lines, len(paths), groups
 
 
 def main():
@@ -84,8 +103,10 @@ def main():
     # Worst paths
     for mode, corner, kind in (("func", "SS", "setup"), ("func", "FF", "hold")):
         report_path = folder / "timing" / mode / corner / f"{kind}.rpt"
-        out.append(f"Worst {kind} path, {mode} at {corner} ({report_path.relative_to(folder)})")
-        out.extend("  " + line for line in first_path(report_path))
+        lines, count, groups = worst_path(report_path)
+        out.append(f"Worst {kind} path, {mode} at {corner} ({report_path.relative_to(folder)}), "
+                   f"least slack of {count} paths in the groups {', '.join(groups)}")
+        out.extend("  " + line for line in lines)
         out.append("")
 
     # Inputs
