@@ -8,6 +8,20 @@ SIGNOFF_JOBS     ?= 4
 LEVELS           := rxport rtmr
 GRADE_LEVELS     := rxport_fast rtmr_fast
 
+# --------------------------------------------------------------------
+# One make call per build folder
+# --------------------------------------------------------------------
+# Stages rerun on content stamps, and two make calls in one build
+# folder rewrite the same stamp at once. A second call therefore stops
+# before it builds anything. The calls that a make call starts itself
+# share its folder.
+ifeq ($(MAKELEVEL),0)
+BUILD_LOCK := $(shell scripts/build_lock.sh '$(BUILD)' $$PPID)
+ifneq ($(BUILD_LOCK),ok)
+$(error $(or $(BUILD_LOCK),scripts/build_lock.sh gave no answer for $(BUILD)))
+endif
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
