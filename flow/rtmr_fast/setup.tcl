@@ -10,7 +10,9 @@ if {![info exists ::env(FLOW_BLOCK_DIR)]} {
 source flow/rtmr/setup.tcl
 
 set netlist         [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/rtmr_fast/synth.v"}]
-set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rtmr_fast_func.sdc"}]
+# Layout times the transmit outputs with a margin for timing across
+# the hierarchy (constraints/rtmr_fast_flow.sdc).
+set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rtmr_fast_flow.sdc"}]
 
 # ------------------------------------------------------------------
 # Pins
@@ -20,11 +22,30 @@ set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "c
 set pin_source_def  $build_dir/rtmr/2_floorplan.def
 
 # ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Global routing overflowed by 5 tracks on M2 under the south-west
+# corner of the second register file, where its M4 pins turn down. Every
+# overflowing edge still had free tracks, so M2 keeps a smaller reserve.
+set route_adjustments {M2-M7 0.25 M2 0.15 M4 0.0 M6 0.0}
+
+# ------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------
 
 # Repair may take SLVT cells on paths that miss; the base uses none.
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICG*}
+
+# ------------------------------------------------------------------
+# Transmit output stage
+# ------------------------------------------------------------------
+
+# Timed flat, the tx_data budget counts from a partition register whose
+# clock shares only the root with the output registers, and the outputs
+# missed by 16 ps at 800 ps. An SDFHx4 in SLVT is 40 ps faster from clock
+# to output than the SDFHx1 that synthesis gives.
+set output_registers {u_tx_out.tx_data* SDFHx4_ASAP7_75t_SL}
 
 # ------------------------------------------------------------------
 # Power
