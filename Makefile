@@ -28,7 +28,8 @@ include scripts/checks.mk
 include scripts/handoff.mk
 
 .PHONY: all synth equiv signoff-early signoff ci FORCE
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level) signoff-$(level)-b)
+.PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level) signoff-$(level)-b signoff-$(level)-fast)
+.PHONY: $(foreach level,$(GRADE_LEVELS),signoff-early-$(level) function-$(level))
 
 all: synth
 
@@ -113,15 +114,17 @@ signoff-early-$(1): $(BUILD)/$(1)/synth.v
 function-$(1):
 	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function_$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_level,$(level))))
+$(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call signoff_level,$(level))))
 
-# The release: both revisions of every level from the committed files
-# to GDS, one whole run at a time, then the project's own checks. Each
-# run is recorded where SIGNOFF_FLAGS holds --record.
-SIGNOFF_FLAGS ?=
+# The release: both revisions of every level and the 1.25 GHz grade
+# from the committed files to GDS, one whole run at a time, then the
+# project's own checks. Each run is recorded where SIGNOFF_FLAGS holds
+# --record. SIGNOFF_FLAGS_FAST sets the grade's runs apart.
+SIGNOFF_FLAGS      ?=
+SIGNOFF_FLAGS_FAST ?= $(SIGNOFF_FLAGS)
 
-signoff: signoff-rxport signoff-rtmr signoff-rxport-b signoff-rtmr-b
-	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b
+signoff: signoff-rxport signoff-rtmr signoff-rxport-b signoff-rtmr-b signoff-rxport-fast signoff-rtmr-fast
+	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b check-own-fast
 
 signoff-rxport: final-rxport
 	signoff run signoff/rxport.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -134,6 +137,12 @@ signoff-rxport-b: final-rxport-b views-rxport-b signoff-rtmr
 
 signoff-rtmr-b: final-rtmr-b signoff-rxport-b
 	signoff run signoff/rtmr_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-rxport-fast: final-rxport_fast views-rxport_fast signoff-rtmr-b
+	signoff run signoff/rxport_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_FAST)
+
+signoff-rtmr-fast: final-rtmr_fast signoff-rxport-fast
+	signoff run signoff/rtmr_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_FAST)
 
 # --------------------------------------------------------------------
 # Reference model

@@ -93,3 +93,14 @@ $(BUILD)/%_fast/6_final.gds: $(BUILD)/%_fast/6_final.def flow/common/stream.py
 	    -rd top=$* -rd out_file=$@ -rd allow_empty='fakeregfile.*' -rd pin_metal=$(PIN_METAL_$*) \
 	    > $(BUILD)/$*_fast/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*_fast/6_final_gds.log; exit 1; }
 	@grep '^stream:' $(BUILD)/$*_fast/6_final_gds.log | tail -5
+
+# --------------------------------------------------------------------
+# Worst path of each class
+# --------------------------------------------------------------------
+# Timed at SS with the sign-off constraints of the functional mode.
+.PHONY: path-classes-fast
+path-classes-fast: $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/6_final_classes.rpt)
+	@cat $^
+
+$(BUILD)/%_fast/6_final_classes.rpt: $(BUILD)/%_fast/6_final.odb $(BUILD)/%_fast/6_final_ss.spef scripts/path_classes.tcl
+	$(call layout_run,$*_fast,scripts/path_classes.tcl,6_final_classes,FLOW_CORNER=ss FLOW_SDC=constraints/$*_fast_func.sdc)
