@@ -58,6 +58,10 @@ endef
 # an ECO only the ends under the margin get buffers.
 LAYOUT_ECO_HOLD_OPTIONS ?= -hold_missed_only
 
+# The grade's clock tree and route stages pad only the ends under the
+# margin too.
+LAYOUT_GRADE_HOLD_OPTIONS ?= -hold_missed_only
+
 # --------------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------------
