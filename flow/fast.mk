@@ -13,6 +13,13 @@ GRADE_SYNTH_VT     ?= RVT LVT
 GRADE_SYNTH_EFFORT ?= medium
 GRADE_SYNTH_MARGIN ?= 0.05
 
+# At the top, hold repair pads only the ends under its margin. With
+# the default, three buffers landed on a north bus path whose hold at FF
+# kept 85 ps, and 1,050 hold buffers stood where 166 serve. The
+# partition keeps the default, which leaves its hold at FF 3 ps higher
+# for timing across the hierarchy, which reads hold inside it lower.
+LEVEL_ENV_rtmr_fast := FLOW_HOLD_OPTIONS='$(LAYOUT_GRADE_HOLD_OPTIONS)'
+
 # --------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------

@@ -31,7 +31,7 @@ PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
 # layout_run(level, script, log, extra environment)
 define layout_run
 	@mkdir -p $(BUILD)/$(1)
-	FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_THREADS=$(LAYOUT_THREADS) $(4) \
+	FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_THREADS=$(LAYOUT_THREADS) $(LEVEL_ENV_$(1)) $(4) \
 	$(LAYOUT) -exit -no_splash $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
@@ -72,10 +72,10 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(BUILD)/$(level)/4_cts.stamp $(BUILD)/$
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),$(eval $(BUILD)/$(level)/$(stage).stamp: $(call level_scripts,$(level),setup.tcl))))
 
 $(BUILD)/%/4_cts.stamp: $(BUILD)/%/3_place.def $(CTS_DEPS) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(LEVEL_ENV_$*))
 
 $(BUILD)/%/5_route.stamp: $(BUILD)/%/4_cts.def $(ROUTE_DEPS) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION) $(LEVEL_ENV_$*))
 
 $(BUILD)/%/6_final.stamp: $(BUILD)/%/5_route.def $(FINAL_DEPS) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))

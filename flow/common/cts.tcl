@@ -179,9 +179,45 @@ foreach entry $macro_clocks {
         }
     }
 
+    # A level may clock its register files earlier, from a net this
+    # many buffers above the leaves (cts_macro_lift in its clock
+    # settings). The buffer then stands halfway to that net's driver,
+    # since a long wire at the macro's pin broke the slew limit.
+    set midway ""
+    if {[info exists cts_macro_lift]} {
+        for {set step 0} {$step < $cts_macro_lift} {incr step} {
+            set driver [clock_net_driver $feed]
+            if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set above ""
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    set above [$input getNet]
+                }
+            }
+
+            # A clock gate's output stays unloaded: its cell is weak.
+            set above_driver [expr {$above eq "" ? "" : [clock_net_driver $above]}]
+            if {$above_driver eq "" || ![regexp {^(BUF|INV)} [[[$above_driver getInst] getMaster] getName]]} {
+                break
+            }
+            set feed $above
+        }
+        set driver [clock_net_driver $feed]
+        if {$driver ne ""} {
+            set midway [lrange [$driver getAvgXY] 1 2]
+        }
+    }
+
     foreach iterm $pins {
         $iterm connect $feed
         lassign [$iterm getAvgXY] found x y
+        if {$midway ne ""} {
+            lassign $midway driver_x driver_y
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        }
         insert_buffer -buffer_cell $cts_macro_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name clkbuf_macro_$index -net_name clknet_macro_$index
@@ -254,7 +290,10 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+# A level may narrow hold repair to the ends that miss the margin
+# (FLOW_HOLD_OPTIONS, from the tool settings).
+set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin_ps {*}$hold_options
 repair_timing -setup -setup_margin $setup_margin_ps
 
 # ------------------------------------------------------------------

@@ -41,7 +41,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps
-repair_timing -hold -hold_margin $hold_margin_ps
+# A level may narrow hold repair to the ends that miss the margin
+# (FLOW_HOLD_OPTIONS, from the tool settings).
+set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $hold_margin_ps {*}$hold_options
 detailed_placement
 check_placement
 
