@@ -165,7 +165,8 @@ CI_LANES       := rtmr rxport flow
 CI_STEPS_rtmr   := function-rtmr
 CI_STEPS_rxport := function-rxport
 CI_STEPS_flow   := model synth-rxport place-rxport equiv-rxport-placed views-rxport synth-rtmr \
-                   signoff-early-rxport signoff-early-rtmr check-floorplan-rxport check-crossing-reset
+                   signoff-early-rxport signoff-early-rtmr check-floorplan-rxport check-crossing-reset \
+                   place-rxport_fast signoff-early-rxport_fast
 CI_ARGS_rtmr    := SIGNOFF_JOBS=8
 CI_ARGS_rxport  := SIGNOFF_JOBS=5
 CI_ARGS_flow    := SIGNOFF_JOBS=2 LAYOUT_THREADS=2 TOOL_THREADS=2 CHECK_THREADS=2
