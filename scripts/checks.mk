@@ -10,26 +10,40 @@ CHECK_SEED      ?= 1
 # Revisions
 # --------------------------------------------------------------------
 # Revision A is the closed layout and revision B the hold and
-# transition ECO on its routed databases. CHECK_REV picks the folders,
-# constraints, reports and hold uncertainty that the checks read.
+# transition ECO on its routed databases. The 1.25 GHz grade (fast) is
+# the same RTL laid out again at an 800 ps core clock, with B's hold
+# uncertainty and transition limit. CHECK_REV picks the folders,
+# constraints, reports, hold uncertainty and core period that the
+# checks read.
 CHECK_REV ?= a
-ifeq ($(filter $(CHECK_REV),a b),)
-$(error CHECK_REV is $(CHECK_REV), not a or b)
+ifeq ($(filter $(CHECK_REV),a b fast),)
+$(error CHECK_REV is $(CHECK_REV), not a, b or fast)
 endif
 
-REV_SUFFIX_a :=
-REV_SUFFIX_b := _b
-REV_SDC_DIR_a := constraints
-REV_SDC_DIR_b ?= constraints
-REV_HOLD_UNCERTAINTY_a := 5
-REV_HOLD_UNCERTAINTY_b := 10
+REV_SUFFIX_a              :=
+REV_SUFFIX_b              := _b
+REV_SUFFIX_fast           := _fast
+REV_SDC_DIR_a             := constraints
+REV_SDC_DIR_b             ?= constraints
+REV_SDC_DIR_fast          ?= constraints
+REV_HOLD_UNCERTAINTY_a    := 5
+REV_HOLD_UNCERTAINTY_b    := 10
+REV_HOLD_UNCERTAINTY_fast := 10
+REV_CORE_PERIOD_PS_a      := 888.8
+REV_CORE_PERIOD_PS_b      := 888.8
+REV_CORE_PERIOD_PS_fast   := 800
 
-# rev_dir(revision, level) and rev_sdc(revision, level, mode)
+# rev_dir(revision, level), rev_sdc(revision, level, mode) and
+# rev_checks(revision)
 rev_dir = $(BUILD)/$(2)$(REV_SUFFIX_$(1))
 rev_sdc = $(REV_SDC_DIR_$(1))/$(2)$(REV_SUFFIX_$(1))_$(3).sdc
 rev_report = $(BUILD)/signoff/$(2)$(REV_SUFFIX_$(1))/report.json
+rev_checks = $(BUILD)/checks$(REV_SUFFIX_$(1))
 
-CHECKS := $(BUILD)/checks$(REV_SUFFIX_$(CHECK_REV))
+CHECKS := $(call rev_checks,$(CHECK_REV))
+
+# The four-state and crossing benches take the core period.
+CHECK_PERIOD_ARGS = +core_period_ps=$(REV_CORE_PERIOD_PS_$(CHECK_REV))
 
 IR_REPORT_rxport ?= $(call rev_report,$(CHECK_REV),rxport)
 IR_REPORT_rtmr   ?= $(call rev_report,$(CHECK_REV),rtmr)
@@ -42,7 +56,15 @@ BAD_CASES    := $(addsuffix -bad,$(OWN_CHECKS)) check-ir-partition-bad
 OWN_CHECKS_B := check-flat-timing check-cell-targets check-ir check-scan-shift check-xprop
 BAD_CASES_B  := check-flat-timing-b-files-bad check-flat-timing-b-hold-bad
 
-.PHONY: check-own check-own-bad check-own-b check-own-b-bad $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B)
+# The grade is a layout of its own, so every check runs on it.
+OWN_CHECKS_FAST := $(OWN_CHECKS)
+BAD_CASES_FAST  := check-flat-timing-fast-files-bad check-flat-timing-fast-b-files-bad check-flat-timing-fast-hold-bad \
+                   check-cell-targets-slvt-bad check-cell-targets-hold-bad check-utilization-bad \
+                   check-ir-fast-layout-bad check-ir-bad check-ir-partition-bad check-scan-shift-bad \
+                   check-xprop-bad check-crossing-reset-bad check-bump-sources-bad
+
+.PHONY: check-own check-own-bad check-own-b check-own-b-bad check-own-fast check-own-fast-bad \
+        $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST)
 
 # Every check runs, so that one miss does not hide the rest.
 # own_checks(checks, make arguments, label)
@@ -62,14 +84,20 @@ check-own:
 check-own-b:
 	$(call own_checks,$(OWN_CHECKS_B),CHECK_REV=b,own checks of revision B)
 
+check-own-fast:
+	$(call own_checks,$(OWN_CHECKS_FAST),CHECK_REV=fast,own checks of the 1.25 GHz grade)
+
 # --------------------------------------------------------------------
 # Flat timing
 # --------------------------------------------------------------------
 # One corner a session: setup and hold at SS, hold at FF. Revision A
 # runs on the script's own defaults.
-FLAT_ENV_a :=
-FLAT_ENV_b  = CHECK_REVISION=b CHECK_PARTITION_DIR=$(call rev_dir,b,rxport) CHECK_TOP_DIR=$(call rev_dir,b,rtmr) \
-              CHECK_SDC=$(call rev_sdc,b,rtmr,func) CHECK_HOLD_UNCERTAINTY=$(REV_HOLD_UNCERTAINTY_b)
+flat_env = CHECK_REVISION=$(1) CHECK_PARTITION_DIR=$(call rev_dir,$(1),rxport) CHECK_TOP_DIR=$(call rev_dir,$(1),rtmr) \
+           CHECK_SDC=$(call rev_sdc,$(1),rtmr,func) CHECK_HOLD_UNCERTAINTY=$(REV_HOLD_UNCERTAINTY_$(1))
+
+FLAT_ENV_a    :=
+FLAT_ENV_b    = $(call flat_env,b)
+FLAT_ENV_fast = $(call flat_env,fast)
 
 # flat_timing(output folder, extra environment)
 define flat_timing
@@ -91,7 +119,7 @@ check-flat-timing:
 	$(call flat_timing,$(CHECKS),$(FLAT_ENV_$(CHECK_REV)))
 
 check-flat-timing-bad:
-	$(call flat_timing,$(CHECKS)/bad,CHECK_SDC=tests/cases/flat_timing_tight.sdc)
+	$(call flat_timing,$(CHECKS)/bad,$(FLAT_ENV_$(CHECK_REV)) CHECK_SDC=tests/cases/flat_timing_tight.sdc)
 
 # Revision B timed with the partition files of revision A
 check-flat-timing-b-files-bad:
@@ -100,6 +128,17 @@ check-flat-timing-b-files-bad:
 # Revision B constraints that lost the hold uncertainty of revision B
 check-flat-timing-b-hold-bad:
 	$(call flat_timing,$(BUILD)/checks_b/bad/hold,$(FLAT_ENV_b) CHECK_SDC=tests/cases/flat_timing_b_hold.sdc)
+
+# The grade timed with the base's partition files, of either revision
+check-flat-timing-fast-files-bad:
+	$(call flat_timing,$(call rev_checks,fast)/bad/files,$(FLAT_ENV_fast) CHECK_PARTITION_DIR=$(call rev_dir,a,rxport))
+
+check-flat-timing-fast-b-files-bad:
+	$(call flat_timing,$(call rev_checks,fast)/bad/files_b,$(FLAT_ENV_fast) CHECK_PARTITION_DIR=$(call rev_dir,b,rxport))
+
+# The grade's constraints without the 10 ps hold uncertainty
+check-flat-timing-fast-hold-bad:
+	$(call flat_timing,$(call rev_checks,fast)/bad/hold,$(FLAT_ENV_fast) CHECK_SDC=tests/cases/flat_timing_fast_hold.sdc)
 
 # --------------------------------------------------------------------
 # Cell targets and utilization
@@ -124,6 +163,13 @@ check-cell-targets:
 check-cell-targets-bad:
 	$(call level_check,cell_targets,check-cell-targets,$(CHECKS)/bad,rxport,tests/cases/cell_targets_bad.tcl)
 
+# Each share alone, just over its limit
+check-cell-targets-slvt-bad:
+	$(call level_check,cell_targets,check-cell-targets,$(CHECKS)/bad/slvt,rxport,tests/cases/cell_targets_slvt_bad.tcl)
+
+check-cell-targets-hold-bad:
+	$(call level_check,cell_targets,check-cell-targets,$(CHECKS)/bad/hold,rxport,tests/cases/cell_targets_hold_bad.tcl)
+
 check-utilization:
 	$(call level_check,utilization,check-utilization,$(CHECKS),$(LEVELS))
 
@@ -134,11 +180,15 @@ check-utilization-bad:
 # IR drop of both levels
 # --------------------------------------------------------------------
 # The top's drop analysis must also load every partition copy with the
-# power of the partition's own run. Revision B's reports must name B's
-# layouts among their inputs.
-IR_OPTIONS_a :=
-IR_OPTIONS_b  = $(foreach level,$(LEVELS),--layout $(level)=$(call rev_dir,b,$(level))/6_final.def \
-                --recorded $(level)=build/$(level)$(REV_SUFFIX_b)/6_final.def)
+# power of the partition's own run. The reports of revision B and of the
+# grade must name their own layouts among their inputs.
+# ir_layouts(revision of the reports, revision of the layouts)
+ir_layouts = $(foreach level,$(LEVELS),--layout $(level)=$(call rev_dir,$(2),$(level))/6_final.def \
+             --recorded $(level)=build/$(level)$(REV_SUFFIX_$(1))/6_final.def)
+
+IR_OPTIONS_a    :=
+IR_OPTIONS_b    = $(call ir_layouts,b,b)
+IR_OPTIONS_fast = $(call ir_layouts,fast,fast)
 
 # ir_sum(output folder, extra options)
 define ir_sum
@@ -158,6 +208,12 @@ check-ir-partition-bad: IR_REPORT_rtmr = tests/cases/ir_partition_bad/rtmr/repor
 check-ir-partition-bad:
 	$(call ir_sum,$(CHECKS)/bad/partition,--layout rxport=tests/cases/ir_bad/rxport.def --layout rtmr=tests/cases/ir_bad/rtmr.def)
 
+# The grade's reports against the base's layouts
+check-ir-fast-layout-bad: IR_REPORT_rxport = $(call rev_report,fast,rxport)
+check-ir-fast-layout-bad: IR_REPORT_rtmr = $(call rev_report,fast,rtmr)
+check-ir-fast-layout-bad:
+	$(call ir_sum,$(call rev_checks,fast)/bad/layout,$(call ir_layouts,fast,a))
+
 check-ir-bad: IR_REPORT_rxport = tests/cases/ir_bad/rxport_report.json
 check-ir-bad: IR_REPORT_rtmr = tests/cases/ir_bad/rtmr_report.json
 check-ir-bad:
@@ -167,9 +223,10 @@ check-ir-bad:
 # Bump feed points of the top
 # --------------------------------------------------------------------
 # The top's IR drop is fed at the bump array, whose points are
-# generated from the routed die area. A die of another size fails.
+# generated from the routed die area. A die of another size fails. The
+# grade keeps the base's outline and includes the same points.
 check-bump-sources:
-	@python3 scripts/bump_sources.py --def $(BUILD)/rtmr/6_final.def --out signoff/rtmr_bumps.toml --check
+	@python3 scripts/bump_sources.py --def $(call rev_dir,$(CHECK_REV),rtmr)/6_final.def --out signoff/rtmr_bumps.toml --check
 
 check-bump-sources-bad:
 	@python3 scripts/bump_sources.py --def tests/cases/bump_sources_bad.def --out signoff/rtmr_bumps.toml --check
@@ -213,26 +270,28 @@ check-scan-shift: $(SCAN)/cells.v
 # The broken copy is simulated against the chains of the sound netlist.
 check-scan-shift-bad: $(SCAN)/cells.v
 	@mkdir -p $(CHECKS)/bad/scan
-	python3 scripts/scan_shift.py rewire --netlist $(BUILD)/rxport/6_final.v \
+	python3 scripts/scan_shift.py rewire --netlist $(call rev_dir,$(CHECK_REV),rxport)/6_final.v \
 	    --case tests/cases/scan_rewire_rxport.txt --out $(CHECKS)/bad/scan/rxport_rewired.v
-	$(call scan_shift,$(CHECKS)/bad/scan,$(CHECKS)/bad/scan/rxport_rewired.v,$(BUILD)/rxport/6_final.v)
+	$(call scan_shift,$(CHECKS)/bad/scan,$(CHECKS)/bad/scan/rxport_rewired.v,$(call rev_dir,$(CHECK_REV),rxport)/6_final.v)
 
 # --------------------------------------------------------------------
 # Unknowns after reset
 # --------------------------------------------------------------------
-# Revision B changes no RTL, so it runs only its routed netlists.
+# Revision B changes no RTL, so it runs only its routed netlists. The
+# grade runs the RTL again at its own core period.
 XPROP_RTL = $(call json_list,design.json,files)
-XPROP_RTL_a = $(XPROP_RTL)
-XPROP_RTL_b =
+XPROP_RTL_a    = $(XPROP_RTL)
+XPROP_RTL_b    =
+XPROP_RTL_fast = $(XPROP_RTL)
 
 # xprop(output folder, RTL files, final netlists)
 define xprop
 	@mkdir -p $(1)
 	@status=0; \
-	$(if $(2),$(CHECK_SIM) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v $(2) tb/xprop/rtmr_xprop_tb.sv \
+	$(if $(2),$(CHECK_SIM) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v $(2) tb/xprop/rtmr_xprop_tb.sv $(CHECK_PERIOD_ARGS) \
 	    > $(1)/xprop_rtl.log 2>&1 && grep -q '^XPROP PASS' $(1)/xprop_rtl.log || status=1;) \
 	$(if $(3),$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rtmr_xprop_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v \
-	    rtl/models/fakeregfile_64x64.v $(3) tb/xprop/rtmr_xprop_tb.sv \
+	    rtl/models/fakeregfile_64x64.v $(3) tb/xprop/rtmr_xprop_tb.sv $(CHECK_PERIOD_ARGS) \
 	    > $(1)/xprop_final.log 2>&1 && grep -q '^XPROP PASS' $(1)/xprop_final.log || status=1;) \
 	{ $(if $(2),echo "rtl"; grep -h '^xprop:\|XPROP' $(1)/xprop_rtl.log;) \
 	  $(if $(3),echo "final netlist"; grep -h '^xprop:\|XPROP' $(1)/xprop_final.log;) } > $(1)/xprop.rpt; \
@@ -257,15 +316,23 @@ check-xprop-bad: $(SCAN)/cells.v
 # --------------------------------------------------------------------
 # Each check is run on its bad input, which it must fail. Where a case
 # names a reason, the check must fail for that reason and no other.
-BAD_REASON_check-flat-timing-b-files-bad := of revision A
-BAD_REASON_check-flat-timing-b-hold-bad  := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_b)
+BAD_REASON_check-flat-timing-bad              := setup at ss: worst slack
+BAD_REASON_check-flat-timing-b-files-bad      := of revision A
+BAD_REASON_check-flat-timing-b-hold-bad       := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_b)
+BAD_REASON_check-flat-timing-fast-files-bad   := of revision A
+BAD_REASON_check-flat-timing-fast-b-files-bad := of revision B
+BAD_REASON_check-flat-timing-fast-hold-bad    := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_fast)
+BAD_REASON_check-cell-targets-slvt-bad        := SLVT cells are
+BAD_REASON_check-cell-targets-hold-bad        := hold buffers take
+BAD_REASON_check-ir-fast-layout-bad           := was made on another layout
+BAD_REASON_check-crossing-reset-bad           := violations
 
-# bad_cases(cases, log folder)
+# bad_cases(cases, log folder, make arguments)
 define bad_cases
 	@mkdir -p $(2)
 	@missed=0; \
 	run_case() { \
-	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$1 > $(2)/$$1.log 2>&1; then \
+	    if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$1 $(3) > $(2)/$$1.log 2>&1; then \
 	        echo "MISSED $$1: the check passed its bad input"; missed=$$((missed + 1)); \
 	    elif ! grep -qF -- "$$2" $(2)/$$1.log; then \
 	        echo "MISSED $$1: it failed, but not for '$$2' ($(2)/$$1.log)"; missed=$$((missed + 1)); \
@@ -284,6 +351,10 @@ check-own-bad:
 check-own-b-bad:
 	$(call bad_cases,$(BAD_CASES_B),$(BUILD)/checks_b/bad)
 
+# The grade's own cases and the others on the grade's files
+check-own-fast-bad:
+	$(call bad_cases,$(BAD_CASES_FAST),$(call rev_checks,fast)/bad,CHECK_REV=fast)
+
 # --------------------------------------------------------------------
 # Resets against the crossings
 # --------------------------------------------------------------------
@@ -294,11 +365,20 @@ check-own-b-bad:
 CROSSING_RTL   = rtl/sync_2ff.sv rtl/cdc_handshake.sv rtl/config_regs.sv
 CROSSING_ARGS ?= +hk_reset_min=2
 
+# The bench runs at the revision's core period. 800 ps divides 20 ns,
+# so at an exact 10 ns the core edges keep to two phases of the
+# housekeeping clock, which the bench fails. The grade runs that clock
+# 100 ppm slow, as two free-running sources may, and the edges then
+# slide by 2 ps every two housekeeping cycles.
+CROSSING_PERIODS_a    :=
+CROSSING_PERIODS_b    :=
+CROSSING_PERIODS_fast := +hk_period_ps=10001
+
 # crossing_reset(output folder, RTL files)
 define crossing_reset
 	@mkdir -p $(1)
 	@$(CHECK_SIM) $(CHECK_SIM_TOP) tb_crossing_reset $(2) tb/unit/crossing_reset/tb_crossing_reset.sv \
-	    $(CROSSING_ARGS) > $(1)/crossing_reset.log 2>&1; status=$$?; \
+	    $(CROSSING_ARGS) $(CHECK_PERIOD_ARGS) $(CROSSING_PERIODS_$(CHECK_REV)) > $(1)/crossing_reset.log 2>&1; status=$$?; \
 	{ grep -h '^crossing:\|^CROSSING' $(1)/crossing_reset.log; \
 	  [ $$status -eq 0 ] || echo "CROSSING FAIL exit status $$status ($(1)/crossing_reset.log)"; } \
 	    > $(1)/crossing_reset.rpt

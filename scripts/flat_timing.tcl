@@ -41,20 +41,32 @@ foreach file $inputs {
     }
 }
 
-# A later revision that timed a file of revision A would pass on A's
-# slack. Copies are allowed, the same file under a second name is not.
+# A later revision or the grade that timed a file of another revision
+# would pass on that one's slack. Copies are allowed, the same file
+# under a second name is not.
+set revision_files {
+    a    {rxport      rtmr      rtmr_func.sdc      "revision A"}
+    b    {rxport_b    rtmr_b    rtmr_b_func.sdc    "revision B"}
+    fast {rxport_fast rtmr_fast rtmr_fast_func.sdc "the 1.25 GHz grade"}
+}
 if {$revision ne "a"} {
-    set revision_a {}
-    foreach file [level_files $build_dir/rxport $build_dir/rtmr constraints/rtmr_func.sdc] {
-        if {[file exists $file]} {
-            file stat $file status
-            dict set revision_a "$status(dev):$status(ino)" $file
+    set others {}
+    dict for {other names} $revision_files {
+        if {$other eq $revision} {
+            continue
+        }
+        lassign $names partition top sdc label
+        foreach file [level_files $build_dir/$partition $build_dir/$top constraints/$sdc] {
+            if {[file exists $file]} {
+                file stat $file status
+                dict set others "$status(dev):$status(ino)" "$file of $label"
+            }
         }
     }
     foreach file $inputs {
         file stat $file status
-        if {[dict exists $revision_a "$status(dev):$status(ino)"]} {
-            error "flat timing: revision $revision reads $file, which is [dict get $revision_a "$status(dev):$status(ino)"] of revision A"
+        if {[dict exists $others "$status(dev):$status(ino)"]} {
+            error "flat timing: revision $revision reads $file, which is [dict get $others "$status(dev):$status(ino)"]"
         }
     }
 }

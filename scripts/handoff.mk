@@ -1,17 +1,18 @@
 # ====================================================================
-# handoff.mk  hand-off folders of both revisions and their checks
+# handoff.mk  hand-off folders of each revision and their checks
 # ====================================================================
 
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_REVS   := a b
+HANDOFF_REVS   := a b fast
 HANDOFF_MODES  := func shift
 HANDOFF_LOGS   := $(HANDOFF)/logs
 TIMER          ?= sta
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVS)) timing-summary timing-summary-b \
-        check-handoff-sdc check-handoff-sdc-b check-handoff-bad
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVS)) timing-summary timing-summary-b timing-summary-fast \
+        check-handoff-sdc check-handoff-sdc-b check-handoff-sdc-fast check-handoff-bad
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVS))
+# The grade is handed off on its own, by handoff-fast.
+handoff: handoff-a handoff-b
 
 # Files of one level's folder
 handoff_files = $(1).odb $(1).def $(1).gds $(1).v $(1).lef \
@@ -26,8 +27,8 @@ handoff_block_views = $(if $(filter rtmr,$(2)),$(call rev_dir,$(1),rxport)/rxpor
 # --------------------------------------------------------------------
 # Copies of the routed files
 # --------------------------------------------------------------------
-# folder name:routed name. Revision B's files are named by path only,
-# so that its own targets build them.
+# folder name:routed name. The files of revision B and of the grade are
+# named by path only, so that their own targets build them.
 HANDOFF_COPIES        = $(1).odb:6_final.odb $(1).def:6_final.def $(1).gds:6_final.gds $(1).v:6_final.v \
                         $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef:6_final_$(corner).spef)
 HANDOFF_VIEW_COPIES_rxport = rxport.lef:rxport.lef $(foreach corner,$(VIEW_CORNERS),rxport_$(corner).lib:rxport_$(corner).lib)
@@ -120,9 +121,11 @@ $(HANDOFF)/$(1)/$(2)/timing_summary.txt: $(call rev_dir,$(1),$(2))/6_final.def s
 
 $(HANDOFF)/$(1)/$(2)/MANIFEST.txt: $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_files,$(2))) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --folder $$(@D) --expect $(call handoff_files,$(2)) \
-	    --title "Mollymawk-RTMR $(2), revision $(call uppercase,$(1))"
+	    --title "Mollymawk-RTMR $(2), $(HANDOFF_TITLE_$(1))"
 endef
-uppercase = $(subst a,A,$(subst b,B,$(1)))
+HANDOFF_TITLE_a    := revision A
+HANDOFF_TITLE_b    := revision B
+HANDOFF_TITLE_fast := 1.25 GHz grade
 $(foreach rev,$(HANDOFF_REVS),$(foreach level,$(LEVELS),$(eval $(call handoff_summary,$(rev),$(level)))))
 
 $(foreach rev,$(HANDOFF_REVS),$(eval handoff-$(rev): $(foreach level,$(LEVELS),$(HANDOFF)/$(rev)/$(level)/MANIFEST.txt)))
@@ -131,6 +134,9 @@ timing-summary: $(foreach level,$(LEVELS),$(HANDOFF)/a/$(level)/timing_summary.t
 	@cat $^
 
 timing-summary-b: $(foreach level,$(LEVELS),$(HANDOFF)/b/$(level)/timing_summary.txt)
+	@cat $^
+
+timing-summary-fast: $(foreach level,$(LEVELS),$(HANDOFF)/fast/$(level)/timing_summary.txt)
 	@cat $^
 
 # --------------------------------------------------------------------
@@ -179,6 +185,9 @@ check-handoff-sdc: $(call handoff_sdc_reports,a)
 
 check-handoff-sdc-b: $(call handoff_sdc_reports,b)
 	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of revision B)"
+
+check-handoff-sdc-fast: $(call handoff_sdc_reports,fast)
+	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of the 1.25 GHz grade)"
 
 # --------------------------------------------------------------------
 # Bad inputs

@@ -6,7 +6,6 @@
 
 module rtmr_xprop_tb;
 
-    localparam real CORE_PERIOD_NS = 0.8888;
     localparam real HK_PERIOD_NS   = 10.0;
     localparam int  RESET_HK       = 10;
     localparam int  SETTLE_HK      = 4;
@@ -17,7 +16,20 @@ module rtmr_xprop_tb;
     logic rst_core_n = 1'b0;
     logic rst_hk_n = 1'b0;
 
-    always #(CORE_PERIOD_NS / 2) clk_core = ~clk_core;
+    // Core period of the base unless +core_period_ps gives another
+    function automatic real core_period_ns();
+        real period_ps;
+        if (!$value$plusargs("core_period_ps=%f", period_ps))
+            period_ps = 888.8;
+        return period_ps / 1000.0;
+    endfunction
+
+    real core_period = core_period_ns();
+
+    initial begin
+        $display("xprop: core clock %0.1f ps", 1000.0 * core_period);
+        forever #(core_period / 2) clk_core = ~clk_core;
+    end
     always #(HK_PERIOD_NS / 2) clk_hk = ~clk_hk;
 
     // ================================================================

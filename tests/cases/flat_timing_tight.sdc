@@ -3,6 +3,7 @@
 # ====================================================================
 
 set core_period 850.0
+set func_period 850.0
 set scan_level  0
 set reset_bound 850.0
 

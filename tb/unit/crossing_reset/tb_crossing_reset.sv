@@ -45,8 +45,8 @@ module tb_crossing_reset;
     localparam int      STATUS_BITS   = 91;
     localparam realtime NEAR_WINDOW   = 20.0;
     localparam int      HK_TRIALS     = 750;
-    localparam int      CORE_TRIALS   = 680;
     localparam int      NEAR_REQUIRED = 100;
+    localparam int      PHASE_BINS    = 16;
 
     // ================================================================
     // Clocks and resets
@@ -56,14 +56,48 @@ module tb_crossing_reset;
     logic rst_hk_n   = 1'b0;
     logic rst_core_n = 1'b0;
 
+    function automatic real period_ps(input string name, input real default_ps);
+        real value;
+        if (!$value$plusargs({name, "=%f"}, value)) begin
+            value = default_ps;
+        end
+        return value;
+    endfunction
+
+    // Periods in ps, 888.8 and 10,000 unless +core_period_ps and
+    // +hk_period_ps give others
+    real core_period_ps = period_ps("core_period_ps", 888.8);
+    real hk_period_ps   = period_ps("hk_period_ps", 10000.0);
+    realtime core_start = 0.123457;
+
     // The core clock starts 123.457 ps late, which is no multiple of the
-    // 0.8 ps step by which the two clocks slide. The edges then never
-    // coincide and every relative phase comes round each 11.11 us.
-    always #5.0 clk_hk = ~clk_hk;
+    // step by which the two clocks slide (0.8 ps at 888.8 and 10,000 ps).
+    // The edges then never coincide and every relative phase comes round,
+    // each 11.11 us at those periods.
+    initial begin
+        forever #(hk_period_ps / 2000.0) clk_hk = ~clk_hk;
+    end
 
     initial begin
-        #0.123457;
-        forever #0.4444 clk_core = ~clk_core;
+        #(core_start);
+        forever #(core_period_ps / 2000.0) clk_core = ~clk_core;
+    end
+
+    // Where a few cycles of one clock span a whole number of the other's,
+    // the edges keep to a few relative phases and the trials never see
+    // the rest. Every housekeeping edge after the first reset release is
+    // binned by the phase of the core clock, and each bin must be seen.
+    bit phase_seen [PHASE_BINS];
+    bit phase_running = 1'b0;
+
+    always @(posedge clk_hk) begin
+        realtime since;
+        real     phase;
+        if (phase_running) begin
+            since = $realtime - core_start - core_period_ps / 2000.0;
+            phase = since - (core_period_ps / 1000.0) * $floor(since / (core_period_ps / 1000.0));
+            phase_seen[int'($floor(phase * PHASE_BINS / (core_period_ps / 1000.0))) % PHASE_BINS] = 1'b1;
+        end
     end
 
     // ================================================================
@@ -332,9 +366,9 @@ module tb_crossing_reset;
     // ----------------------------------------------------------------
     // Core reset alone
     // ----------------------------------------------------------------
-    // A status transfer takes six housekeeping cycles, about 68 core
-    // cycles, so delays of 0 to 67 core cycles after a capture put the
-    // reset edge at every point of the next transfer.
+    // A status transfer takes six housekeeping cycles, 68 core cycles at
+    // 888.8 ps when rounded up, so delays of up to one cycle fewer after a
+    // capture put the reset edge at every point of the next transfer.
     task automatic core_reset_trial(input int delay, input int length);
         realtime reset_edge;
 
@@ -377,6 +411,8 @@ module tb_crossing_reset;
     // ================================================================
     initial begin
         int hk_reset_min;
+        int transfer_cycles;
+        int phases;
         int hk_violations;
         int core_violations;
         int near;
@@ -393,11 +429,14 @@ module tb_crossing_reset;
             hk_reset_min = 1;
         end
 
+        transfer_cycles = int'($ceil(6.0 * hk_period_ps / core_period_ps));
+
         hk_cycles(4);
         rst_hk_n <= 1'b1;
         @(posedge clk_core);
         rst_core_n <= 1'b1;
         status_running = 1'b1;
+        phase_running  = 1'b1;
         hk_cycles(30);
 
         // ------------------------------------------------------------
@@ -412,9 +451,9 @@ module tb_crossing_reset;
         // ------------------------------------------------------------
         // Core resets
         // ------------------------------------------------------------
-        for (int trial = 0; trial < CORE_TRIALS; trial++) begin
-            core_reset_trial(trial % 68, 1 + (trial / 68) % 4);
-            if (trial % 68 == 67) begin
+        for (int trial = 0; trial < 10 * transfer_cycles; trial++) begin
+            core_reset_trial(trial % transfer_cycles, 1 + (trial / transfer_cycles) % 4);
+            if (trial % transfer_cycles == transfer_cycles - 1) begin
                 check_status_registers();
             end
         end
@@ -436,6 +475,13 @@ module tb_crossing_reset;
         $display("crossing: resets near a capture %0d, captures checked %0d (configuration %0d, status %0d), violations %0d",
                  near, captures, u_config_hold.captures, u_status_hold.captures, violations);
 
+        phases = 0;
+        foreach (phase_seen[bin]) begin
+            phases += phase_seen[bin];
+        end
+        $display("crossing: core clock %0.2f ps, housekeeping clock %0.2f ps, %0d core cycles a status transfer, %0d of %0d relative phases seen",
+                 core_period_ps, hk_period_ps, transfer_cycles, phases, PHASE_BINS);
+
         if (violations != 0) begin
             $display("CROSSING FAIL %0d violations", violations);
             $fatal(1, "crossing reset check failed");
@@ -443,6 +489,10 @@ module tb_crossing_reset;
         if (config_on_load < NEAR_REQUIRED || config_near_after < NEAR_REQUIRED
             || status_near_before < NEAR_REQUIRED || status_near_after < NEAR_REQUIRED) begin
             $display("CROSSING FAIL fewer than %0d resets in a placement class", NEAR_REQUIRED);
+            $fatal(1, "crossing reset check failed");
+        end
+        if (phases != PHASE_BINS) begin
+            $display("CROSSING FAIL the clocks took %0d of %0d relative phases", phases, PHASE_BINS);
             $fatal(1, "crossing reset check failed");
         end
         $display("CROSSING PASS %0d resets near a capture, %0d captures", near, captures);

@@ -145,8 +145,10 @@ Other targets:
 | `make check-own` | the project's own checks (flat timing, hold buffers, SLVT, utilization, summed IR drop with the partitions' current, scan shift, four-state reset, crossing resets, bump feed points) |
 | `make check-own-bad` | each own check on its bad input, which it must fail |
 | `make check-own-b`, `check-own-b-bad` | the own checks on revision B (flat timing at 10 ps hold uncertainty, hold buffers, SLVT, summed IR drop, scan shift, four-state reset), and its bad inputs |
+| `make check-own-fast`, `check-own-fast-bad` | every own check on the 1.25 GHz grade, with flat timing at 10 ps hold uncertainty and the four-state and crossing reset benches at an 800 ps core clock, and its bad inputs |
 | `make handoff` | one folder per revision and level under `build/handoff/`, with layout, netlist, SPEF, resolved SDC, LEF, Liberty, timing summary and manifest |
-| `make check-handoff-sdc`, `check-handoff-sdc-b` | the resolved SDC of each mode timed alone in the open timer, against the level's own constraints |
+| `make handoff-fast` | the same folders for the 1.25 GHz grade, under `build/handoff/fast/` |
+| `make check-handoff-sdc`, `check-handoff-sdc-b`, `check-handoff-sdc-fast` | the resolved SDC of each mode timed alone in the open timer, against the level's own constraints |
 | `make check-handoff-bad` | the hand-off SDC check and the timing summary on their bad inputs |
 | `make signoff` | both revisions of both levels rebuilt and signed off one at a time, then the project's checks of both; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record |
 
