@@ -165,3 +165,112 @@ partition copy draws the power of the partition's own sign-off run at its
 supply pins, so the top's grid carries the whole current (about 152 mW of
 the 191 mW). The top's run must therefore follow a passing partition run,
 and the project's summed-drop check fails where a copy draws less.
+
+7 The 1.25 GHz Grade
+====================
+
+The grade is the same RTL laid out again with ``clk_core`` at 800 ps, as
+the levels ``rxport_fast`` and ``rtmr_fast``. It ships after the B
+stepping, so it carries revision B's hold uncertainty (10 ps) and
+transition limit (110 ps) from its first run. The floorplan is the
+base's: outline, macro places, channels and grid are built by the same
+scripts, and every signal pin is moved onto the place that the base's
+floorplan gave it. Synthesis runs against the 800 ps constraints with
+the base's settings.
+
+7.1 Port Budgets
+----------------
+
+The port budgets at 800 ps are listed in the following table. The PHY
+and housekeeping budgets are absolute and do not follow the core clock.
+The north share keeps the base's rule: the top takes 60% of the period
+for the channel wire and the first selector level, and the partition
+keeps the rest.
+
+======================== ============================ ==================
+Port group               Budget                       At 800 ps
+======================== ============================ ==================
+rx (receive PHY)         400 ps in and out            400 ps
+tx (transmit PHY)        578 ps in and out            578 ps
+ddc, ctl                 50% of the 10 ns clk_hk      5,000 ps
+north outputs, inputs    60% of the period outside    480 ps outside,
+                                                      320 ps inside
+scan                     20% of the period            160 ps
+======================== ============================ ==================
+
+7.2 Worst Path of Each Class
+----------------------------
+
+The worst setup path of each class at SS, with the sign-off constraints,
+is listed in the following table (``make path-classes-fast`` on the
+routed layouts of run 12). The clock column gives the arrival of the
+launching clock edge, or of an input's data, and the data column the
+delay after it.
+
+=========================== ======== ======== ======== ==============================================
+Class                       Slack    Clock    Data     Worst path
+=========================== ======== ======== ======== ==============================================
+partition, internal         37.8     438.8    568.3    candidate syndrome to ``aligned_char``
+partition, north outputs    58.0     412.6    142.2    ``stat_block_fail`` register to its pin
+partition, reset input      75.5     811.0    158.1    ``rst_core_n`` to the reset register
+partition, configuration    82.6     809.9    147.5    ``cfg_three_lane`` to its register
+top, register file reads    34.5     646.5    464.1    64x64 read to the parity remainder
+top, internal               27.4     566.8    584.6    parity remainder to parity remainder
+top, partition pins         48.0     675.4    27.9     ``rx_locked`` feed-through to the rx pin
+top, transmit outputs       69.1     493.8    28.1     ``tx_data`` register to its pin
+=========================== ======== ======== ======== ==============================================
+
+Timed flat, the transmit outputs decide. Their budget counts from the
+mean clock arrival over every register of the block, and in the flat
+netlist the register nearest that mean stands in a partition behind two
+clock gates. Its clock shares only the root with the output registers,
+so the 5% derate acts on both whole branches. On the first grade layout
+the outputs held +49.8 ps at the top alone and -16.4 ps flat.
+
+7.3 Where the Time Came From
+----------------------------
+
+The period is 88.8 ps shorter than the base's. The time was found as
+follows.
+
+- Partition. Synthesis against 800 ps and repair with SLVT allowed closed
+  it without other changes, at +43.3 ps at sign-off (run 12), against
+  +84.0 ps at 888.8 ps.
+- Transmit outputs. The 72 output registers are SDFHx4 in SLVT, 40 ps
+  faster from clock to output than the SDFHx1 that synthesis gives.
+  Each also drives the next scan input, which now sits behind a buffer of
+  its own, so that hold repair pads the scan path and not the port path.
+  Layout times the outputs against 75 ps more output delay than the
+  sign-off constraints, the gap seen between flat and top-alone timing
+  (``constraints/rtmr_fast_flow.sdc``). Flat setup went from -16.4 to
+  +13.7 ps.
+- Register file reads. Hung at the depth of the leaves, a 64x64 register
+  file was clocked up to 59 ps after the parity registers that its reads
+  feed. Its writes kept 61 ps and its inputs' hold 99 ps. The clock
+  buffer of each register file now hangs one tree buffer higher, except
+  where that net is a clock gate's output. The reads went from +13.7 to
+  +34.5 ps.
+- Hold repair. At the top it pads only the ends under its 11 ps margin.
+  The default padding had put 1,050 hold buffers into the top, three of
+  them on a north bus path that kept 85 ps of hold, and about 240 now
+  serve. The top went from +17.6 to +37.1 ps at sign-off.
+
+7.4 SLVT Share and Leakage
+--------------------------
+
+The threshold voltage mix of the routed grade (``scripts/vt_share.tcl``)
+is listed in the following table. The cost is the leakage of the SLVT
+cells over LVT cells of the same size, in the same session. The register
+files have a typical view only, so their leakage is the same at every
+corner.
+
+=========== ======= ======= ======= ================ ================
+Level       RVT     LVT     SLVT    Leakage, TT      SLVT cost, SS
+=========== ======= ======= ======= ================ ================
+rxport      95.45%  4.32%   0.24%   0.520 mW         0.003 mW
+rtmr        79.18%  11.70%  9.12%   0.534 mW         0.084 mW
+=========== ======= ======= ======= ================ ================
+
+Against the limit of 28% of cells, the top uses a third. Four copies of
+the partition and the top together spend under 0.1 mW of leakage at SS
+on SLVT.

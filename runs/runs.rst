@@ -47,6 +47,13 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 11     rtmr    release, PASS    +72.9     0         +13.2    0         0      1,538        11
 11     rxport  B release, PASS  +84.0     0         +10.0    0         0      3,429        11
 11     rtmr    B release, PASS  +72.9     0         +10.0    0         0      1,538        11
+12a    rxport  800 ps, GDS      +37.8     0         +11.6    0         0      3,481        12
+12a    rtmr    800 ps, route    +25.6 c   0         +10.6    5         n/a    1,554        12
+12b    rtmr    800 ps, GDS      +36.6     0         +11.5    0         0      1,611        12
+12c    rtmr    800 ps, GDS      +1.0 m    0         +11.4    0         0      1,622        12
+12d    rtmr    800 ps, GDS      +0.2 m    0         +9.0     0         0      1,550        12
+12     rxport  800 ps, PASS     +43.3     0         +11.7    0         0      3,481        12
+12     rtmr    800 ps, PASS     +37.1     0         +8.3     0         0      1,550        12
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -63,3 +70,10 @@ outline goal (09), and revision B, the ECO on those layouts, with 10 ps
 of hold uncertainty (10). Run 11 is the
 release 1.0 run of both revisions from a clean checkout of commit
 f1897c3, with sign-off's release bars.
+
+Run 12 lays out the 1.25 GHz grade (``rxport_fast``, ``rtmr_fast``) at
+800 ps. Rows 12a to 12d are the flow's own report with extracted
+parasitics (row 12a of the top after the clock tree, c, since global
+routing overflowed), and an m marks the top's slack against the
+layout's 75 ps margin on ``tx_data``. The rows marked PASS are the whole runs of a clean
+checkout of commit dd2b26a.

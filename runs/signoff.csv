@@ -31,6 +31,22 @@ rtmr_b,setup_slack_ns,0.072901
 rtmr_b,synth_cells,8359
 rtmr_b,timed_endpoints,8504
 rtmr_b,wire_length_um,58875
+rtmr_fast,bench_cycles,12170
+rtmr_fast,bench_latency_cycles,15
+rtmr_fast,bench_link_gbps,48
+rtmr_fast,cell_area_um2,1549.81
+rtmr_fast,core_area_um2,35250.9
+rtmr_fast,die_area_um2,35668.5
+rtmr_fast,excepted_endpoints,2448
+rtmr_fast,exceptions,9
+rtmr_fast,hold_slack_ns,0.008349
+rtmr_fast,max_delays_ns,11.6
+rtmr_fast,period_ns,0.8
+rtmr_fast,power_mw,212.367
+rtmr_fast,setup_slack_ns,0.037143
+rtmr_fast,synth_cells,8616
+rtmr_fast,timed_endpoints,8504
+rtmr_fast,wire_length_um,58747.6
 rxport,bench_cycles,12170
 rxport,bench_latency_cycles,15
 rxport,bench_link_gbps,48
@@ -61,3 +77,18 @@ rxport_b,setup_slack_ns,0.084001
 rxport_b,synth_cells,20357
 rxport_b,timed_endpoints,15780
 rxport_b,wire_length_um,94395.9
+rxport_fast,bench_cycles,12170
+rxport_fast,bench_latency_cycles,15
+rxport_fast,bench_link_gbps,48
+rxport_fast,cell_area_um2,3480.99
+rxport_fast,core_area_um2,6652.56
+rxport_fast,die_area_um2,6907.42
+rxport_fast,excepted_endpoints,0
+rxport_fast,exceptions,2
+rxport_fast,hold_slack_ns,0.01173
+rxport_fast,period_ns,0.8
+rxport_fast,power_mw,42.0789
+rxport_fast,setup_slack_ns,0.043282
+rxport_fast,synth_cells,20517
+rxport_fast,timed_endpoints,15780
+rxport_fast,wire_length_um,92716.5

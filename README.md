@@ -8,7 +8,8 @@ changing inputs never retrains a source. The receive-port partition
 `rxport` is hardened once and placed four times along the south edge, and
 the top `rtmr` holds the selector, the buffers, the output, link training
 and the housekeeping logic. The design has about 101,500 placed cells and
-20 SRAM macros.
+20 SRAM macros. A 1.25 GHz speed grade lays the same RTL out again with
+an 800 ps core clock.
 
 <img src="doc/img/rtmr_route.png" alt="Routed top with its four partitions" width="260">
 
@@ -28,6 +29,13 @@ met in both. The figures were recorded by the whole runs of runs 09 and
 release runs found every main figure within 2% of them. The outline is a
 goal of both levels' limits and is frozen in the floorplan scripts.
 
+The 1.25 GHz grade (`rxport_fast`, `rtmr_fast`) is **signed off** at
+800 ps with revision B's electrical targets: from a clean checkout of
+commit dd2b26a, `make final-fast` and `signoff run --record` gave SIGNOFF
+PASS on both levels (run 12), and its own checks and flat timing pass.
+It keeps the base's floorplan and pins. Its closure and the budget of
+each path class are in run 12 and the plan, section 7.
+
 The status of each item is listed below.
 
 | Item | State |
@@ -43,6 +51,7 @@ The status of each item is listed below.
 | Hand-off | `make handoff`: one folder per revision and level with a manifest, built from the release commit (run 11); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
 | CI | 12 steps in three lanes, 12 min 28 s on a clean copy of commit d2b9ba6 |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
+| 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 
 The open items and known weaknesses are listed below.
 
@@ -60,7 +69,11 @@ The open items and known weaknesses are listed below.
   the flat netlist the output budget counts from a register inside a
   partition, through two clock gates in revision B, so that launch and
   reference share only the clock root and the 5% derate acts on both
-  whole trees. The top's own runs give these outputs +96 ps.
+  whole trees. The top's own runs give these outputs +96 ps. The grade
+  closes them with faster output registers and a 75 ps layout margin on
+  `tx_data` (+27.4 ps flat), a margin measured on one layout.
+- The grade's top keeps +8.3 ps of hold at FF at sign-off (flat +9.0 ps),
+  since its hold repair pads only ends under the 11 ps margin.
 - To stay under sign-off's 40 s, the testbench stops the core clock
   during register accesses that have nothing to check in the core, so
   bus traffic meets running core traffic only where a test needs it.
@@ -76,7 +89,8 @@ The open items and known weaknesses are listed below.
 
 Sign-off figures come from the whole runs of runs 09 (revision A) and 10
 (revision B), made from a clean checkout of commit 0fd723e, and equal
-those of the release run (run 11, commit f1897c3). Each figure names the
+those of the release run (run 11, commit f1897c3). The grade's come from
+run 12, a clean checkout of commit dd2b26a. Each figure names the
 run that made it, recorded under `runs/`.
 
 ### RTL freeze
@@ -111,6 +125,25 @@ and 27 ps setup uncertainty, hold at SS and FF with 5 ps (A) or 10 ps
 | Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | unchanged | 09, 10 |
 | Placed cells | about 94,000 | 22,684 / 10,804 | 22,709 / 10,816 | 09, 10 |
 | ECO cells added / moved | 3% / 2% of A | | 25 of 680, 0 of 453 / 12 of 324, 0 of 216 | 10 |
+
+The 1.25 GHz grade's targets are listed below with its results. Timing
+is at 800 ps with 27 ps setup and 10 ps hold uncertainty, and the
+transition limit is revision B's.
+
+| Target | Limit | Grade, rxport / rtmr | Run |
+|---|---|---|---|
+| Setup slack at 1.25 GHz, SS | >= 0 | +43.3 / +37.1 ps | 12 |
+| Hold slack, FF | >= 0 | +11.7 / +8.3 ps | 12 |
+| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +27.4 / +9.0 ps | 12, `check-own-fast` |
+| Maximum transition | 110 ps | 102.0 / 98.7 ps | 12 |
+| Hold buffers | < 10% of cell area | 1.86% / 1.20% | 12, `check-own-fast` |
+| SLVT cells | <= 28% | 0.24% / 9.12% | 12, `check-own-fast` |
+| Static IR drop, partition current at 800 ps | 1% + 2%, 3% in all | 0.74% / 1.74% (sum 2.47%) | 12, `check-own-fast` |
+| Link rate, 48 Gbps workload / latency | >= 47.9 Gbps / <= 16 cycles | 48.0 Gbps / 15 cycles | 12 |
+| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 12 |
+| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | 12 |
+| Placed cells | | 23,312 / 10,752 | 12 |
+| Power at 800 ps | | 42.1 / 212.4 mW | 12 |
 
 The flat timing, cell-share and summed-drop figures come from the
 project's checks on the same layouts; `make check-own check-own-b` reruns
@@ -150,7 +183,9 @@ Other targets:
 | `make handoff-fast` | the same folders for the 1.25 GHz grade, under `build/handoff/fast/` |
 | `make check-handoff-sdc`, `check-handoff-sdc-b`, `check-handoff-sdc-fast` | the resolved SDC of each mode timed alone in the open timer, against the level's own constraints |
 | `make check-handoff-bad` | the hand-off SDC check and the timing summary on their bad inputs |
-| `make signoff` | both revisions of both levels rebuilt and signed off one at a time, then the project's checks of both; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record |
+| `make final-fast` | the 1.25 GHz grade, laid out again at 800 ps, under `build/LEVEL_fast/` |
+| `make path-classes-fast` | the worst setup path of each class of the grade |
+| `make signoff` | both revisions of both levels and the grade rebuilt and signed off one at a time, then the project's checks of all three; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record, `SIGNOFF_FLAGS_FAST` for the grade's runs alone |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
 the committed files.
