@@ -306,3 +306,32 @@ Power grid                    built            unchanged        unchanged
 The measured figures come from the whole sign-off runs of revision B and
 the project's checks on them (run 10). No RTL changed, so the
 synthesized netlists of both revisions are the same.
+
+14 The 1.25 GHz Grade
+=====================
+
+The grade is the same design laid out again with ``clk_core`` at 800 ps
+(``build/handoff/fast``). Its partition keeps every pin of the base's
+partition on the same place and layer, so the grade's partition fits
+the base's top pin for pin, and the outline, the macros, the grid and
+the bump array are the base's. Its layouts, netlists and views are its
+own, and must not be mixed with the base's. The grade carries revision
+B's 10 ps hold uncertainty and 110 ps transition limit. Its partition's
+north budget is 480 ps outside and 320 ps inside, 60% and 40% of the
+period as in the base. The grade's differences that an integrator sees
+are listed in the following table.
+
+============================= ================ ====================
+Item                          Base (A and B)   Grade
+============================= ================ ====================
+Core clock                    888.8 ps         800 ps
+North budget, outside         533.3 ps         480 ps
+Partition power at its run    37.9 mW          42.1 mW
+Top power                     191.1 mW         212.4 mW
+Register file power, 32x46    1.5 mW           1.67 mW
+Register file power, 64x64    2.5 mW           2.78 mW
+tx_data output registers      SDFHx1           SDFHx4 in SLVT
+SLVT cells, rxport / rtmr     0% / 0%          0.24% / 9.12%
+============================= ================ ====================
+
+The figures come from the release 1.1 runs (run 13).

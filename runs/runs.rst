@@ -54,6 +54,12 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 12d    rtmr    800 ps, GDS      +0.2 m    0         +9.0     0         0      1,550        12
 12     rxport  800 ps, PASS     +43.3     0         +11.7    0         0      3,481        12
 12     rtmr    800 ps, PASS     +37.1     0         +8.3     0         0      1,550        12
+13     rxport  release, PASS    +84.0     0         +10.0    0         0      3,427        13
+13     rtmr    release, PASS    +72.9     0         +13.2    0         0      1,538        13
+13     rxport  B release, PASS  +84.0     0         +10.0    0         0      3,429        13
+13     rtmr    B release, PASS  +72.9     0         +10.0    0         0      1,538        13
+13     rxport  800 ps release   +43.3     0         +11.7    0         0      3,481        13
+13     rtmr    800 ps release   +37.1     0         +8.3     0         0      1,550        13
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -76,4 +82,6 @@ Run 12 lays out the 1.25 GHz grade (``rxport_fast``, ``rtmr_fast``) at
 parasitics (row 12a of the top after the clock tree, c, since global
 routing overflowed), and an m marks the top's slack against the
 layout's 75 ps margin on ``tx_data``. The rows marked PASS are the whole runs of a clean
-checkout of commit dd2b26a.
+checkout of commit dd2b26a. Run 13 is the release 1.1 run of
+both revisions and the grade from a clean checkout of commit 6d653df,
+with sign-off's release bars on all six configurations.

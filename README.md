@@ -15,8 +15,8 @@ an 800 ps core clock.
 
 ## Status
 
-Both revisions of both levels are **signed off**, and release 1.0 is
-commit f1897c3. Revision A is the design as frozen, and revision B is its
+Both revisions of both levels and the 1.25 GHz grade are **signed
+off**. Release 1.1 is commit 6d653df, and release 1.0 was commit f1897c3. Revision A is the design as frozen, and revision B is its
 hold and transition ECO for the B stepping (10 ps hold uncertainty,
 110 ps maximum transition), made by a script on A's routed databases at
 each level. From a clean checkout of the release commit into an empty
@@ -36,6 +36,14 @@ PASS on both levels (run 12), and its own checks and flat timing pass.
 It keeps the base's floorplan and pins. Its closure and the budget of
 each path class are in run 12 and the plan, section 7.
 
+For release 1.1, a clean checkout of commit 6d653df into an empty build
+folder ran `make signoff SIGNOFF_FLAGS=--release` over all six
+configurations in 112 minutes (run 13). `rxport`, `rtmr`, `rxport_b`,
+`rtmr_b`, `rxport_fast` and `rtmr_fast` each gave SIGNOFF PASS with the
+release bars, and the project's checks of A, B and the grade and the
+frozen comparison of B passed. Every base DEF and GDS kept the hash of
+release 1.0's layouts.
+
 The status of each item is listed below.
 
 | Item | State |
@@ -49,8 +57,9 @@ The status of each item is listed below.
 | Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
 | Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
 | Hand-off | `make handoff`: one folder per revision and level with a manifest, built from the release commit (run 11); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
-| CI | 12 steps in three lanes, 12 min 28 s on a clean copy of commit d2b9ba6 |
+| CI | 14 steps in three lanes, 655 s on a clean copy of commit bc2f3bb with an empty HOME |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
+| Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 
 The open items and known weaknesses are listed below.
@@ -89,8 +98,10 @@ The open items and known weaknesses are listed below.
 
 Sign-off figures come from the whole runs of runs 09 (revision A) and 10
 (revision B), made from a clean checkout of commit 0fd723e, and equal
-those of the release run (run 11, commit f1897c3). The grade's come from
-run 12, a clean checkout of commit dd2b26a. Each figure names the
+those of the release runs (run 11, commit f1897c3, and run 13, commit
+6d653df). The grade's come from run 12, a clean checkout of commit
+dd2b26a, and equal those of run 13. The excerpts in `runs/excerpts/` are
+of run 13. Each figure names the
 run that made it, recorded under `runs/`.
 
 ### RTL freeze
@@ -162,10 +173,11 @@ The test command, which CI runs, is
 It runs the function checks of both levels (lock, design, testbench,
 coverage, mutants), synthesis, the flow through placement of the
 partition, the equivalence proof of the placed partition, the early
-sign-off of both levels, the floorplan check and the crossing reset check
-in three lanes side by side, and ends with a count of passed and failed
-steps. A clean copy of commit d2b9ba6 passed it with an empty HOME in
-12 min 28 s.
+sign-off of both levels, the floorplan check, the crossing reset check,
+and the placement and early sign-off of the grade's partition in three
+lanes side by side, and ends with a count of passed and failed steps. A
+clean copy of commit bc2f3bb passed it with an empty HOME in 655 s. A
+second make call in the same build folder stops at once.
 
 Other targets:
 
