@@ -124,7 +124,18 @@ Project checks of A, B and the grade             1.9 min
 Whole ``make signoff``                           111.6 min
 ================================================ ================
 
-6 Not Checked
+6 Hand-off
+==========
+
+The hand-off folders of A, B and the grade were built in the same
+checkout after the release run, in one make call (``make handoff-a
+handoff-b handoff-fast check-handoff-sdc check-handoff-sdc-b
+check-handoff-sdc-fast``, 66 minutes). Each of the six manifests names
+commit 6d653df with a clean tree. The resolved constraints of every mode
+and corner of the three, 36 files timed for setup and hold, timed alone
+in the open timer within 0.05 ps of the originals.
+
+7 Not Checked
 =============
 
 The antenna check has nothing to judge on ASAP7, and no view is listed
