@@ -80,15 +80,16 @@ after every write.
 Offset      Name                 Access Reset     Fields
 =========== ==================== ====== ========= ==================================================
 0x00        ``DEVICE_ID``        RO     0x4D      constant
-0x01        ``REVISION``         RO     0x01      constant
+0x01        ``REVISION``         RO     0x01      constant; 0x03 in revision C
 0x02        ``PORT_SELECT``      RW     strap     [1:0] selected input port
 0x03        ``LANE_MODE``        RW     0x00      [3:0] port P in three-lane mode
 0x04        ``ELASTIC_START``    RW     0x20      [5:0] start fill in words; 0 acts as 1
 0x05        ``ELASTIC_MARGIN``   RW     0x10      [5:0] fill margin in characters
 0x06        ``LTP_CTRL``         RW     0x00      [0] override, [7:4] pattern on all lanes
-0x07        ``IRQ_MASK``         RW     0x00      [3:0] enables for ``IRQ_STATUS``
+0x07        ``IRQ_MASK``         RW     0x00      [3:0] enables for ``IRQ_STATUS``; [7:4] in revision C
 0x08        ``IRQ_STATUS``       W1C    0x00      [0] lock change, [1] deskew error,
-                                                  [2] elastic error, [3] training request change
+                                                  [2] elastic error, [3] training request change,
+                                                  [7:4] block error of port 0 to 3 (revision C)
 0x10 + P    ``LOCK_P``           RO     0x00      [3:0] lane locked, synchronized levels
 0x14 + P    ``DESKEW_ERRORS_P``  RO     0x00      deskew failures, saturating at 255
 0x18 + P    ``BLOCK_ERRORS_P``   RO     0x00      failed blocks of all lanes, saturating at 255
@@ -107,6 +108,30 @@ registers are cleared by a housekeeping reset.
 ``ctl_irq_n`` is low while any bit of ``IRQ_STATUS`` and ``IRQ_MASK`` is
 set in both.
 
+3.1 Revision C Registers
+------------------------
+
+Revision C changes three registers and no port. The other registers and
+their offsets are the same in every revision. The differences are listed
+in the following table.
+
+=========== ================ ================================ ================================
+Offset      Name             Revisions A and B                Revision C
+=========== ================ ================================ ================================
+0x01        ``REVISION``     0x01, a constant                 0x03, from eight metal-programmable
+                                                              ID bits
+0x07        ``IRQ_MASK``     [3:0] RW, [7:4] read 0x0         [7:0] RW
+0x08        ``IRQ_STATUS``   [3:0] W1C, [7:4] read 0x0        [7:0] W1C, bit 4 + P is the block
+                                                              error of port P
+=========== ================ ================================ ================================
+
+In revisions A and B, writes to bits [7:4] of ``IRQ_MASK`` and
+``IRQ_STATUS`` are ignored. The block-error event of port P is set by the
+failed blocks that ``BLOCK_ERRORS_P`` counts, on every port and not only
+the selected one. Firmware can therefore enable the selected port's bit
+alone and leave the other ports trained. The rule of the event is given
+in the specification, section 4.8.
+
 4 Ordering Rules
 ================
 
@@ -122,8 +147,8 @@ A write while a configuration transfer is      The transfer in flight completes,
 in flight                                      is sent next. No write is lost.
 Status read while a status event lands         The byte returns the value latched when its read
                                                began. The event is kept and seen on the next read.
-``IRQ_STATUS`` write-one-to-clear in the       The event wins: the bit stays set.
-cycle an event lands
+``IRQ_STATUS`` write-one-to-clear in the       The event wins: the bit stays set. This holds
+cycle an event lands                           for the block-error bits of revision C too.
 Add or drop decision in the cycle of a port    A splice start takes no add or drop. The decision
 switch                                         is kept and taken at the next block start.
 Switch while a block is half sent              The old port's block is sent to its end with its

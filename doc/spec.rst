@@ -406,6 +406,39 @@ transfer that carries it is acknowledged, so two events a few cycles
 apart both arrive. The lock bits cross as levels through two-flop
 synchronizers.
 
+Revision C adds a block-error event for each port (``IRQ_STATUS`` bit
+4 + P). Its rule is as follows.
+
+- Port P's sticky bit is set by each one-cycle pulse of the port's four
+  ``stat_block_fail`` bits, the pulses that ``BLOCK_ERRORS_P`` counts.
+  The pulse is registered at the top, and the sticky bit is set at the
+  next core clock edge, two core cycles after the pulse leaves the
+  partition. Every port counts, selected or not.
+- The bit is carried in the status word beside the three other events.
+  ``IRQ_STATUS`` bit 4 + P is set in the housekeeping cycle that captures
+  the first status word loaded after the sticky bit was set. With
+  transfers back to back, this is at most 12 housekeeping cycles (120 ns)
+  after the pulse.
+- The core-side bit is cleared when the transfer that carried it is
+  acknowledged. A pulse in that same cycle keeps it set, so an event is
+  never lost between two transfers.
+- Writing one to ``IRQ_STATUS`` bit 4 + P clears it. If an event is
+  captured in the same housekeeping cycle as the clear, the event wins
+  and the bit stays set.
+- ``ctl_irq_n`` is low from the housekeeping cycle after a bit of
+  ``IRQ_STATUS`` and ``IRQ_MASK`` are both set.
+- A core reset clears the sticky bits, so a failed block whose bit has not
+  yet been loaded into a transfer is not reported. ``IRQ_STATUS`` keeps the
+  bits already set.
+- A housekeeping reset clears ``IRQ_STATUS`` and ``IRQ_MASK``. A sticky
+  bit that was not yet carried by an acknowledged transfer stays set on
+  the core side and reaches ``IRQ_STATUS`` with the first transfer after
+  the reset.
+
+``REVISION`` reads 0x01 in revisions A and B. In revision C it reads
+0x03, and each bit comes from a tie-high and a tie-low cell placed side
+by side, with the bit's net on one of them.
+
 Both held words have no reset, so a reset of either domain never changes
 a word while the other domain may capture it. After a reset of the sending
 domain, the request is withdrawn and a new word is loaded only once the

@@ -199,3 +199,4 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_checks,$(level))))
 
 include flow/eco.mk
 include flow/fast.mk
+include flow/revc.mk

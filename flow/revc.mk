@@ -1,0 +1,50 @@
+# ====================================================================
+# revc.mk  revision C: patched sources and ECO on revision B
+# ====================================================================
+
+C_LEVELS := rxport_c rtmr_c
+SRC_C    := $(BUILD)/src_c
+
+.PHONY: src-c synth-rtmr-c equiv-rtmr-c
+
+# --------------------------------------------------------------------
+# Patched sources
+# --------------------------------------------------------------------
+# Revision C's RTL and testbench are the committed ones with the
+# patches in eco/ applied to a copy, so A and B keep their sources.
+C_PATCHES := eco/rtl_c.patch eco/tb_c.patch
+C_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv)) $(wildcard $(C_PATCHES))
+
+src-c: $(SRC_C)/ready
+
+$(SRC_C)/stamp: FORCE
+	$(call content_stamp,$(C_SOURCES),$(C_PATCHES))
+
+$(SRC_C)/ready: $(SRC_C)/stamp
+	rm -rf $(SRC_C)/rtl $(SRC_C)/tb
+	mkdir -p $(SRC_C)
+	cp -r rtl tb $(SRC_C)/
+	$(foreach patch,$(wildcard $(C_PATCHES)),patch -p1 -s -d $(SRC_C) < $(patch) &&) true
+	touch $@
+
+RTMR_C_RTL = $(patsubst build/%,$(BUILD)/%,$(filter-out rtl/models/%,$(call json_list,designs/rtmr_c.json,files)))
+
+# --------------------------------------------------------------------
+# Synthesis and equivalence of the top
+# --------------------------------------------------------------------
+# The partition's RTL is unchanged, so rxport_c keeps revision A's
+# netlist. The top is synthesized again from the patched RTL with the
+# base's settings.
+synth-rtmr-c: $(BUILD)/rtmr_c/synth.v
+
+$(BUILD)/rtmr_c/synth.stamp: $(SRC_C)/ready FORCE
+	$(call content_stamp,$(RTMR_C_RTL) $(call level_sdc,rtmr) $(SYNTH_COMMON),$(SYNTH_SETTINGS))
+
+$(BUILD)/rtmr_c/synth.v: $(BUILD)/rtmr_c/synth.stamp
+	$(call synth_run,rtmr_c,rtmr,constraints/rtmr_func.sdc,$(RTMR_C_RTL),,rxport,rst_core_n rst_hk_n)
+
+EQ_NETLIST_rtmr_c ?= $(BUILD)/rtmr_c/synth.v
+EQ_SCAN_rtmr_c    ?=
+
+equiv-rtmr-c: $(BUILD)/rtmr_c/synth.v
+	$(call equiv_run,rtmr_c,$(EQ_NETLIST_rtmr_c),$(RTMR_C_RTL),,rxport,clk_core clk_hk,$(EQ_SCAN_rtmr_c),rtmr)
