@@ -48,3 +48,17 @@ EQ_SCAN_rtmr_c    ?=
 
 equiv-rtmr-c: $(BUILD)/rtmr_c/synth.v
 	$(call equiv_run,rtmr_c,$(EQ_NETLIST_rtmr_c),$(RTMR_C_RTL),,rxport,clk_core clk_hk,$(EQ_SCAN_rtmr_c),rtmr)
+
+# --------------------------------------------------------------------
+# Logic patch of the top
+# --------------------------------------------------------------------
+# The change at the top is a small module whose inputs are revision B's
+# flops and D-pin nets. It is mapped on its own and its cells are
+# copied into B's routed database by the ECO stage.
+C_PATCH_FILES := flow/rtmr/eco_c_patch.sv flow/rtmr/eco_c_patch.sdc
+
+$(BUILD)/rtmr_c_patch/synth.stamp: FORCE
+	$(call content_stamp,$(C_PATCH_FILES) $(SYNTH_COMMON),$(SYNTH_SETTINGS))
+
+$(BUILD)/rtmr_c_patch/synth.v: $(BUILD)/rtmr_c_patch/synth.stamp
+	$(call synth_run,rtmr_c_patch,eco_c_patch,flow/rtmr/eco_c_patch.sdc,flow/rtmr/eco_c_patch.sv,,,rst_core_n rst_hk_n)
