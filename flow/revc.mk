@@ -12,8 +12,8 @@ SRC_C    := $(BUILD)/src_c
 # --------------------------------------------------------------------
 # Revision C's RTL and testbench are the committed ones with the
 # patches in eco/ applied to a copy, so A and B keep their sources.
-C_PATCHES := eco/rtl_c.patch eco/tb_c.patch
-C_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv)) $(wildcard $(C_PATCHES))
+C_PATCHES := eco/rtl_c.patch eco/tb_c.patch eco/checks_c.patch
+C_SOURCES := $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv tb/*/*.sv tb/*/*/*.sv)) $(wildcard $(C_PATCHES))
 
 src-c: $(SRC_C)/ready
 

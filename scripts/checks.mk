@@ -14,24 +14,37 @@ CHECK_SEED      ?= 1
 # the same RTL laid out again at an 800 ps core clock, with B's hold
 # uncertainty and transition limit. CHECK_REV picks the folders,
 # constraints, reports, hold uncertainty and core period that the
-# checks read.
+# checks read. Revision C is the functional ECO on B, whose RTL and
+# testbenches are the patched copy in $(SRC_C).
 CHECK_REV ?= a
-ifeq ($(filter $(CHECK_REV),a b fast),)
-$(error CHECK_REV is $(CHECK_REV), not a, b or fast)
+ifeq ($(filter $(CHECK_REV),a b fast c),)
+$(error CHECK_REV is $(CHECK_REV), not a, b, fast or c)
 endif
 
 REV_SUFFIX_a              :=
 REV_SUFFIX_b              := _b
 REV_SUFFIX_fast           := _fast
+REV_SUFFIX_c              := _c
 REV_SDC_DIR_a             := constraints
 REV_SDC_DIR_b             ?= constraints
 REV_SDC_DIR_fast          ?= constraints
+REV_SDC_DIR_c             ?= constraints
 REV_HOLD_UNCERTAINTY_a    := 5
 REV_HOLD_UNCERTAINTY_b    := 10
 REV_HOLD_UNCERTAINTY_fast := 10
+REV_HOLD_UNCERTAINTY_c    := 10
 REV_CORE_PERIOD_PS_a      := 888.8
 REV_CORE_PERIOD_PS_b      := 888.8
 REV_CORE_PERIOD_PS_fast   := 800
+REV_CORE_PERIOD_PS_c      := 888.8
+
+# Folder of the RTL and testbenches that a revision's simulations read
+REV_SOURCE_a    := .
+REV_SOURCE_b    := .
+REV_SOURCE_fast := .
+REV_SOURCE_c     = $(SRC_C)
+REV_SOURCE       = $(REV_SOURCE_$(CHECK_REV))
+REV_SOURCE_READY = $(if $(filter c,$(CHECK_REV)),$(SRC_C)/ready)
 
 # rev_dir(revision, level), rev_sdc(revision, level, mode) and
 # rev_checks(revision)
@@ -56,6 +69,13 @@ BAD_CASES    := $(addsuffix -bad,$(OWN_CHECKS)) check-ir-partition-bad
 OWN_CHECKS_B := check-flat-timing check-cell-targets check-ir check-scan-shift check-xprop
 BAD_CASES_B  := check-flat-timing-b-files-bad check-flat-timing-b-hold-bad
 
+# Revision C changes the top's logic, so every check runs on it too.
+OWN_CHECKS_C := $(OWN_CHECKS)
+BAD_CASES_C  := check-flat-timing-c-files-bad check-flat-timing-c-hold-bad \
+                check-cell-targets-slvt-bad check-cell-targets-hold-bad check-utilization-bad \
+                check-ir-c-layout-bad check-ir-bad check-ir-partition-bad check-scan-shift-bad \
+                check-xprop-bad check-crossing-reset-bad check-bump-sources-bad
+
 # The grade is a layout of its own, so every check runs on it.
 OWN_CHECKS_FAST := $(OWN_CHECKS)
 BAD_CASES_FAST  := check-flat-timing-fast-files-bad check-flat-timing-fast-b-files-bad check-flat-timing-fast-hold-bad \
@@ -64,7 +84,7 @@ BAD_CASES_FAST  := check-flat-timing-fast-files-bad check-flat-timing-fast-b-fil
                    check-xprop-bad check-crossing-reset-bad check-bump-sources-bad
 
 .PHONY: check-own check-own-bad check-own-b check-own-b-bad check-own-fast check-own-fast-bad \
-        $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST)
+        check-own-c check-own-c-bad $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST) $(BAD_CASES_C)
 
 # Every check runs, so that one miss does not hide the rest.
 # own_checks(checks, make arguments, label)
@@ -87,6 +107,9 @@ check-own-b:
 check-own-fast:
 	$(call own_checks,$(OWN_CHECKS_FAST),CHECK_REV=fast,own checks of the 1.25 GHz grade)
 
+check-own-c:
+	$(call own_checks,$(OWN_CHECKS_C),CHECK_REV=c,own checks of revision C)
+
 # --------------------------------------------------------------------
 # Flat timing
 # --------------------------------------------------------------------
@@ -98,6 +121,7 @@ flat_env = CHECK_REVISION=$(1) CHECK_PARTITION_DIR=$(call rev_dir,$(1),rxport) C
 FLAT_ENV_a    :=
 FLAT_ENV_b    = $(call flat_env,b)
 FLAT_ENV_fast = $(call flat_env,fast)
+FLAT_ENV_c    = $(call flat_env,c)
 
 # flat_timing(output folder, extra environment)
 define flat_timing
@@ -128,6 +152,14 @@ check-flat-timing-b-files-bad:
 # Revision B constraints that lost the hold uncertainty of revision B
 check-flat-timing-b-hold-bad:
 	$(call flat_timing,$(BUILD)/checks_b/bad/hold,$(FLAT_ENV_b) CHECK_SDC=tests/cases/flat_timing_b_hold.sdc)
+
+# Revision C timed with the partition files of revision B
+check-flat-timing-c-files-bad:
+	$(call flat_timing,$(call rev_checks,c)/bad/files,$(FLAT_ENV_c) CHECK_PARTITION_DIR=$(call rev_dir,b,rxport))
+
+# Revision C's constraints without the 10 ps hold uncertainty
+check-flat-timing-c-hold-bad:
+	$(call flat_timing,$(call rev_checks,c)/bad/hold,$(FLAT_ENV_c) CHECK_SDC=tests/cases/flat_timing_b_hold.sdc)
 
 # The grade timed with the base's partition files, of either revision
 check-flat-timing-fast-files-bad:
@@ -189,6 +221,7 @@ ir_layouts = $(foreach level,$(LEVELS),--layout $(level)=$(call rev_dir,$(2),$(l
 IR_OPTIONS_a    :=
 IR_OPTIONS_b    = $(call ir_layouts,b,b)
 IR_OPTIONS_fast = $(call ir_layouts,fast,fast)
+IR_OPTIONS_c    = $(call ir_layouts,c,c)
 
 # ir_sum(output folder, extra options)
 define ir_sum
@@ -213,6 +246,12 @@ check-ir-fast-layout-bad: IR_REPORT_rxport = $(call rev_report,fast,rxport)
 check-ir-fast-layout-bad: IR_REPORT_rtmr = $(call rev_report,fast,rtmr)
 check-ir-fast-layout-bad:
 	$(call ir_sum,$(call rev_checks,fast)/bad/layout,$(call ir_layouts,fast,a))
+
+# Revision C's reports against revision B's layouts
+check-ir-c-layout-bad: IR_REPORT_rxport = $(call rev_report,c,rxport)
+check-ir-c-layout-bad: IR_REPORT_rtmr = $(call rev_report,c,rtmr)
+check-ir-c-layout-bad:
+	$(call ir_sum,$(call rev_checks,c)/bad/layout,$(call ir_layouts,c,b))
 
 check-ir-bad: IR_REPORT_rxport = tests/cases/ir_bad/rxport_report.json
 check-ir-bad: IR_REPORT_rtmr = tests/cases/ir_bad/rtmr_report.json
@@ -283,6 +322,7 @@ XPROP_RTL = $(call json_list,design.json,files)
 XPROP_RTL_a    = $(XPROP_RTL)
 XPROP_RTL_b    =
 XPROP_RTL_fast = $(XPROP_RTL)
+XPROP_RTL_c    = $(patsubst build/src_c/%,%,$(call json_list,designs/rtmr_c.json,files))
 
 # xprop(output folder, RTL files, final netlists)
 define xprop
@@ -301,15 +341,15 @@ endef
 
 XPROP_NETLISTS = $(foreach level,rxport rtmr,$(call rev_dir,$(CHECK_REV),$(level))/6_final.v)
 
-check-xprop: $(SCAN)/cells.v
-	$(call xprop,$(CHECKS),$(XPROP_RTL_$(CHECK_REV)),$(XPROP_NETLISTS))
+check-xprop: $(SCAN)/cells.v $(REV_SOURCE_READY)
+	$(call xprop,$(CHECKS),$(if $(XPROP_RTL_$(CHECK_REV)),$(addprefix $(REV_SOURCE)/,$(filter-out rtl/models/%,$(XPROP_RTL_$(CHECK_REV)))) $(filter rtl/models/%,$(XPROP_RTL_$(CHECK_REV)))),$(XPROP_NETLISTS))
 
 # A copy of the RTL with the lock flag's reset taken out
-check-xprop-bad: $(SCAN)/cells.v
+check-xprop-bad: $(SCAN)/cells.v $(REV_SOURCE_READY)
 	@rm -rf $(CHECKS)/bad/xprop && mkdir -p $(CHECKS)/bad/xprop
-	@cp -r rtl $(CHECKS)/bad/xprop/rtl
+	@cp -r $(REV_SOURCE)/rtl $(CHECKS)/bad/xprop/rtl
 	patch -s -d $(CHECKS)/bad/xprop -p1 < tests/cases/xprop_lock_reset.patch
-	$(call xprop,$(CHECKS)/bad,$(addprefix $(CHECKS)/bad/xprop/,$(XPROP_RTL)),)
+	$(call xprop,$(CHECKS)/bad,$(addprefix $(CHECKS)/bad/xprop/,$(or $(XPROP_RTL_$(CHECK_REV)),$(XPROP_RTL))),)
 
 # --------------------------------------------------------------------
 # Bad inputs
@@ -325,6 +365,9 @@ BAD_REASON_check-flat-timing-fast-hold-bad    := clock uncertainty 5.0 ps, at le
 BAD_REASON_check-cell-targets-slvt-bad        := SLVT cells are
 BAD_REASON_check-cell-targets-hold-bad        := hold buffers take
 BAD_REASON_check-ir-fast-layout-bad           := was made on another layout
+BAD_REASON_check-flat-timing-c-files-bad      := of revision B
+BAD_REASON_check-flat-timing-c-hold-bad       := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_c)
+BAD_REASON_check-ir-c-layout-bad              := was made on another layout
 BAD_REASON_check-crossing-reset-bad           := violations
 
 # bad_cases(cases, log folder, make arguments)
@@ -355,6 +398,10 @@ check-own-b-bad:
 check-own-fast-bad:
 	$(call bad_cases,$(BAD_CASES_FAST),$(call rev_checks,fast)/bad,CHECK_REV=fast)
 
+# Revision C's own cases and the others on C's files
+check-own-c-bad:
+	$(call bad_cases,$(BAD_CASES_C),$(call rev_checks,c)/bad,CHECK_REV=c)
+
 # --------------------------------------------------------------------
 # Resets against the crossings
 # --------------------------------------------------------------------
@@ -373,11 +420,13 @@ CROSSING_ARGS ?= +hk_reset_min=2
 CROSSING_PERIODS_a    :=
 CROSSING_PERIODS_b    :=
 CROSSING_PERIODS_fast := +hk_period_ps=10001
+CROSSING_PERIODS_c    :=
+CROSSING_BENCH        = $(REV_SOURCE)/tb/unit/crossing_reset/tb_crossing_reset.sv
 
 # crossing_reset(output folder, RTL files)
 define crossing_reset
 	@mkdir -p $(1)
-	@$(CHECK_SIM) $(CHECK_SIM_TOP) tb_crossing_reset $(2) tb/unit/crossing_reset/tb_crossing_reset.sv \
+	@$(CHECK_SIM) $(CHECK_SIM_TOP) tb_crossing_reset $(2) $(CROSSING_BENCH) \
 	    $(CROSSING_ARGS) $(CHECK_PERIOD_ARGS) $(CROSSING_PERIODS_$(CHECK_REV)) > $(1)/crossing_reset.log 2>&1; status=$$?; \
 	{ grep -h '^crossing:\|^CROSSING' $(1)/crossing_reset.log; \
 	  [ $$status -eq 0 ] || echo "CROSSING FAIL exit status $$status ($(1)/crossing_reset.log)"; } \
@@ -388,14 +437,14 @@ crossing_verdict = if grep -q '^CROSSING PASS' $(1)/crossing_reset.rpt && ! grep
 	    echo "PASS check-crossing-reset ($(1)/crossing_reset.rpt)"; \
 	else grep -h 'CROSSING FAIL' $(1)/crossing_reset.rpt; echo "FAIL check-crossing-reset ($(1)/crossing_reset.rpt)"; exit 1; fi
 
-check-crossing-reset:
-	$(call crossing_reset,$(CHECKS),$(CROSSING_RTL))
+check-crossing-reset: $(REV_SOURCE_READY)
+	$(call crossing_reset,$(CHECKS),$(addprefix $(REV_SOURCE)/,$(CROSSING_RTL)))
 	@$(call crossing_verdict,$(CHECKS))
 
 # A copy of the RTL whose held words are cleared by their own reset
-check-crossing-reset-bad:
+check-crossing-reset-bad: $(REV_SOURCE_READY)
 	@rm -rf $(CHECKS)/bad/crossing && mkdir -p $(CHECKS)/bad/crossing
-	@cp -r rtl $(CHECKS)/bad/crossing/rtl
+	@cp -r $(REV_SOURCE)/rtl $(CHECKS)/bad/crossing/rtl
 	patch -s -d $(CHECKS)/bad/crossing -p1 < tests/cases/crossing_word_reset.patch
 	$(call crossing_reset,$(CHECKS)/bad,$(addprefix $(CHECKS)/bad/crossing/,$(CROSSING_RTL)))
 	@$(call crossing_verdict,$(CHECKS)/bad)

@@ -48,6 +48,7 @@ set revision_files {
     a    {rxport      rtmr      rtmr_func.sdc      "revision A"}
     b    {rxport_b    rtmr_b    rtmr_b_func.sdc    "revision B"}
     fast {rxport_fast rtmr_fast rtmr_fast_func.sdc "the 1.25 GHz grade"}
+    c    {rxport_c    rtmr_c    rtmr_c_func.sdc    "revision C"}
 }
 if {$revision ne "a"} {
     set others {}

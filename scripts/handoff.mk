@@ -3,15 +3,16 @@
 # ====================================================================
 
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_REVS   := a b fast
+HANDOFF_REVS   := a b fast c
 HANDOFF_MODES  := func shift
 HANDOFF_LOGS   := $(HANDOFF)/logs
 TIMER          ?= sta
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVS)) timing-summary timing-summary-b timing-summary-fast \
-        check-handoff-sdc check-handoff-sdc-b check-handoff-sdc-fast check-handoff-bad
+        timing-summary-c check-handoff-sdc check-handoff-sdc-b check-handoff-sdc-fast check-handoff-sdc-c check-handoff-bad
 
-# The grade is handed off on its own, by handoff-fast.
+# The grade and revision C are handed off on their own, by handoff-fast
+# and handoff-c.
 handoff: handoff-a handoff-b
 
 # Files of one level's folder
@@ -126,6 +127,7 @@ endef
 HANDOFF_TITLE_a    := revision A
 HANDOFF_TITLE_b    := revision B
 HANDOFF_TITLE_fast := 1.25 GHz grade
+HANDOFF_TITLE_c    := revision C
 $(foreach rev,$(HANDOFF_REVS),$(foreach level,$(LEVELS),$(eval $(call handoff_summary,$(rev),$(level)))))
 
 $(foreach rev,$(HANDOFF_REVS),$(eval handoff-$(rev): $(foreach level,$(LEVELS),$(HANDOFF)/$(rev)/$(level)/MANIFEST.txt)))
@@ -137,6 +139,9 @@ timing-summary-b: $(foreach level,$(LEVELS),$(HANDOFF)/b/$(level)/timing_summary
 	@cat $^
 
 timing-summary-fast: $(foreach level,$(LEVELS),$(HANDOFF)/fast/$(level)/timing_summary.txt)
+	@cat $^
+
+timing-summary-c: $(foreach level,$(LEVELS),$(HANDOFF)/c/$(level)/timing_summary.txt)
 	@cat $^
 
 # --------------------------------------------------------------------
@@ -188,6 +193,9 @@ check-handoff-sdc-b: $(call handoff_sdc_reports,b)
 
 check-handoff-sdc-fast: $(call handoff_sdc_reports,fast)
 	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of the 1.25 GHz grade)"
+
+check-handoff-sdc-c: $(call handoff_sdc_reports,c)
+	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of revision C)"
 
 # --------------------------------------------------------------------
 # Bad inputs
