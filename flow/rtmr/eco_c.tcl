@@ -9,6 +9,10 @@
 set eco_c_patch_netlist  $build_dir/rtmr_c_patch/synth.v
 set eco_c_revision       0x03
 set eco_c_id_near        {20.0 214.0}
+set eco_c_long_net_um    30
+set eco_c_tap_net_um     8
+set eco_c_edited_slew_ps 95
+set eco_c_long_buffer    BUFx4_ASAP7_75t_R
 
 # Output stage of the 72 transmit registers
 set eco_c_tx_pattern     {u_tx_out.tx_data*}
@@ -19,7 +23,7 @@ set eco_c_scan_buffer    BUFx2_ASAP7_75t_R
 # enable and chain place each one shares
 set eco_c_siblings {
     word          u_config_regs.u_status_crossing.word[90]
-    sticky_block  u_config_regs.sticky_lock
+    sticky_block  u_config_regs.u_status_crossing.word[90]
     irq_mask      u_config_regs.irq_mask[3]
     irq_status    u_config_regs.irq_status[3]
 }
@@ -148,6 +152,7 @@ proc eco_c_edit {} {
     global block db dbu eco_c_patch_netlist eco_c_revision eco_c_id_near
     global eco_c_tx_pattern eco_c_tx_register eco_c_scan_buffer
     global eco_c_siblings eco_c_register_names eco_c_qn_inputs eco_c_d_replaced eco_c_nets
+    global eco_c_long_net_um eco_c_tap_net_um eco_c_long_buffer eco_c_edited_slew_ps
 
     set added {}
     set kept {}
@@ -323,37 +328,110 @@ proc eco_c_edit {} {
     # --------------------------------------------------------------
     # Places
     # --------------------------------------------------------------
-    # Each new cell starts at the mean of the cells that it connects to,
-    # found over a few rounds, and the placer legalizes it later.
-    set places [dict create]
+    # Each new cell starts at the mean of the cells that it connects to.
+    # Cells that connect only to other new cells settle over a few
+    # rounds, and the placer legalizes them later.
     foreach name $added {
         set inst [$block findInst $name]
-        set places_x {}
-        set places_y {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour ne $inst && [$neighbour getPlacementStatus] in {PLACED FIRM LOCKED}} {
+        $inst setLocation $near_x $near_y
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        foreach name $added {
+            set inst [$block findInst $name]
+            set places_x {}
+            set places_y {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} {
+                        continue
+                    }
+                    if {$round == 0 && [lsearch -exact $added [$neighbour getName]] >= 0} {
+                        continue
+                    }
                     lassign [eco_c_centre $neighbour] cx cy
                     lappend places_x $cx
                     lappend places_y $cy
                 }
             }
+            if {[llength $places_x]} {
+                $inst setLocation [expr {int([tcl::mathop::+ {*}$places_x] / double([llength $places_x]))}] \
+                                  [expr {int([tcl::mathop::+ {*}$places_y] / double([llength $places_y]))}]
+            }
+            $inst setPlacementStatus PLACED
         }
-        if {[llength $places_x]} {
-            set cx [expr {int([tcl::mathop::+ {*}$places_x] / double([llength $places_x]))}]
-            set cy [expr {int([tcl::mathop::+ {*}$places_y] / double([llength $places_y]))}]
-        } else {
-            set cx $near_x
-            set cy $near_y
-        }
-        $inst setLocation $cx $cy
-        $inst setPlacementStatus PLACED
     }
+
+    # A patch net that crosses the strip, such as port 3's failed-block
+    # flags on their way to the housekeeping logic, drives the patch's
+    # loads through a buffer of its own placed at the driver, and so does
+    # an existing net that the patch taps from a few microns away. Repair
+    # works on estimates there, and without the buffers the extracted
+    # slews came to 113 to 132 ps. The existing loads stay as they are.
+    set patch_cells [dict create]
+    foreach name $added {
+        dict set patch_cells $name 1
+    }
+    set patch_nets [dict create]
+    foreach name $added {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$iterm isOutputSignal]} {
+                dict set patch_nets [$net getName] $net
+            }
+        }
+    }
+    set long_nets 0
+    foreach net [dict values $patch_nets] {
+        set driver ""
+        set load_pins {}
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[dict exists $patch_cells [$inst getName]] || [string match eco_c_net* [$net getName]]} {
+                lappend load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            } else {
+                continue
+            }
+            lassign [eco_c_centre $inst] cx cy
+            lappend xs $cx
+            lappend ys $cy
+        }
+        if {$driver eq "" || ![llength $load_pins]} {
+            continue
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        set limit [expr {[string match eco_c_* [$net getName]] ? $eco_c_long_net_um : $eco_c_tap_net_um}]
+        if {$span <= $limit} {
+            continue
+        }
+        set buffer_name "eco_c_long_$long_nets"
+        insert_buffer -buffer_cell $eco_c_long_buffer -load_pins $load_pins \
+            -buffer_name $buffer_name -net_name "eco_c_long_net_$long_nets"
+        set buffer [$block findInst $buffer_name]
+        if {$buffer eq "NULL"} {
+            set buffer [lindex [get_cells -quiet ${buffer_name}*] 0]
+            if {$buffer eq ""} {
+                error "eco: the buffer of [$net getName] was not found after insertion"
+            }
+            set buffer [$block findInst [get_full_name $buffer]]
+            set buffer_name [$buffer getName]
+        }
+        lassign [eco_c_centre $driver] cx cy
+        $buffer setLocation $cx $cy
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer_name
+        incr long_nets
+    }
+    eco_log "patch nets over $eco_c_long_net_um um, and existing nets tapped over $eco_c_tap_net_um um away, buffered at their driver: $long_nets"
 
     # --------------------------------------------------------------
     # Transmit output stage
@@ -422,7 +500,42 @@ proc eco_c_edit {} {
         $eco_c_tx_register $free_beside [expr {([$strong getWidth] - [[$db findMaster SDFHx1_ASAP7_75t_R] getWidth]) / double($dbu)}] \
         [llength $swapped] $branches]
 
-    return [dict create added $added kept $kept moved_by_design $moved_by_design]
+    # --------------------------------------------------------------
+    # Drivers of the edited nets
+    # --------------------------------------------------------------
+    # Repair sees these nets through estimates until they are routed
+    # again, and the extraction then read up to 5 ps more on existing
+    # flop outputs that the patch taps. A driver whose net already reads
+    # over the aim here takes its LVT twin, which has the same outline.
+    set edited [dict create]
+    foreach name [concat $added $moved_by_design $swapped] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set edited [$net getName] $net
+            }
+        }
+    }
+    estimate_parasitics -placement
+    set stronger {}
+    foreach net [dict values $edited] {
+        if {[net_slew [get_nets [$net getName]]] <= $eco_c_edited_slew_ps} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[regexp {^(.*_ASAP7_75t_)R$} [[$driver getMaster] getName] -> stem]} {
+                $driver swapMaster [$db findMaster ${stem}L]
+                lappend stronger [$driver getName]
+            }
+        }
+    }
+    eco_log "drivers of edited nets over $eco_c_edited_slew_ps ps made LVT: [llength $stronger]"
+
+    return [dict create added $added kept $kept moved_by_design $moved_by_design resized [concat $swapped $stronger]]
 }
 
 # ------------------------------------------------------------------
