@@ -121,7 +121,7 @@ flat_env = CHECK_REVISION=$(1) CHECK_PARTITION_DIR=$(call rev_dir,$(1),rxport) C
 FLAT_ENV_a    :=
 FLAT_ENV_b    = $(call flat_env,b)
 FLAT_ENV_fast = $(call flat_env,fast)
-FLAT_ENV_c    = $(call flat_env,c)
+FLAT_ENV_c    = $(call flat_env,c) CHECK_TX_SETUP_PS=20
 
 # flat_timing(output folder, extra environment)
 define flat_timing

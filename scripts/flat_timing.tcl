@@ -25,6 +25,9 @@ set setup_uncertainty_ps 27.0
 set hold_uncertainty_ps  [setting CHECK_HOLD_UNCERTAINTY 5.0]
 set boundary_paths       5
 
+# Revision C also holds the transmit outputs to a floor of their own.
+set tx_setup_floor       [setting CHECK_TX_SETUP_PS ""]
+
 set_thread_count [setting CHECK_THREADS 4]
 file mkdir $out_dir
 set report_file $out_dir/flat_timing_$scene.rpt
@@ -213,6 +216,20 @@ foreach analysis $analyses {
     foreach path [lrange [lsort -real -index 0 $crossing] 0 [expr {$boundary_paths - 1}]] {
         lassign $path slack from to
         lappend lines [format "  boundary %8s ps  %s -> %s" [ps $slack] $from $to]
+    }
+
+    # Worst path to the transmit outputs
+    set outputs [find_timing_paths -to [get_ports tx_data*] -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $outputs]} {
+        lappend misses "$analysis at $scene: no path found to tx_data"
+    } else {
+        set path [lindex $outputs 0]
+        set slack [get_property $path slack]
+        lappend lines [format "  tx_data  %8s ps  %s -> %s" [ps $slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        if {$analysis eq "setup" && $tx_setup_floor ne "" && $slack < $tx_setup_floor} {
+            lappend misses "setup at $scene: tx_data worst slack [ps $slack] ps, at least $tx_setup_floor ps wanted"
+        }
     }
 }
 
