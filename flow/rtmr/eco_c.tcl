@@ -535,7 +535,7 @@ proc eco_c_edit {} {
     }
     eco_log "drivers of edited nets over $eco_c_edited_slew_ps ps made LVT: [llength $stronger]"
 
-    return [dict create added $added kept $kept moved_by_design $moved_by_design resized [concat $swapped $stronger]]
+    return [dict create added $added kept $kept moved_by_design $moved_by_design]
 }
 
 # ------------------------------------------------------------------
