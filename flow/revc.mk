@@ -62,3 +62,5 @@ $(BUILD)/rtmr_c_patch/synth.stamp: FORCE
 
 $(BUILD)/rtmr_c_patch/synth.v: $(BUILD)/rtmr_c_patch/synth.stamp
 	$(call synth_run,rtmr_c_patch,eco_c_patch,flow/rtmr/eco_c_patch.sdc,flow/rtmr/eco_c_patch.sv,,,rst_core_n rst_hk_n)
+
+include flow/revc_layout.mk

@@ -118,7 +118,41 @@ reason                      = "whole words held from the request until the synch
 # ------------------------------------------------------------------
 # Revision C against revision B
 # ------------------------------------------------------------------
-# Filled in with the ECO stage.
+# The ECO starts from the routed revision B layout and locks every
+# cell of it, so new cells take free sites. Logic and netlist change with
+# the function, so they are proved by equiv and rtl against C's RTL
+# instead of being kept. Fill and decap, which it takes out and puts
+# back, do not count.
+[frozen]
+start                       = "build/rtmr_b/6_final.def"
+keep                        = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+except                      = ["spare_*", "u_tx_out.tx_data*",
+                               "u_config_regs.u_status_crossing.word[91]*", "u_config_regs.u_status_crossing.word[92]*",
+                               "u_config_regs.u_status_crossing.word[93]*", "u_config_regs.u_status_crossing.word[94]*",
+                               "u_config_regs.sticky_block[0]*", "u_config_regs.sticky_block[1]*",
+                               "u_config_regs.sticky_block[2]*", "u_config_regs.sticky_block[3]*",
+                               "u_config_regs.irq_mask[4]*", "u_config_regs.irq_mask[5]*",
+                               "u_config_regs.irq_mask[6]*", "u_config_regs.irq_mask[7]*",
+                               "u_config_regs.irq_status[4]*", "u_config_regs.irq_status[5]*",
+                               "u_config_regs.irq_status[6]*", "u_config_regs.irq_status[7]*",
+                               "_09081_", "_09101_", "_09106_", "_09107_", "_09108_",
+                               "_09111_", "_09117_", "_09125_", "_09126_", "_09127_",
+                               "_09130_", "output403", "output413", "output417", "output420",
+                               "output429", "output436", "output437", "output438", "output439",
+                               "output441"]
+reason                      = "spare_*: spare flops with the clock pin tied low, new to the clock tree. u_tx_out.tx_data*: the 72 transmit registers made SDFHx4, six sites wider, so 57 of them were legalized to a new place. u_config_regs word, sticky_block, irq_mask and irq_status bits: the 16 flops of the block-error events, each on the existing leaf of its domain. _091xx_ and outputNNN: the transmit output inverters and port buffers made SLVT, which the placer shifted beside the wider registers"
+
+# Revision B has 10,816 placed cells: 3% is 324.5 and 2% is 216.3. The
+# change, the output stage and repair may add 324 cells. Sign-off also
+# counts the 166 spare cells and the 16 tie cells of the revision ID
+# among the cells added, so its bound is 324 + 166 + 16 = 506.
+[[goal]]
+figure                      = "cells_added"
+max                         = 506
+
+[[goal]]
+figure                      = "cells_moved"
+max                         = 216
 
 # ------------------------------------------------------------------
 # Faults the testbench must catch

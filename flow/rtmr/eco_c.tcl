@@ -619,13 +619,19 @@ proc eco_c_spare_plan {} {
             mix $eco_c_bank_mix]
     }
 
-    # Thin spread: the band under the register files, the centre and
-    # the east end
+    # Thin spread: the lower and upper half of the centre and of the
+    # east end. The bands under the register files hold the north buses'
+    # logic and have no free site for a flop.
+    set middle [expr {($strip_low + $strip_high) / 2.0 * $to_um}]
+    set centre_left  [expr {[lindex $rams 1 1] * $to_um + 1}]
+    set centre_right [expr {[lindex $rams 2 0] * $to_um - 1}]
+    set east_left    [expr {[lindex $rams 3 1] * $to_um + 1}]
+    set east_right   [expr {[$core xMax] * $to_um - 4}]
     set spread_boxes [list \
-        [list [expr {[lindex $rams 0 0] * $to_um}] [expr {$strip_low * $to_um + 3}] [expr {[lindex $rams 1 1] * $to_um}] [expr {[lindex $rams 0 2] * $to_um}]] \
-        [list [expr {[lindex $rams 1 1] * $to_um + 1}] [expr {$strip_low * $to_um + 3}] [expr {[lindex $rams 2 0] * $to_um - 1}] [expr {$strip_high * $to_um - 2}]] \
-        [list [expr {[lindex $rams 2 0] * $to_um}] [expr {$strip_low * $to_um + 3}] [expr {[lindex $rams 3 1] * $to_um}] [expr {[lindex $rams 2 2] * $to_um}]] \
-        [list [expr {[lindex $rams 3 1] * $to_um + 1}] [expr {$strip_low * $to_um + 3}] [expr {[$core xMax] * $to_um - 4}] [expr {$strip_high * $to_um - 2}]]]
+        [list $centre_left [expr {$strip_low * $to_um + 0.3}] $centre_right $middle] \
+        [list $centre_left $middle $centre_right [expr {$strip_high * $to_um - 2}]] \
+        [list $east_left [expr {$strip_low * $to_um + 0.3}] $east_right $middle] \
+        [list $east_left $middle $east_right [expr {$strip_high * $to_um - 2}]]]
     set index 0
     foreach box $spread_boxes {
         lappend plan [dict create name spread_$index box $box mix $eco_c_spread_mix]
