@@ -134,13 +134,8 @@ except                      = ["spare_*", "u_tx_out.tx_data*",
                                "u_config_regs.irq_mask[4]*", "u_config_regs.irq_mask[5]*",
                                "u_config_regs.irq_mask[6]*", "u_config_regs.irq_mask[7]*",
                                "u_config_regs.irq_status[4]*", "u_config_regs.irq_status[5]*",
-                               "u_config_regs.irq_status[6]*", "u_config_regs.irq_status[7]*",
-                               "_09081_", "_09101_", "_09106_", "_09107_", "_09108_",
-                               "_09111_", "_09117_", "_09125_", "_09126_", "_09127_",
-                               "_09130_", "output403", "output413", "output417", "output420",
-                               "output429", "output436", "output437", "output438", "output439",
-                               "output441"]
-reason                      = "spare_*: spare flops with the clock pin tied low, new to the clock tree. u_tx_out.tx_data*: the 72 transmit registers made SDFHx4, six sites wider, so 57 of them were legalized to a new place. u_config_regs word, sticky_block, irq_mask and irq_status bits: the 16 flops of the block-error events, each on the existing leaf of its domain. _091xx_ and outputNNN: the transmit output inverters and port buffers made SLVT, which the placer shifted beside the wider registers"
+                               "u_config_regs.irq_status[6]*", "u_config_regs.irq_status[7]*"]
+reason                      = "spare_*: spare flops with the clock pin tied low, new to the clock tree. u_tx_out.tx_data*: the 72 transmit registers made SDFHx4, six sites wider, so 60 of them were legalized to a new place. u_config_regs word, sticky_block, irq_mask and irq_status bits: the 16 flops of the block-error events, each on an existing leaf of its domain"
 
 # Revision B has 10,816 placed cells: 3% is 324.5 and 2% is 216.3. The
 # change, the output stage and repair may add 324 cells. Sign-off also

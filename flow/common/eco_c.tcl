@@ -341,12 +341,20 @@ eco_log [format "cells resized %d (%s), removed %d" [llength $resized] [kinds $r
 # Legalization
 # ------------------------------------------------------------------
 
-# Only the edit's and the repair's new cells and resized cells may
-# move. Every other cell, spares and kept cells included, is locked
-# while the placer runs and gets its own status back after it.
+# Only the edit's and the repair's new cells and resized cells of a
+# new width may move. A cell swapped to another threshold voltage keeps
+# its outline and its place. Every other cell, spares and kept cells
+# included, is locked while the placer runs and gets its own status
+# back after it.
 set changed [dict create]
-foreach inst [concat $added $resized] {
+foreach inst $added {
     dict set changed [$inst getName] 1
+}
+foreach inst $resized {
+    set start_master [$db findMaster [lindex [dict get $start [$inst getName]] 2]]
+    if {[$start_master getWidth] != [[$inst getMaster] getWidth]} {
+        dict set changed [$inst getName] 1
+    }
 }
 set locked {}
 foreach inst [$block getInsts] {
