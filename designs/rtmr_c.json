@@ -90,7 +90,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/rtmr_c/eco.tcl",
+    "config": "flow/rtmr/eco_c.tcl",
     "sdc": [
       "constraints/rtmr_c_func.sdc"
     ]

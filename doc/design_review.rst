@@ -76,3 +76,43 @@ R12  The top's IR analysis could leave out the  serious   Each partition copy dr
      the total, so its grid would pass on a               analysis, which needs the partition's
      fraction of the real load.                           whole run first (run 08).
 ==== ========================================== ========= ========================================== ==========================
+
+2 Revision C
+============
+
+The plan for revision C was reviewed by a reviewer who had only the
+requirements, the plan and the project as built. The three findings and
+their fixes are listed in the following table. The rows from RC4 on come
+from working through the change for this revision's own review.
+
+==== ========================================== ========= ========================================== ==========================
+No.  Failing case                               Severity  Fix                                        Covered by
+==== ========================================== ========= ========================================== ==========================
+RC1  One block-error event for all four ports.  serious   One sticky event per port,                 ``irq`` run on C (each
+     A marginal cable on a trained but                    ``IRQ_STATUS`` [7:4] with enables in       port alone, a non-selected
+     non-selected port fires it every time,               ``IRQ_MASK`` [7:4] (specification 4.8,     port masked and then
+     and masking it also hides the selected               interface 3.1).                            enabled), ``make src-c``
+     port.
+RC2  The transmit output stage was not in       serious   SLVT SDFHx4 registers, their inverter and  run 14, flat timing of C
+     place and not worth 40 ps. SDFHx4 is six             port buffer in SLVT, a buffer on each      (``check-flat-timing``
+     sites wider, the LVT strong flop gains               scan input they drive, every moved         with ``CHECK_REV=c``),
+     only 21 to 25 ps, and its larger clock               register counted, hold on the transmit     sign-off of ``rtmr_c``
+     pins load the transmit leaves.                       leaves closed again at FF.
+RC3  A uniform 1% of spares leaves too few      serious   Dense banks at the west end and in each    run 14, the spare reports
+     flops and gates near the housekeeping                island, a thin spread elsewhere, about     of both levels and
+     logic for a fix of C's size, and no                  1.5% at the top and 1% in the partition,   ``doc/img/rtmr_c_spares.png``
+     buffer or delay cell to pad a new path.              with flops, AO/OA and four-input gates,
+                                                          inverters, buffers, delay and tie cells.
+RC4  A port with a lasting fault raises its     moderate  ``IRQ_MASK`` [7:4] resets to 0, and the    ``irq`` run on C (masked
+     event again at each failed block, so an              integration notes tell firmware to         port raises no interrupt)
+     enabled bit is set again soon after                  enable only the selected port's bit and
+     every clear while the fault lasts.                   to read ``BLOCK_ERRORS_P`` for the rate.
+RC5  The new flops join existing chains, so     moderate  Each group is stitched ahead of a flop of  ``check-scan-shift`` with
+     chain lengths change and a chain could               its own domain (core and housekeeping),    ``CHECK_REV=c``, chains
+     mix domains or end on a synchronizer.                on that flop's clock leaf. Test patterns   traced from C's netlists
+                                                          of B do not apply to C.
+RC6  The patch taps existing flop outputs       moderate  Patch loads over 8 um from their driver    run 14, sign-off of
+     across the strip. Rerouted nets read                 are taken through a buffer at the driver,  ``rtmr_c`` (electrical)
+     up to 5 ps more slew at extraction than              and drivers of edited nets over 95 ps at
+     repair saw, over the 110 ps limit.                   the edit take their LVT twin.
+==== ========================================== ========= ========================================== ==========================

@@ -274,3 +274,84 @@ rtmr        79.18%  11.70%  9.12%   0.534 mW         0.084 mW
 Against the limit of 28% of cells, the top uses a third. Four copies of
 the partition and the top together spend under 0.1 mW of leakage at SS
 on SLVT.
+
+8 Revision C
+============
+
+Revision C is an ECO on revision B's routed databases at both levels, as
+``rxport_c`` and ``rtmr_c``. It adds a block-error event for each port
+and a metal-programmable ``REVISION`` at the top, takes the grade's
+transmit output stage, and puts spare cells into both levels so that a
+metal-only stepping can make a fix of about this size. The RTL and
+testbench changes are patches applied to a copy (``eco/``), and A, B
+and the grade keep their RTL, scripts and layouts. The targets are
+revision B's.
+
+8.1 The Change at the Top
+-------------------------
+
+The new logic is a module of its own (``flow/rtmr/eco_c_patch.sv``)
+whose inputs are the QN pins of B's flops and the nets on two flops' D
+pins, mapped by synthesis into 98 cells, 16 of them flops. The ECO
+copies its cells into B's database, gives each new flop the clock leaf
+and scan enable of a flop of its own domain, and stitches it into that
+flop's chain just ahead of it. The routed netlist is proved equal to the
+patched RTL, and sign-off's equivalence compares it with the netlist
+that synthesis makes from the patched RTL.
+
+The eight ID bits stand as sixteen tie cells side by side in one free
+run beside the housekeeping logic, each bit's high cell next to its low
+cell. The unused cell of each pair has its output open and, like the
+spares, is never sized, moved or removed.
+
+Patch loads more than 8 um from an existing driver, and patch nets that
+cross the strip (port 3's failed-block flags reach the housekeeping logic
+from about 90 um east), are driven through a buffer placed at the
+driver. Repair works on estimates for these rerouted nets, and without
+the buffers the extraction read 113 to 132 ps against the 110 ps limit.
+
+8.2 Transmit Output Stage
+-------------------------
+
+The 72 ``tx_data`` registers are SDFHx4 in SLVT, and their output
+inverter and port buffer are SLVT at the same drive. On B's DEF, 25 of
+the 72 registers had the six free sites beside them that the wider cell
+needs. The placer moved 60 registers, and every one of them is counted
+as moved. Each scan input that a register drives sits behind a buffer of
+its own (69 of the 72 drive one), so that hold repair pads the scan path
+and not the port path. Swaps to another threshold voltage keep their
+place.
+
+On ``tx_data[27]`` the launch path fell from 654.5 to 561.7 ps. The
+register's clock arrives 4.2 ps later under the larger clock pins, its
+clock-to-output fell from 123.1 to 54.5 ps, and the inverter and port
+buffer from 66.2 to 37.8 ps. The required time moved by 0.1 ps. In B the
+SDFHx1 drove the port's inverter, its own enable logic and the next scan
+input from one QN pin, which is why the stage gained more than the 35 ps
+that was budgeted.
+
+8.3 Spare Cells
+---------------
+
+The spare groups of both levels are listed in the following table. A
+group's inputs are tied to its own tie-low cell, its flops' clock pins
+too, and its outputs are open. The high tie cell of each group is left
+open for a later wire.
+
+============== ======= ======= ============================================== ===================================
+Level, group   Groups  Cells   Mix of each group                              Place
+============== ======= ======= ============================================== ===================================
+rtmr, bank     3       126     6 SDFHx1, 3 AO22, 3 OA22, 2 AO21, 2 OA21,      beside the housekeeping registers
+                               2 AND4, 2 OR4, 2 NAND2, 2 NOR2, 4 INVx2,       (west end) and in each register-file
+                               4 BUFx2, 2 BUFx4, 2 HB2, 2 HB4, 2 TIEHI,       pair's logic island
+                               2 TIELO
+rtmr, spread   4       40      1 SDFHx1, 1 AO22, 1 OA22, 1 AND4, 2 INVx2,     lower and upper half of the centre
+                               1 BUFx2, 1 HB2, 1 TIEHI, 1 TIELO               and of the east end
+rxport         19      228     2 SDFHx1, 1 AO22, 1 OA22, 1 AND4, 1 OR4,       one every 10.6 um up the core,
+                               2 INVx2, 1 BUFx4, 1 HB2, 1 TIEHI, 1 TIELO      alternately west and east
+============== ======= ======= ============================================== ===================================
+
+The top's 166 spares are 1.53% of B's 10,816 placed cells, and the
+partition's 228 are 1.00% of 22,709. Every point of the partition's
+core is within 18 um of a group. The places are shown in
+``doc/img/rtmr_c_spares.png`` and ``doc/img/rxport_c_spares.png``.
