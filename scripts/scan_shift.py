@@ -220,8 +220,17 @@ def trace_level(module, chains, partition_chains):
         results.append({"scan_in": scan_in, "scan_out": scan_out, "length": flops,
                         "inversions": inversions, "fault": fault})
 
+    # Spare flops of revision C have their clock pin on a low tie and
+    # belong to no chain. Only such flops are left out.
+    tied_low = {pins["L"][0] for master, name, pins in module.instances
+                if master.startswith("TIELO") and "L" in pins}
+    spares = [name for master, name, pins in module.instances
+              if is_scan_flop(master) and name not in on_chain and name.startswith("spare_")
+              and pins.get("CLK", [None])[0] in tied_low]
     missing = [name for master, name, pins in module.instances
-               if is_scan_flop(master) and name not in on_chain]
+               if is_scan_flop(master) and name not in on_chain and name not in spares]
+    if spares:
+        print(f"spares: {len(spares)} spare flops with a tied clock, on no chain")
     return results, missing
 
 
