@@ -335,3 +335,34 @@ SLVT cells, rxport / rtmr     0% / 0%          0.24% / 9.12%
 ============================= ================ ====================
 
 The figures come from the release 1.1 runs (run 13).
+
+15 Changes from B to C
+======================
+
+Revision C is an ECO on revision B's routed databases at both levels
+(``build/handoff/c``). The ports, pins, outline, macros, power grid,
+bump array and clock trees are B's, so C fits B's board and package
+unchanged. The changes that an integrator sees are listed in the
+following table.
+
+============================= ==================== ========================================
+Item                          Revision B           Revision C
+============================= ==================== ========================================
+``REVISION`` (0x01)           0x01                 0x03, from metal-programmable ID bits
+``IRQ_MASK`` (0x07)           [3:0]                [7:0]
+``IRQ_STATUS`` (0x08)         [3:0]                [7:0], bit 4 + P the block error of port P
+Ports                         as listed            unchanged
+Scan chains 17 and 19         353 and 569 flops    361 and 577 flops
+tx_data output registers      SDFHx1 in RVT        SDFHx4 in SLVT
+Spare cells, rxport / rtmr    none                 228 / 166
+============================= ==================== ========================================
+
+Firmware that was written for B runs on C, since bits [7:4] of
+``IRQ_MASK`` reset to 0 and a block-error event then never reaches
+``ctl_irq_n``. To watch the selected port alone, firmware sets only its
+bit (bit 4 + P of ``IRQ_MASK``) and reads ``BLOCK_ERRORS_P`` for the
+rate. A port with a lasting fault sets its bit again at each failed
+block, so its bit is best left masked. Chains 17 (core) and 19
+(housekeeping) each hold eight more flops, so B's scan patterns do not
+apply to C. The spare flops have their clock tied low and are on no
+chain.
