@@ -30,6 +30,7 @@ include scripts/handoff.mk
 .PHONY: all synth equiv signoff-early signoff ci FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level) signoff-$(level)-b signoff-$(level)-fast)
 .PHONY: $(foreach level,$(GRADE_LEVELS),signoff-early-$(level) function-$(level))
+.PHONY: signoff-rxport-c signoff-rtmr-c
 
 all: synth
 
@@ -116,15 +117,18 @@ function-$(1):
 endef
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call signoff_level,$(level))))
 
-# The release: both revisions of every level and the 1.25 GHz grade
-# from the committed files to GDS, one whole run at a time, then the
-# project's own checks. Each run is recorded where SIGNOFF_FLAGS holds
-# --record. SIGNOFF_FLAGS_FAST sets the grade's runs apart.
+# The release: the three revisions of every level and the 1.25 GHz
+# grade from the committed files to GDS, one whole run at a time, then
+# the project's own checks. Each run is recorded where SIGNOFF_FLAGS
+# holds --record. SIGNOFF_FLAGS_FAST and SIGNOFF_FLAGS_C set the grade's
+# and revision C's runs apart.
 SIGNOFF_FLAGS      ?=
 SIGNOFF_FLAGS_FAST ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_C    ?= $(SIGNOFF_FLAGS)
 
-signoff: signoff-rxport signoff-rtmr signoff-rxport-b signoff-rtmr-b signoff-rxport-fast signoff-rtmr-fast
-	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b check-own-fast
+signoff: signoff-rxport signoff-rtmr signoff-rxport-b signoff-rtmr-b signoff-rxport-fast signoff-rtmr-fast \
+         signoff-rxport-c signoff-rtmr-c
+	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b check-own-fast check-own-c
 
 signoff-rxport: final-rxport
 	signoff run signoff/rxport.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -143,6 +147,12 @@ signoff-rxport-fast: final-rxport_fast views-rxport_fast signoff-rtmr-b
 
 signoff-rtmr-fast: final-rtmr_fast signoff-rxport-fast
 	signoff run signoff/rtmr_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_FAST)
+
+signoff-rxport-c: final-rxport-c views-rxport-c signoff-rtmr-fast
+	signoff run signoff/rxport_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_C)
+
+signoff-rtmr-c: final-rtmr-c signoff-rxport-c
+	signoff run signoff/rtmr_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_C)
 
 # --------------------------------------------------------------------
 # Reference model
@@ -163,10 +173,10 @@ model:
 # the rest, and the results are listed in a fixed order at the end.
 CI_LANES       := rtmr rxport flow
 CI_STEPS_rtmr   := function-rtmr
-CI_STEPS_rxport := function-rxport
+CI_STEPS_rxport := function-rxport bench-rtmr_c
 CI_STEPS_flow   := model synth-rxport place-rxport equiv-rxport-placed views-rxport synth-rtmr \
                    signoff-early-rxport signoff-early-rtmr check-floorplan-rxport check-crossing-reset \
-                   place-rxport_fast signoff-early-rxport_fast
+                   place-rxport_fast signoff-early-rxport_fast synth-rtmr-c
 CI_ARGS_rtmr    := SIGNOFF_JOBS=8
 CI_ARGS_rxport  := SIGNOFF_JOBS=5
 CI_ARGS_flow    := SIGNOFF_JOBS=2 LAYOUT_THREADS=2 TOOL_THREADS=2 CHECK_THREADS=2

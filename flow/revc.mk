@@ -5,7 +5,7 @@
 C_LEVELS := rxport_c rtmr_c
 SRC_C    := $(BUILD)/src_c
 
-.PHONY: src-c synth-rtmr-c equiv-rtmr-c
+.PHONY: src-c synth-rtmr-c equiv-rtmr-c function-rtmr_c bench-rtmr_c
 
 # --------------------------------------------------------------------
 # Patched sources
@@ -28,6 +28,15 @@ $(SRC_C)/ready: $(SRC_C)/stamp
 	touch $@
 
 RTMR_C_RTL = $(patsubst build/%,$(BUILD)/%,$(filter-out rtl/models/%,$(call json_list,designs/rtmr_c.json,files)))
+
+# Function checks of C's top on the patched copy. CI runs the bench
+# alone.
+function-rtmr_c: src-c
+	signoff run signoff/rtmr_c.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff_function_rtmr_c
+
+bench-rtmr_c: src-c
+	signoff run signoff/rtmr_c.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff_bench_rtmr_c
 
 # --------------------------------------------------------------------
 # Synthesis and equivalence of the top
