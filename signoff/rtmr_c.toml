@@ -127,14 +127,11 @@ reason                      = "whole words held from the request until the synch
 start                       = "build/rtmr_b/6_final.def"
 keep                        = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 except                      = ["spare_*", "u_tx_out.tx_data*",
-                               "u_config_regs.u_status_crossing.word[91]*", "u_config_regs.u_status_crossing.word[92]*",
-                               "u_config_regs.u_status_crossing.word[93]*", "u_config_regs.u_status_crossing.word[94]*",
-                               "u_config_regs.sticky_block[0]*", "u_config_regs.sticky_block[1]*",
-                               "u_config_regs.sticky_block[2]*", "u_config_regs.sticky_block[3]*",
-                               "u_config_regs.irq_mask[4]*", "u_config_regs.irq_mask[5]*",
-                               "u_config_regs.irq_mask[6]*", "u_config_regs.irq_mask[7]*",
-                               "u_config_regs.irq_status[4]*", "u_config_regs.irq_status[5]*",
-                               "u_config_regs.irq_status[6]*", "u_config_regs.irq_status[7]*"]
+                               "u_config_regs.u_status_crossing.word*91*", "u_config_regs.u_status_crossing.word*92*", "u_config_regs.u_status_crossing.word*93*",
+                               "u_config_regs.u_status_crossing.word*94*", "u_config_regs.sticky_block*", "u_config_regs.irq_mask*4*",
+                               "u_config_regs.irq_mask*5*", "u_config_regs.irq_mask*6*", "u_config_regs.irq_mask*7*",
+                               "u_config_regs.irq_status*4*", "u_config_regs.irq_status*5*", "u_config_regs.irq_status*6*",
+                               "u_config_regs.irq_status*7*"]
 reason                      = "spare_*: spare flops with the clock pin tied low, new to the clock tree. u_tx_out.tx_data*: the 72 transmit registers made SDFHx4, six sites wider, so 60 of them were legalized to a new place. u_config_regs word, sticky_block, irq_mask and irq_status bits: the 16 flops of the block-error events, each on an existing leaf of its domain"
 
 # Revision B has 10,816 placed cells: 3% is 324.5 and 2% is 216.3. The

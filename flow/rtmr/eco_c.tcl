@@ -74,6 +74,12 @@ proc eco_c_register_index {} {
     }
 }
 
+# Names from the netlist keep their brackets escaped in the database,
+# as the start's own flops do.
+proc eco_c_escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc eco_c_register {name} {
     global eco_c_registers
     if {![dict exists $eco_c_registers $name]} {
@@ -184,8 +190,8 @@ proc eco_c_edit {} {
     lassign $run x y length orient
     set revision_nets {}
     for {set bit 0} {$bit < 8} {incr bit} {
-        set high [odb::dbInst_create $block $tie_high "u_revision_id.g_bit\[$bit\].u_tie_high"]
-        set low  [odb::dbInst_create $block $tie_low "u_revision_id.g_bit\[$bit\].u_tie_low"]
+        set high [odb::dbInst_create $block $tie_high [eco_c_escaped "u_revision_id.g_bit\[$bit\].u_tie_high"]]
+        set low  [odb::dbInst_create $block $tie_low [eco_c_escaped "u_revision_id.g_bit\[$bit\].u_tie_low"]]
         foreach inst [list $high $low] {
             $inst setOrient $orient
             $inst setLocation $x $y
@@ -269,7 +275,7 @@ proc eco_c_edit {} {
             lassign [dict get $eco_c_register_names $register] format offset
             set name [format $format [expr {$bit + $offset}]]
             set master [$db findMaster SDFHx1_ASAP7_75t_R]
-            set inst [odb::dbInst_create $block $master $name]
+            set inst [odb::dbInst_create $block $master [eco_c_escaped $name]]
             lappend new_flops $register $inst
         } else {
             set inst [odb::dbInst_create $block $master "eco_c_$inst_name"]
