@@ -105,8 +105,8 @@ The counts and the fill are core-side values. They are cleared by a core
 reset and reach the registers with the next status transfer. The SCDC
 registers are cleared by a housekeeping reset.
 
-``ctl_irq_n`` is low while any bit of ``IRQ_STATUS`` and ``IRQ_MASK`` is
-set in both.
+``ctl_irq_n`` is registered. It is low from the housekeeping cycle after
+any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``.
 
 3.1 Revision C Registers
 ------------------------

@@ -420,20 +420,24 @@ Revision C adds a block-error event for each port (``IRQ_STATUS`` bit
   transfers back to back, this is at most 12 housekeeping cycles (120 ns)
   after the pulse.
 - The core-side bit is cleared when the transfer that carried it is
-  acknowledged. A pulse in that same cycle keeps it set, so an event is
-  never lost between two transfers.
+  acknowledged. A pulse in that same cycle keeps it set for the next
+  transfer. A pulse between the load and the acknowledge of a transfer
+  that already carries the bit is merged into that event, so the bit
+  reports that a port failed a block, and ``BLOCK_ERRORS_P`` how often.
 - Writing one to ``IRQ_STATUS`` bit 4 + P clears it. If an event is
   captured in the same housekeeping cycle as the clear, the event wins
   and the bit stays set.
 - ``ctl_irq_n`` is low from the housekeeping cycle after a bit of
   ``IRQ_STATUS`` and ``IRQ_MASK`` are both set.
 - A core reset clears the sticky bits, so a failed block whose bit has not
-  yet been loaded into a transfer is not reported. ``IRQ_STATUS`` keeps the
-  bits already set.
+  yet been captured on the housekeeping side is not reported. This
+  includes a bit in a loaded word whose request the reset withdraws before
+  the capture. ``IRQ_STATUS`` keeps the bits already set.
 - A housekeeping reset clears ``IRQ_STATUS`` and ``IRQ_MASK``. A sticky
   bit that was not yet carried by an acknowledged transfer stays set on
-  the core side and reaches ``IRQ_STATUS`` with the first transfer after
-  the reset.
+  the core side and reaches ``IRQ_STATUS`` after the reset, with the
+  first or second transfer (a word loaded before the reset is captured
+  first).
 
 ``REVISION`` reads 0x01 in revisions A and B. In revision C it reads
 0x03, and each bit comes from a tie-high and a tie-low cell placed side

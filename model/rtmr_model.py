@@ -679,6 +679,58 @@ def snoop(events, captured=None):
 
 
 # --------------------------------------------------------------------
+# Interrupt registers and revision
+# --------------------------------------------------------------------
+
+REVISION = {"A": 0x01, "B": 0x01, "C": 0x03}
+IRQ_MASK = 0x07
+IRQ_STATUS = 0x08
+
+
+def irq_registers(cycles, revision="C"):
+    """IRQ_STATUS, IRQ_MASK and ctl_irq_n over housekeeping cycles.
+
+    cycles: one list of steps a housekeeping cycle, taken in order:
+    ('pulse', P) a failed block of port P on the core side, ('load',) a
+    status word loaded with the sticky bits, ('capture',) that word
+    captured, ('ack',) its transfer acknowledged on the core side,
+    ('write', offset, value), ('core_reset',) and ('hk_reset',).
+    Returns (IRQ_STATUS, IRQ_MASK, ctl_irq_n) after each cycle's edge.
+    """
+    width = 0xFF if revision == "C" else 0x0F
+    sticky, loaded, status, mask, irq_n = 0, None, 0, 0, 1
+    trace = []
+    for steps in cycles:
+        pulses, set_bits, clear_bits, reset = 0, 0, 0, False
+        for step in steps:
+            if step[0] == "pulse" and revision == "C":
+                pulses |= 0x10 << step[1]
+                sticky |= 0x10 << step[1]
+            elif step[0] == "load":
+                loaded = sticky
+            elif step[0] == "capture" and loaded is not None:
+                set_bits |= loaded
+            elif step[0] == "ack" and loaded is not None:
+                sticky &= ~loaded | pulses
+                loaded = None
+            elif step[0] == "write" and step[1] == IRQ_STATUS:
+                clear_bits |= step[2] & width
+            elif step[0] == "write" and step[1] == IRQ_MASK:
+                mask = step[2] & width
+            elif step[0] == "core_reset":
+                sticky, loaded = 0, None
+            elif step[0] == "hk_reset":
+                reset = True
+        if reset:
+            status, mask, irq_n = 0, 0, 1
+        else:
+            irq_n = 0 if status & mask else 1
+            status = (status & ~clear_bits) | set_bits
+        trace.append((status, mask, irq_n))
+    return trace
+
+
+# --------------------------------------------------------------------
 # Case generation
 # --------------------------------------------------------------------
 
@@ -910,6 +962,44 @@ def selftest(seed):
     # fill decision
     expect(fill_decision(96 + 17, 32, 16) == -1 and fill_decision(96 - 17, 32, 16) == 1, "fill thresholds")
     expect(fill_decision(3, 0, 16) == 0 and fill_decision(20, 1, 16) == -1, "ELASTIC_START 0 acts as 1")
+
+    # interrupt registers of revision C: an event of each port alone, the
+    # mask, an event and its clear in one cycle, resets
+    def run(cycles, revision="C"):
+        return irq_registers(cycles, revision)[-1]
+
+    for port in range(4):
+        bit = 0x10 << port
+        trace = irq_registers([[("write", IRQ_MASK, bit)], [("pulse", port)], [("load",)],
+                               [("capture",)], [("ack",)], []])
+        expect(trace[3][0] == bit and trace[3][2] == 1 and trace[4][2] == 0,
+               "port %d event not set alone or ctl_irq_n not low the cycle after" % port)
+    event = [[("pulse", 2)], [("load",)], [("capture",)], [("ack",)]]
+    expect(run([[("write", IRQ_MASK, 0x10)]] + event + [[]]) == (0x40, 0x10, 1), "masked event interrupts")
+    expect(run([[("write", IRQ_MASK, 0x10)]] + event + [[("write", IRQ_MASK, 0x50)], []]) == (0x40, 0x50, 0),
+           "enabled event does not interrupt")
+    expect(run(event + [[("write", IRQ_STATUS, 0x5A)]]) == (0x00, 0, 1), "a one does not clear")
+    expect(run(event + [[("write", IRQ_STATUS, 0xA5)]]) == (0x40, 0, 1), "a zero clears")
+    carried = [[("pulse", 3)], [("load",)], [("capture",)], [("ack",)]]
+    again = [[("pulse", 3)], [("load",)], [("capture",), ("write", IRQ_STATUS, 0x80)]]
+    expect(run(carried + again)[0] == 0x80, "a clear in the cycle of its event beats it")
+    expect(run(carried + again + [[("ack",), ("write", IRQ_STATUS, 0x80)]])[0] == 0x00,
+           "a clear a cycle after its event does not clear")
+    expect(run([[("pulse", 1)], [("load",)], [("capture",)], [("pulse", 1)], [("ack",)],
+                [("write", IRQ_STATUS, 0x20)], [("load",)], [("capture",)]])[0] == 0x00,
+           "a pulse between the load and the acknowledge of a transfer that carried the bit is sent again")
+    expect(run([[("load",)], [("pulse", 1)], [("ack",)], [("load",)], [("capture",)]])[0] == 0x20,
+           "a pulse after the load is lost")
+    expect(run([[("pulse", 1)], [("load",)], [("pulse", 1), ("ack",)], [("load",)], [("capture",)]])[0] == 0x20,
+           "a pulse in the cycle of the acknowledge is lost")
+    expect(run(carried + [[("write", IRQ_MASK, 0x80)], [("pulse", 0)], [("core_reset",)],
+                          [("load",)], [("capture",)], []]) == (0x80, 0x80, 0),
+           "a core reset clears IRQ_STATUS or an unsent event is reported")
+    expect(run(carried + [[("write", IRQ_MASK, 0x80), ("load",)], [("pulse", 0), ("hk_reset",)],
+                          [("capture",)], [("ack",)], [("load",)], [("capture",)]]) == (0x10, 0, 1),
+           "housekeeping reset: registers not cleared or unsent event lost")
+    expect(run(carried + [[("write", IRQ_MASK, 0xFF), ("write", IRQ_STATUS, 0x0F)]], "B") == (0, 0x0F, 1)
+           and REVISION["B"] == 0x01 and REVISION["C"] == 0x03, "revision B reads block-error bits")
 
     for text in failures:
         print("FAIL  %s" % text)

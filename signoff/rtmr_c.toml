@@ -156,3 +156,7 @@ fails                       = "bench"
 [[fault]]
 patch                       = "tests/cases/select_fill_stalled_port_c.patch"
 fails                       = "bench"
+
+[[fault]]
+patch                       = "tests/cases/irq_block_clear_wins_c.patch"
+fails                       = "bench:run/test=irq"
