@@ -31,6 +31,22 @@ rtmr_b,setup_slack_ns,0.072901
 rtmr_b,synth_cells,8359
 rtmr_b,timed_endpoints,8504
 rtmr_b,wire_length_um,58875
+rtmr_c,bench_cycles,12170
+rtmr_c,bench_latency_cycles,15
+rtmr_c,bench_link_gbps,48
+rtmr_c,cell_area_um2,1588.8
+rtmr_c,core_area_um2,35250.9
+rtmr_c,die_area_um2,35668.5
+rtmr_c,excepted_endpoints,2488
+rtmr_c,exceptions,9
+rtmr_c,hold_slack_ns,0.009434
+rtmr_c,max_delays_ns,11.7776
+rtmr_c,period_ns,0.8888
+rtmr_c,power_mw,191.321
+rtmr_c,setup_slack_ns,0.072806
+rtmr_c,synth_cells,8467
+rtmr_c,timed_endpoints,8568
+rtmr_c,wire_length_um,60946.6
 rtmr_fast,bench_cycles,12170
 rtmr_fast,bench_latency_cycles,15
 rtmr_fast,bench_link_gbps,48
@@ -77,6 +93,21 @@ rxport_b,setup_slack_ns,0.084001
 rxport_b,synth_cells,20357
 rxport_b,timed_endpoints,15780
 rxport_b,wire_length_um,94395.9
+rxport_c,bench_cycles,12170
+rxport_c,bench_latency_cycles,15
+rxport_c,bench_link_gbps,48
+rxport_c,cell_area_um2,3459.03
+rxport_c,core_area_um2,6652.56
+rxport_c,die_area_um2,6907.42
+rxport_c,excepted_endpoints,0
+rxport_c,exceptions,2
+rxport_c,hold_slack_ns,0.009997
+rxport_c,period_ns,0.8888
+rxport_c,power_mw,37.9481
+rxport_c,setup_slack_ns,0.083942
+rxport_c,synth_cells,20357
+rxport_c,timed_endpoints,15780
+rxport_c,wire_length_um,94573
 rxport_fast,bench_cycles,12170
 rxport_fast,bench_latency_cycles,15
 rxport_fast,bench_link_gbps,48
