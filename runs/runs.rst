@@ -60,6 +60,10 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 13     rtmr    B release, PASS  +72.9     0         +10.0    0         0      1,538        13
 13     rxport  800 ps release   +43.3     0         +11.7    0         0      3,481        13
 13     rtmr    800 ps release   +37.1     0         +8.3     0         0      1,550        13
+14a    rtmr    C ECO, GDS       +67.6     0         +11.0    0         0      1,568        14
+14b    rtmr    C ECO, GDS       +67.6     0         +10.5    0         0      1,589        14
+14     rxport  C, PASS          +83.9     0         +10.0    0         0      3,459        14
+14     rtmr    C, PASS          +72.8     0         +9.4     0         0      1,589        14
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -85,3 +89,8 @@ layout's 75 ps margin on ``tx_data``. The rows marked PASS are the whole runs of
 checkout of commit dd2b26a. Run 13 is the release 1.1 run of
 both revisions and the grade from a clean checkout of commit 6d653df,
 with sign-off's release bars on all six configurations.
+
+Run 14 is revision C, the ECO on revision B's layouts. Row 14a is the
+first routed top, whose patch nets read up to 124 ps of slew, and row
+14b the top as released, both from the flow's own report with extracted
+parasitics. The rows marked PASS are the recorded whole runs.

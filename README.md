@@ -9,7 +9,9 @@ changing inputs never retrains a source. The receive-port partition
 the top `rtmr` holds the selector, the buffers, the output, link training
 and the housekeeping logic. The design has about 101,500 placed cells and
 20 SRAM macros. A 1.25 GHz speed grade lays the same RTL out again with
-an 800 ps core clock.
+an 800 ps core clock, and revision C, an ECO on revision B, adds a
+block-error interrupt for each port, a metal-programmable revision ID,
+a faster transmit stage and spare cells.
 
 <img src="doc/img/rtmr_route.png" alt="Routed top with its four partitions" width="260">
 
@@ -44,6 +46,22 @@ release bars, and the project's checks of A, B and the grade and the
 frozen comparison of B passed. Every base DEF and GDS kept the hash of
 release 1.0's layouts.
 
+Revision C (`rxport_c`, `rtmr_c`) is **signed off**: an ECO on
+revision B's routed databases at both levels that adds a block-error
+event for each port (`IRQ_STATUS` and `IRQ_MASK` bits 7:4), reads
+`REVISION` as 0x03 from eight metal-programmable ID bits, takes the
+grade's SLVT transmit output stage and puts spare cells into both
+levels. `signoff run --record` gave SIGNOFF PASS on both levels (run 14,
+commits ccf3d00 and c7735bd, the layouts of commit fa8c609), and its own
+checks and flat timing pass (`make check-own-c`). The RTL and testbench
+changes are patches in `eco/` that make applies to a copy, so A, B and
+the grade keep their sources. Its closure, cells by kind, spares and
+flat timing before and after are in run 14 and the plan, section 8.
+
+Release 1.2 is to be commit fa8c609, which adds revision C. Its release
+run over all eight configurations from a clean checkout into an empty
+build folder was started from that commit; run 15 gives its outcome.
+
 The status of each item is listed below.
 
 | Item | State |
@@ -57,10 +75,11 @@ The status of each item is listed below.
 | Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
 | Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
 | Hand-off | `make handoff handoff-fast`: one folder per revision, grade and level with a manifest, built from the release 1.1 commit (run 13); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
-| CI | 14 steps in three lanes, 655 s on a clean copy of commit bc2f3bb with an empty HOME |
+| CI | 16 steps in three lanes, 840 s on a clean copy of commit c7735bd with an empty HOME |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
+| Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
 
 The open items and known weaknesses are listed below.
 
@@ -74,7 +93,8 @@ The open items and known weaknesses are listed below.
   (and #102 of the control draw, which the whole runs set aside) reaches
   only an idle candidate (argued, not proved).
 - Flat setup has little in hand on the `tx_data` outputs: +7.9 ps in
-  revision A and +0.8 ps in revision B (runs 09 and 10, `check-own`). In
+  revision A and +0.8 ps in revision B (runs 09 and 10, `check-own`).
+  Revision C's output stage brings them to +88.6 ps (run 14). In
   the flat netlist the output budget counts from a register inside a
   partition, through two clock gates in revision B, so that launch and
   reference share only the clock root and the 5% derate acts on both
@@ -89,6 +109,13 @@ The open items and known weaknesses are listed below.
 - The crossings are safe against a reset of either domain only when the
   receiving side's reset lasts two cycles, which the reset synchronizer
   gives (run 08).
+- Revision C's spare cells and the unused cell of each ID pair have not
+  been used for a metal fix. That they serve one rests on their mix and
+  places (plan, section 8.3). The spare flops are on no scan chain.
+- In revision C a pulse in exactly the cycle of a status acknowledge is
+  covered by the model's selftest alone, not by the testbench.
+- Hold at FF at revision C's top is +9.4 ps at sign-off with 10 ps
+  uncertainty (flat +10.5 ps), less than B's +10.0 ps.
 - The register files have a typical view only, so timing and power on
   their paths are estimates. The top's worst setup path starts at a
   64x64 register file's read data.
@@ -156,6 +183,25 @@ transition limit is revision B's.
 | Placed cells | | 23,312 / 10,752 | 12 |
 | Power at 800 ps | | 42.1 / 212.4 mW | 12 |
 
+Revision C's targets are B's. Its results are listed below with B's.
+
+| Target | Limit | Revision B, rxport / rtmr | Revision C, rxport / rtmr | Run |
+|---|---|---|---|---|
+| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 / +72.9 ps | +83.9 / +72.8 ps | 10, 14 |
+| Hold slack, FF, 10 ps | >= 0 | +10.0 / +10.0 ps | +10.0 / +9.4 ps | 10, 14 |
+| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +0.8 / +11.2 ps | +67.6 / +10.5 ps | 10, 14, `check-own-c` |
+| Flat setup on `tx_data` | >= +20 ps | +0.8 ps | +88.6 ps | 14, `check-own-c` |
+| Maximum transition | 110 ps | 106.0 / 104.3 ps | 106.0 / 104.4 ps | 10, 14 |
+| Hold buffers | < 10% of cell area | 2.12% / 5.65% | 2.10% / 5.54% | 14, `check-own-c` |
+| SLVT cells | <= 28% | 0% / 0% | 0% / 1.93% | 14, `check-own-c` |
+| Static IR drop, top fed at the bumps | 1% + 2%, 3% in all | 0.67% / 1.55% (sum 2.21%) | 0.67% / 1.55% (sum 2.22%) | 14, `check-own-c` |
+| Link rate / latency | >= 47.9 Gbps / <= 16 cycles | 48.0 Gbps / 15 | 48.0 Gbps / 15 | 14 |
+| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 97/100% / 93/95% | 14 |
+| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | unchanged | 14 |
+| Cells added (ECO's count) / moved | 3% / 2% of B | | 0 of 681, 0 of 454 / 219 of 324, 60 of 216 | 14 |
+| Spare and ID cells | about 1% / 1.5% | | 228 (1.00%) / 166 (1.53%) and 16 ID cells | 14 |
+| Power | | 37.9 / 191.1 mW | 37.9 / 191.3 mW | 14 |
+
 The flat timing, cell-share and summed-drop figures come from the
 project's checks on the same layouts; `make check-own check-own-b` reruns
 them. The partition and the top's own logic both came out under their
@@ -174,9 +220,11 @@ It runs the function checks of both levels (lock, design, testbench,
 coverage, mutants), synthesis, the flow through placement of the
 partition, the equivalence proof of the placed partition, the early
 sign-off of both levels, the floorplan check, the crossing reset check,
-and the placement and early sign-off of the grade's partition in three
-lanes side by side, and ends with a count of passed and failed steps. A
-clean copy of commit bc2f3bb passed it with an empty HOME in 655 s. A
+the placement and early sign-off of the grade's partition, revision C's
+testbench and the synthesis of its top in three lanes side by side, and
+ends with a count of passed and failed steps. A clean copy of commit
+c7735bd passed it with an empty HOME and a bare environment in 840 s (16
+steps, while another run shared the machine). A
 second make call in the same build folder stops at once.
 
 Other targets:
@@ -197,7 +245,11 @@ Other targets:
 | `make check-handoff-bad` | the hand-off SDC check and the timing summary on their bad inputs |
 | `make final-fast` | the 1.25 GHz grade, laid out again at 800 ps, under `build/LEVEL_fast/` |
 | `make path-classes-fast` | the worst setup path of each class of the grade |
-| `make signoff` | both revisions of both levels and the grade rebuilt and signed off one at a time, then the project's checks of all three; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record, `SIGNOFF_FLAGS_FAST` for the grade's runs alone |
+| `make src-c` | revision C's RTL and testbenches, the committed ones with the patches in `eco/` applied, in `build/src_c/` |
+| `make final-rxport-c final-rtmr-c` | revision C, the ECO on B's routed databases with spares, under `build/LEVEL_c/`, with a spare report and picture |
+| `make check-own-c`, `check-own-c-bad` | every own check on revision C (flat timing with +20 ps on `tx_data`, the crossing and four-state benches on C's RTL), and its bad inputs |
+| `make handoff-c`, `check-handoff-sdc-c` | revision C's hand-off folders under `build/handoff/c/` and their resolved SDC check |
+| `make signoff` | the three revisions of both levels and the grade rebuilt and signed off one at a time, then the project's checks of all four; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record, `SIGNOFF_FLAGS_FAST` and `SIGNOFF_FLAGS_C` for the grade's and C's runs alone |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
 the committed files.
@@ -218,6 +270,7 @@ installed flow platform.
 |---|---|
 | `doc/` | specification, interface, plan, review table, integration notes |
 | `rtl/` | SystemVerilog, one module a file, with the SRAM models in `rtl/models/` |
+| `eco/` | revision C's patches of the RTL, the top-level testbench and the crossing bench |
 | `tb/` | top-level testbench, DDC agent, unit testbenches, scan and four-state benches, the list of open sign-off items (`tb/pending`) |
 | `model/` | reference model and the proof of the forced parity pattern |
 | `constraints/` | SDC for each level and mode |
