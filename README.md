@@ -127,8 +127,10 @@ Sign-off figures come from the whole runs of runs 09 (revision A) and 10
 (revision B), made from a clean checkout of commit 0fd723e, and equal
 those of the release runs (run 11, commit f1897c3, and run 13, commit
 6d653df). The grade's come from run 12, a clean checkout of commit
-dd2b26a, and equal those of run 13. The excerpts in `runs/excerpts/` are
-of run 13. Each figure names the
+dd2b26a, and equal those of run 13. Revision C's come from run 14, the
+recorded runs of its layouts as of commit fa8c609. The excerpts in
+`runs/excerpts/` are of run 13, and those of `rxport_c` and `rtmr_c` of
+run 14. Each figure names the
 run that made it, recorded under `runs/`.
 
 ### RTL freeze
