@@ -427,8 +427,8 @@ Revision C adds a block-error event for each port (``IRQ_STATUS`` bit
 - Writing one to ``IRQ_STATUS`` bit 4 + P clears it. If an event is
   captured in the same housekeeping cycle as the clear, the event wins
   and the bit stays set.
-- ``ctl_irq_n`` is low from the housekeeping cycle after a bit of
-  ``IRQ_STATUS`` and ``IRQ_MASK`` are both set.
+- ``ctl_irq_n`` is low from the housekeeping cycle after a bit is set
+  in both ``IRQ_STATUS`` and ``IRQ_MASK``.
 - A core reset clears the sticky bits, so a failed block whose bit has not
   yet been captured on the housekeeping side is not reported. This
   includes a bit in a loaded word whose request the reset withdraws before
