@@ -94,8 +94,42 @@ if {$original} {
     }
 }
 
+# Spare flops of revision C have their clock pin on a low tie, so the
+# timer lists them as unclocked and unconstrained. Only those are let
+# through, and counted.
+proc spare_clock {name} {
+    if {![string match spare_*/CLK $name]} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] \
+            -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 silent constraints [list read_sdc $sdc_file]
-silent setup {check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks}
+silent setup {check_setup -verbose -no_output_delay -multiple_clock -loops -generated_clocks}
+
+with_output_to_variable text {check_setup -verbose -no_clock}
+set unclocked {}
+set spare_unclocked 0
+foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are * unclocked register/latch pins." $name]} {
+        continue
+    }
+    if {[spare_clock $name]} {
+        incr spare_unclocked
+    } else {
+        lappend unclocked $name
+    }
+}
+foreach name $unclocked {
+    lappend misses "setup: unclocked $name"
+}
 
 # An endpoint whose data the mode's case analysis holds constant, such
 # as a reset synchronizer's first stage while scan_mode bypasses it, has
@@ -106,6 +140,7 @@ silent setup {check_setup -verbose -no_output_delay -multiple_clock -no_clock -l
 with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
 set constant 0
 set bounded 0
+set spare 0
 foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Warning:*" $name]} {
@@ -114,6 +149,10 @@ foreach line [split $text \n] {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [sta::pin_sim_logic_value $pin] in {0 1}} {
         incr constant
+        continue
+    }
+    if {[spare_clock $name]} {
+        incr spare
         continue
     }
     if {$pin ne ""} {
@@ -208,6 +247,9 @@ foreach file [list $netlist $spef_file $sdc_file {*}$block_libs] {
 puts $writer "read       [expr {$original ? "original constraints with the sign-off SDC library" : "alone, sourcing refused"}]"
 puts $writer "constant   $constant unconstrained endpoints held by case analysis"
 puts $writer "bounded    $bounded endpoints timed by a path delay alone"
+if {$spare || $spare_unclocked} {
+    puts $writer "spare      $spare unconstrained and $spare_unclocked unclocked spare flop clock pins on a low tie"
+}
 foreach line $lines {
     puts $writer $line
 }
