@@ -182,6 +182,22 @@ lines, made by hand in a build that is not kept, all failed the ``irq``
 run. The three survivors at the top are those of revision A (#20, #22
 and #99).
 
+The project's checks of C passed on the same layouts (``make
+check-own-c``): flat setup +67.6 ps with +88.6 ps on ``tx_data``, flat
+hold +28.6 ps at SS and +10.5 ps at FF with 10 ps uncertainty, hold
+buffers 2.10% and 5.54% of cell area, SLVT 0% and 1.93% of cells, a
+summed drop of 2.08% (VDD) and 2.22% (VSS) with every partition copy
+drawing the 37.95 mW of its own run, all 20 chains shifted with the 16 new
+flops in chains 17 and 19 (the spare flops, 38 in the partition and 22 at
+the top, whose clock sits on a low
+tie, are on no chain and are counted apart), the four-state reset on C's
+RTL and netlists, 905 crossing resets near a capture with C's 95-bit
+status word, and the bump feed. Each of its 12 bad inputs failed
+(``check-own-c-bad``). ``make handoff-c`` built ``build/handoff/c``, and
+``check-handoff-sdc-c`` timed its 12 resolved SDC files within 0.05 ps of
+C's constraints, after the check learned to let through the spare flops'
+clock pins on a low tie, which the timer lists as unclocked.
+
 7 Unchecked
 ===========
 
