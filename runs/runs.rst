@@ -64,6 +64,14 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 14b    rtmr    C ECO, GDS       +67.6     0         +10.5    0         0      1,589        14
 14     rxport  C, PASS          +83.9     0         +10.0    0         0      3,459        14
 14     rtmr    C, PASS          +72.8     0         +9.4     0         0      1,589        14
+15     rxport  release, PASS    +84.0     0         +10.0    0         0      3,427        15
+15     rtmr    release, PASS    +72.9     0         +13.2    0         0      1,538        15
+15     rxport  B release, PASS  +84.0     0         +10.0    0         0      3,429        15
+15     rtmr    B release, PASS  +72.9     0         +10.0    0         0      1,538        15
+15     rxport  800 ps release   +43.3     0         +11.7    0         0      3,481        15
+15     rtmr    800 ps release   +37.1     0         +8.3     0         0      1,550        15
+15     rxport  C release, PASS  +83.9     0         +10.0    0         0      3,459        15
+15     rtmr    C release, PASS  +72.8     0         +9.4     0         0      1,589        15
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -94,3 +102,7 @@ Run 14 is revision C, the ECO on revision B's layouts. Row 14a is the
 first routed top, whose patch nets read up to 124 ps of slew, and row
 14b the top as released, both from the flow's own report with extracted
 parasitics. The rows marked PASS are the recorded whole runs.
+
+Run 15 is the release 1.2 run of the three revisions and the grade from
+a clean checkout of commit 8a924ca, with sign-off's release bars on all
+eight configurations.

@@ -17,8 +17,8 @@ a faster transmit stage and spare cells.
 
 ## Status
 
-Both revisions of both levels and the 1.25 GHz grade are **signed
-off**. Release 1.1 is commit 6d653df, and release 1.0 was commit f1897c3. Revision A is the design as frozen, and revision B is its
+All three revisions of both levels and the 1.25 GHz grade are **signed
+off**. Release 1.2 is commit 8a924ca, release 1.1 was commit 6d653df, and release 1.0 was commit f1897c3. Revision A is the design as frozen, and revision B is its
 hold and transition ECO for the B stepping (10 ps hold uncertainty,
 110 ps maximum transition), made by a script on A's routed databases at
 each level. From a clean checkout of the release commit into an empty
@@ -52,15 +52,21 @@ event for each port (`IRQ_STATUS` and `IRQ_MASK` bits 7:4), reads
 `REVISION` as 0x03 from eight metal-programmable ID bits, takes the
 grade's SLVT transmit output stage and puts spare cells into both
 levels. `signoff run --record` gave SIGNOFF PASS on both levels (run 14,
-commits ccf3d00 and c7735bd, the layouts of commit fa8c609), and its own
+commits ccf3d00 and c7735bd, the layouts of commit fa8c609), both passed
+again with the release bars in the release 1.2 run (run 15), and its own
 checks and flat timing pass (`make check-own-c`). The RTL and testbench
 changes are patches in `eco/` that make applies to a copy, so A, B and
 the grade keep their sources. Its closure, cells by kind, spares and
 flat timing before and after are in run 14 and the plan, section 8.
 
-Release 1.2 is to be commit fa8c609, which adds revision C. Its release
-run over all eight configurations from a clean checkout into an empty
-build folder was started from that commit; run 15 gives its outcome.
+For release 1.2, a clean checkout of commit 8a924ca into an empty build
+folder ran `make signoff SIGNOFF_FLAGS=--release` over all eight
+configurations in 161 minutes (run 15). `rxport`, `rtmr`, `rxport_b`,
+`rtmr_b`, `rxport_fast`, `rtmr_fast`, `rxport_c` and `rtmr_c` each gave
+SIGNOFF PASS with the release bars, and the project's checks of A, B,
+the grade and C and the frozen comparison of B passed. The DEF and GDS
+of A, B and the grade kept release 1.1's hashes, and C's equal those of
+run 14.
 
 The status of each item is listed below.
 
@@ -78,8 +84,9 @@ The status of each item is listed below.
 | CI | 16 steps in three lanes, 840 s on a clean copy of commit c7735bd with an empty HOME |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
+| Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
-| Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
+| Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
 
 The open items and known weaknesses are listed below.
 
@@ -127,10 +134,11 @@ Sign-off figures come from the whole runs of runs 09 (revision A) and 10
 (revision B), made from a clean checkout of commit 0fd723e, and equal
 those of the release runs (run 11, commit f1897c3, and run 13, commit
 6d653df). The grade's come from run 12, a clean checkout of commit
-dd2b26a, and equal those of run 13. Revision C's come from run 14, the
-recorded runs of its layouts as of commit fa8c609. The excerpts in
+dd2b26a, and equal those of runs 13 and 15. Revision C's come from run
+14, the recorded runs of its layouts as of commit fa8c609, and equal
+those of the release run (run 15, commit 8a924ca). The excerpts in
 `runs/excerpts/` are of run 13, and those of `rxport_c` and `rtmr_c` of
-run 14. Each figure names the
+run 14; those in `runs/excerpts/release/` are of run 15. Each figure names the
 run that made it, recorded under `runs/`.
 
 ### RTL freeze
