@@ -145,7 +145,24 @@ Whole ``make signoff``                           160.9 min
 The sign-off runs of A, B and the grade took 2 to 3 minutes longer each
 than in run 13 on the same layouts.
 
-6 Not Checked
+6 Hand-off and Bad Inputs
+=========================
+
+Revision C's hand-off folders were built in the same checkout after the
+release run, in one make call (``make handoff-c check-handoff-sdc-c``,
+20 minutes). Both manifests name commit 8a924ca with a clean tree, and
+their DEF and GDS hashes are those of section 3. The 12 resolved
+constraint files of C (two levels, two modes, three corners) timed alone
+in the open timer within 0.05 ps of C's constraints for setup and hold.
+The hand-off folders of A, B and the grade were not built again in this
+checkout; their layouts keep the hashes of run 13, where they were
+built. ``make check-own-c-bad`` then ran in the same checkout, and each
+of its 12 bad inputs failed its check (30 s).
+
+On a clean clone of the same commit, with an empty HOME and a bare
+environment, ``.ci/run`` passed its 16 steps in 616 s.
+
+7 Not Checked
 =============
 
 The antenna check has nothing to judge on ASAP7, and no view is listed

@@ -80,8 +80,8 @@ The status of each item is listed below.
 | Revision B ECO | `make final-rxport-b final-rtmr-b`: 25 and 12 cells added, none moved (run 10) |
 | Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
 | Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
-| Hand-off | `make handoff handoff-fast`: one folder per revision, grade and level with a manifest, built from the release 1.1 commit (run 13); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
-| CI | 16 steps in three lanes, 840 s on a clean copy of commit c7735bd with an empty HOME |
+| Hand-off | `make handoff handoff-fast handoff-c`: one folder per revision, grade and level with a manifest, built from the release 1.1 commit (run 13) and, for C, the release 1.2 commit (run 15); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
+| CI | 16 steps in three lanes, 616 s on a clean copy of commit 8a924ca with an empty HOME (run 15) |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
