@@ -19,7 +19,7 @@ level_scripts   = $(sort flow/$(1)/$(2) flow/$(call level_base,$(1))/$(2))
 # feed their ECOs alone, and the grade's (LEVEL_fast_*.sdc) the grade
 # alone.
 level_sdc       = $(if $(filter %_fast,$(1)),constraints/$(call level_base,$(1)).sdc $(wildcard constraints/$(1)_*.sdc),\
-                  $(filter-out constraints/$(1)_b_% constraints/$(1)_c_% constraints/$(1)_fast_%,$(wildcard constraints/$(1)*.sdc)))
+                  $(filter-out constraints/$(1)_b_% constraints/$(1)_c_% constraints/$(1)_c1_% constraints/$(1)_fast_%,$(wildcard constraints/$(1)*.sdc)))
 FLOORPLAN_DEPS  = $(LAYOUT_COMMON) flow/common/floorplan.tcl flow/common/pdn.tcl \
                   $(call level_scripts,$(1),setup.tcl) $(call level_scripts,$(1),floorplan.tcl) $(call level_sdc,$(1))
 PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
@@ -201,3 +201,4 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_checks,$(level))))
 include flow/eco.mk
 include flow/fast.mk
 include flow/revc.mk
+include flow/revc1.mk
