@@ -116,3 +116,38 @@ RC6  The patch taps existing flop outputs       moderate  Patch loads over 8 um 
      up to 5 ps more slew at extraction than              and drivers of edited nets over 95 ps at
      repair saw, over the 110 ps limit.                   the edit take their LVT twin.
 ==== ========================================== ========= ========================================== ==========================
+
+3 Revision C1
+=============
+
+The plan for revision C1 was reviewed by one reviewer against the
+requirements, revision C's ECO scripts and run record, and the register
+and interrupt rules. The re-arm's edges, writes back to back, resets,
+four-state simulation, the west bank's mix, hold cells, equivalence and
+the length of the release showed no fault. The two findings and their
+fixes are listed in the following table.
+
+==== ========================================== ========= ========================================== ==========================
+No.  Failing case                               Severity  Fix                                        Covered by
+==== ========================================== ========= ========================================== ==========================
+RM1  Goals of zero cells added and removed      serious   The ties whose output gains its first net  sign-off of ``rtmr_c1``:
+     cannot pass. Sign-off counts a cell only             or loses its last, and any group tie newly ``[frozen]`` keeps
+     while it drives or loads a signal net, so            used, are named in the ``[frozen]``        ``base_layers``,
+     C's partition counted 209 of its 228                 exceptions with their reason, as is the    ``placement``, ``pins``,
+     spares. Changing ``REVISION`` from 0x03 to           spare flop that joins the clock tree.      ``pin_order``, ``outline``
+     0x04 gives bit 2's high tie its first net            Cells added and removed are goals equal to and ``clock_tree``, goals
+     and takes the last net off the high ties             their count, cells moved and resized are   of the four cell counts
+     of bits 0 and 1, and the low ties the                goals of 0, and ``base_layers`` shows that
+     other way, so sign-off finds three cells             no cell changed.
+     added and three removed.
+RM2  A long tap cannot be mended in metal       serious   Every tap is measured on C's DEF and       table of taps (distance,
+     alone. In C, ``offset[2]`` read 113.0 ps             sign-off report before the cells are       transition before and
+     tapped 8 um away and longer patch nets 124           chosen (distance from the chosen spare to  after) in the revision C1
+     to 132 ps, closed by a buffer at the                 the driver, and the net's transition). A   run record (run 16),
+     driver and an LVT driver, which C1 cannot            tap is taken only near its driver or where transition check in the
+     add or swap. The west bank lies at 15.5 to           the driver has margin, and otherwise a     sign-off of ``rtmr_c1``
+     21.0 um by 220.3 to 225.2 um, so a tap far           spare buffer near the driver takes the
+     from the ``ctl_irq_n`` register's D logic,           load. The held strobe has no reset, so no
+     the write decode or a chain neighbour                reset net is tapped.
+     pushes its driver past 110 ps.
+==== ========================================== ========= ========================================== ==========================

@@ -80,7 +80,7 @@ after every write.
 Offset      Name                 Access Reset     Fields
 =========== ==================== ====== ========= ==================================================
 0x00        ``DEVICE_ID``        RO     0x4D      constant
-0x01        ``REVISION``         RO     0x01      constant; 0x03 in revision C
+0x01        ``REVISION``         RO     0x01      constant; 0x03 in revision C, 0x04 in C1
 0x02        ``PORT_SELECT``      RW     strap     [1:0] selected input port
 0x03        ``LANE_MODE``        RW     0x00      [3:0] port P in three-lane mode
 0x04        ``ELASTIC_START``    RW     0x20      [5:0] start fill in words; 0 acts as 1
@@ -106,7 +106,8 @@ reset and reach the registers with the next status transfer. The SCDC
 registers are cleared by a housekeeping reset.
 
 ``ctl_irq_n`` is registered. It is low from the housekeeping cycle after
-any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``.
+any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``. In revision C1,
+every write to ``IRQ_STATUS`` also drives it high for 20 ns (3.2).
 
 3.1 Revision C Registers
 ------------------------
@@ -131,6 +132,40 @@ failed blocks that ``BLOCK_ERRORS_P`` counts, on every port and not only
 the selected one. Firmware can therefore enable the selected port's bit
 alone and leave the other ports trained. The rule of the event is given
 in the specification, section 4.8.
+
+3.2 Revision C1
+---------------
+
+Revision C1 changes ``REVISION`` to 0x04 and adds a re-arm of
+``ctl_irq_n``. No port, offset or other register changes.
+
+Every write to ``IRQ_STATUS`` drives ``ctl_irq_n`` high for two
+``clk_hk`` cycles (20 ns), whatever the value written, after which it
+follows the set and enabled bits again. A write to ``IRQ_MASK`` gives no
+pulse. The cycle rule is given in the specification, section 4.8. What a
+host's interrupt input sees after a write to ``IRQ_STATUS`` is listed in
+the following table.
+
+====================== ====================================================
+Host input             After a write to ``IRQ_STATUS``
+====================== ====================================================
+Falling edge           A new falling edge when any enabled bit stays set or
+                       is set meanwhile, at the end of the pulse at the
+                       earliest. No edge while none is.
+Low level              The line high for 20 ns, then low again while an
+                       enabled bit is set.
+====================== ====================================================
+
+On an edge-triggered input, a service routine that reads ``IRQ_STATUS``
+and ends with one write that clears what it handled gets a new edge for
+every enabled event that is still pending. A write of zero re-arms
+without clearing a bit.
+
+The host's input must resolve a high time of 20 ns to see the pulse. A
+deglitch or noise filter longer than that swallows it, and so does a
+sampled input that cannot place a sample inside it. The rise and fall
+times of the board's line count against the 20 ns. An edge-triggered
+host that misses the pulse sees no new edge, as on revision C.
 
 4 Ordering Rules
 ================

@@ -424,6 +424,10 @@ Revision C adds a block-error event for each port (``IRQ_STATUS`` bit
   transfer. A pulse between the load and the acknowledge of a transfer
   that already carries the bit is merged into that event, so the bit
   reports that a port failed a block, and ``BLOCK_ERRORS_P`` how often.
+  In these two cases the cycle of a pulse is that of its registered copy
+  at the top, whose closing edge sets the bit. A pulse that leaves the
+  partition in the cycle of the acknowledge sets the bit again a cycle
+  later, so it too is kept for the next transfer.
 - Writing one to ``IRQ_STATUS`` bit 4 + P clears it. If an event is
   captured in the same housekeeping cycle as the clear, the event wins
   and the bit stays set.
@@ -439,9 +443,58 @@ Revision C adds a block-error event for each port (``IRQ_STATUS`` bit
   first or second transfer (a word loaded before the reset is captured
   first).
 
-``REVISION`` reads 0x01 in revisions A and B. In revision C it reads
-0x03, and each bit comes from a tie-high and a tie-low cell placed side
-by side, with the bit's net on one of them.
+Revision C1 re-arms ``ctl_irq_n`` after every write to ``IRQ_STATUS``,
+so that a host whose interrupt input is edge-triggered gets a new falling
+edge for a bit that is still set after its service routine, or that was
+set during it. In the rule below, cycle W is the housekeeping cycle in
+which the target writes ``IRQ_STATUS``. A write, a capture or an event
+of a cycle takes effect at the rising edge of ``clk_hk`` that ends it,
+and a register holds in each cycle the value that the edge before left.
+
+- ``ctl_irq_n`` is high in cycles W + 1 and W + 2 (20 ns), whatever the
+  value written and whatever the bits. A write of zero clears nothing
+  and still gives the pulse.
+- In every other cycle outside a housekeeping reset, ``ctl_irq_n`` is
+  low exactly when some bit was set in both ``IRQ_STATUS`` and
+  ``IRQ_MASK`` in the cycle before, as in revision C. An enabled bit
+  that is still set after the write therefore makes it fall at the
+  start of W + 3.
+- An event captured in W wins over the clear, and one captured in W + 1
+  is set from W + 2. If enabled, either makes ``ctl_irq_n`` fall at the
+  start of W + 3. An event captured in W + 2 is set from W + 3, and
+  ``ctl_irq_n`` falls at the start of W + 4.
+- A write to ``IRQ_MASK`` gives no pulse.
+- Writes through the target are at least nine SCL periods apart (9 us at
+  1 MHz), so writes in consecutive transactions give a pulse each, and
+  ``ctl_irq_n`` follows the bits between them.
+- A housekeeping reset holds ``ctl_irq_n`` high (6.2) and ends a pulse.
+  With ``IRQ_STATUS`` and ``IRQ_MASK`` cleared, it stays high after the
+  reset until a bit is set and enabled again.
+- A core reset leaves a pulse as it is. A write whose address the target
+  NACKs while the core is in reset is not made and gives no pulse.
+
+The cycles around a write are shown for one enabled bit in the
+following table (L low, H high).
+
+============================================= ===== ===== ===== ===== =====
+Case                                          W     W+1   W+2   W+3   W+4
+============================================= ===== ===== ===== ===== =====
+Bit set before the write and not cleared      L     H     H     L     L
+Bit cleared, no other bit set                 L     H     H     H     H
+Bit cleared, event captured in W or W + 1     L     H     H     L     L
+Bit cleared, event captured in W + 2          L     H     H     H     L
+Bit set, ``IRQ_MASK`` written, bit enabled    L     L     L     L     L
+============================================= ===== ===== ===== ===== =====
+
+The copy of the write strobe that holds the second high cycle has no
+reset. The strobe is low from the first edge of a housekeeping reset,
+which lasts at least two edges, so the copy is known and low when the
+reset ends.
+
+``REVISION`` reads 0x01 in revisions A and B, 0x03 in revision C and
+0x04 in revision C1. From revision C on, each bit comes from a tie-high
+and a tie-low cell placed side by side, with the bit's net on one of
+them. C1 moves bits 0 to 2 to their other cell with a wire change.
 
 Both held words have no reset, so a reset of either domain never changes
 a word while the other domain may capture it. After a reset of the sending
