@@ -52,3 +52,4 @@ EQ_SCAN_rtmr_c1    ?=
 
 equiv-rtmr-c1: $(BUILD)/rtmr_c1/synth.v
 	$(call equiv_run,rtmr_c1,$(EQ_NETLIST_rtmr_c1),$(RTMR_C1_RTL),,rxport,clk_core clk_hk,$(EQ_SCAN_rtmr_c1),rtmr)
+include flow/revc1_layout.mk
