@@ -122,11 +122,13 @@ reason                      = "whole words held from the request until the synch
 # size, and only wires change.
 [frozen]
 start                       = "build/rtmr_c/6_final.def"
-keep                        = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except                      = ["spare_bank_west_SDFHx1_0",
+keep                        = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree", "netlist"]
+except                      = ["spare_bank_west_SDFHx1_0", "spare_bank_west_BUFx2_1", "spare_bank_west_INVx2_0", "spare_bank_west_OR4x1_1",
+                               "u_config_regs.irq_n*", "g_scdc*1*.u_scdc_snoop.frl_rate*0*",
+                               "eco_c_long_13649", "eco_c_long_23650", "eco_c_long_33651",
                                "u_revision_id.g_bit*0*.u_tie_low", "u_revision_id.g_bit*1*.u_tie_low", "u_revision_id.g_bit*2*.u_tie_high",
                                "u_revision_id.g_bit*0*.u_tie_high", "u_revision_id.g_bit*1*.u_tie_high", "u_revision_id.g_bit*2*.u_tie_low"]
-reason                      = "spare_bank_west_SDFHx1_0: the spare flop that holds the IRQ_STATUS write strobe, whose clock pin moves from its group's low tie to the leaf clknet_leaf_4_clk_hk, the tree's only new sink. The six revision ID ties: REVISION goes from 0x03 to 0x04, so the low ties of bits 0 and 1 and the high tie of bit 2 gain their first net and count as added, and the high ties of bits 0 and 1 and the low tie of bit 2 lose their last net and count as removed. No group tie gains or loses its last net."
+reason                      = "A metal-only stepping: no cell moves or changes, and only the connections of these cells do. spare_bank_west_SDFHx1_0 holds the IRQ_STATUS write strobe; its clock pin moves from its group's low tie to the leaf clknet_leaf_4_clk_hk, the tree's only new sink, and it is stitched into the chain in front of g_scdc[1].frl_rate[0], whose scan input it now drives. The spare BUFx2_1 carries the write decode to the bank, INVx2_0 turns the spare flop's QN, and OR4x1_1 adds the strobe and its held copy at the D input of the u_config_regs.irq_n register. The revision ID goes from 0x03 to 0x04: the low ties of bits 0 and 1 and the high tie of bit 2 gain their first net and count as added, the high ties of bits 0 and 1 and the low tie of bit 2 lose their last net and count as removed, and the buffers eco_c_long_13649, 23650 and 33651 that the bits feed take their input from the other tie. No group tie gains its first net or loses its last."
 
 # Each tie cell that gains or loses its only net is counted by sign-off
 # as added or removed, so the ID change gives exactly three of each.
