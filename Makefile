@@ -31,7 +31,7 @@ include scripts/masks.mk
 .PHONY: all synth equiv signoff-early signoff ci FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level) signoff-$(level)-b signoff-$(level)-fast)
 .PHONY: $(foreach level,$(GRADE_LEVELS),signoff-early-$(level) function-$(level))
-.PHONY: signoff-rxport-c signoff-rtmr-c
+.PHONY: signoff-rxport-c signoff-rtmr-c signoff-rtmr-c1
 
 all: synth
 
@@ -121,15 +121,16 @@ $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call signoff_level,$(level)))
 # The release: the three revisions of every level and the 1.25 GHz
 # grade from the committed files to GDS, one whole run at a time, then
 # the project's own checks. Each run is recorded where SIGNOFF_FLAGS
-# holds --record. SIGNOFF_FLAGS_FAST and SIGNOFF_FLAGS_C set the grade's
-# and revision C's runs apart.
+# holds --record. SIGNOFF_FLAGS_FAST, SIGNOFF_FLAGS_C and SIGNOFF_FLAGS_C1
+# set the grade's and revisions C's and C1's runs apart.
 SIGNOFF_FLAGS      ?=
 SIGNOFF_FLAGS_FAST ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_C    ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_C1   ?= $(SIGNOFF_FLAGS)
 
 signoff: signoff-rxport signoff-rtmr signoff-rxport-b signoff-rtmr-b signoff-rxport-fast signoff-rtmr-fast \
-         signoff-rxport-c signoff-rtmr-c
-	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b check-own-fast check-own-c
+         signoff-rxport-c signoff-rtmr-c signoff-rtmr-c1
+	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b check-own-fast check-own-c check-own-c1
 
 signoff-rxport: final-rxport
 	signoff run signoff/rxport.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -154,6 +155,10 @@ signoff-rxport-c: final-rxport-c views-rxport-c signoff-rtmr-fast
 
 signoff-rtmr-c: final-rtmr-c signoff-rxport-c
 	signoff run signoff/rtmr_c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_C)
+
+# C1 is signed off over revision C's partition and its report.
+signoff-rtmr-c1: src-c1 synth-rtmr-c1 final-rtmr-c1 signoff-rtmr-c
+	signoff run signoff/rtmr_c1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_C1)
 
 # --------------------------------------------------------------------
 # Reference model

@@ -42,7 +42,8 @@ $(BUILD)/rtmr_c1/6_final_summary.rpt: $(BUILD)/rtmr_c1/6_final_eco.rpt \
         $(foreach mode,$(ECO_MODES),$(BUILD)/rtmr_c1/6_final_timing_$(mode).rpt)
 	cat $^ > $@
 
-final-rtmr-c1: $(BUILD)/rtmr_c1/6_final.odb $(BUILD)/rtmr_c1/6_final.gds $(BUILD)/rtmr_c1/6_final_summary.rpt
+final-rtmr-c1: $(BUILD)/rtmr_c1/6_final.odb $(BUILD)/rtmr_c1/6_final.gds $(BUILD)/rtmr_c1/6_final_summary.rpt \
+        $(BUILD)/rtmr_c1/6_final_west.png
 	@cat $(BUILD)/rtmr_c1/6_final_summary.rpt
 
 gds-rtmr-c1: $(BUILD)/rtmr_c1/6_final.gds
@@ -57,3 +58,18 @@ $(BUILD)/rtmr_c1/6_final.gds: $(BUILD)/rtmr_c1/6_final.def $(BUILD)/rxport_c/6_f
 	    -rd top=rtmr -rd out_file=$@ -rd allow_empty='fakeregfile.*' -rd pin_metal=$(PIN_METAL_rtmr) \
 	    > $(BUILD)/rtmr_c1/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/rtmr_c1/6_final_gds.log; exit 1; }
 	@grep '^stream:' $(BUILD)/rtmr_c1/6_final_gds.log | tail -5
+
+# --------------------------------------------------------------------
+# Picture of the west end
+# --------------------------------------------------------------------
+# Unused spares of the west bank are drawn in one colour, and the used
+# spares with every net that C1 connects in another.
+image-rtmr-c1: doc/img/rtmr_c1_west.png
+
+$(BUILD)/rtmr_c1/6_final_west.png: $(BUILD)/rtmr_c1/6_final.def flow/common/c1_image.tcl flow/rtmr/eco_c1.tcl
+	FLOW_LEVEL=rtmr IMAGE_DEF=$< IMAGE_FILE=$@ FLOW_BLOCK_DIR=$(BUILD)/rxport_c QT_QPA_PLATFORM=offscreen \
+	$(VIEWER) -no_init -exit flow/common/c1_image.tcl > $(BUILD)/rtmr_c1/6_final_west.log 2>&1 \
+	    || { tail -20 $(BUILD)/rtmr_c1/6_final_west.log; exit 1; }
+
+doc/img/rtmr_c1_west.png: $(BUILD)/rtmr_c1/6_final_west.png
+	cp $< $@
