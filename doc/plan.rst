@@ -355,3 +355,113 @@ The top's 166 spares are 1.53% of B's 10,816 placed cells, and the
 partition's 228 are 1.00% of 22,709. Every point of the partition's
 core is within 18 um of a group. The places are shown in
 ``doc/img/rtmr_c_spares.png`` and ``doc/img/rxport_c_spares.png``.
+
+9 Revision C1
+=============
+
+Revision C1 is a metal-only stepping of C's top, as ``rtmr_c1``. Every
+cell of ``rtmr_c`` keeps its master, place and orientation, fill
+included, and only wires and vias change. It reads 0x04 in ``REVISION``
+and re-arms ``ctl_irq_n`` after every write to ``IRQ_STATUS``
+(specification, section 4.8). The partition is C's, so ``rtmr_c1``
+stands over four ``rxport_c`` and its sign-off reads their layout and
+report. The RTL and testbench changes are patches applied after C's
+(``eco/rtl_c1.patch``, ``eco/tb_c1.patch``), and the layout is a
+scripted ECO on C's routed database (``make final-rtmr-c1``).
+
+9.1 The Change in Metal
+-----------------------
+
+Four spares of the west bank and three ID cells take the change. The
+spare buffer BUFx2_1 carries the ``IRQ_STATUS`` write decode into the
+bank, the spare flop SDFHx1_0 holds it for one more cycle, INVx2_0
+turns the flop's QN, and OR4x1_1 adds the decode and its held copy to
+the old D input of the ``ctl_irq_n`` register. The OR4's fourth input
+stays on the bank's tie-low cell. The three ID bits move to the other
+tie of their pair. The cells whose connections change are listed in
+the following table.
+
+=============================== ================================================
+Cell                            Change
+=============================== ================================================
+``spare_bank_west_BUFx2_1``     A from the bank's low tie to the write decode
+``spare_bank_west_SDFHx1_0``    D from the buffer, CLK from the low tie to
+                                ``clknet_leaf_4_clk_hk``, SE to ``net547``, SI
+                                from ``g_scdc[1]`` ``frl_rate[1]``
+``spare_bank_west_INVx2_0``     A from the flop's QN
+``spare_bank_west_OR4x1_1``     A from the old D net, B from the buffer, C from
+                                the inverter, D still on the low tie
+``u_config_regs.irq_n``         D from the OR4
+``g_scdc[1]`` ``frl_rate[0]``   SI from the spare flop's QN
+``u_revision_id`` bits 0 and 1  net moved from the high to the low tie
+``u_revision_id`` bit 2         net moved from the low to the high tie
+``eco_c_long_13649``, ``23650``, input from the other tie of bits 0, 1 and 2
+``33651``
+=============================== ================================================
+
+The spare flop joins the housekeeping leaf that clocks its neighbours,
+the tree's only new sink, and is stitched into their chain in front of
+``frl_rate[0]``, so its chain grows by one. The held strobe needs no
+reset, because the write decode is low while the housekeeping domain is
+in reset and the ``ctl_irq_n`` register is held high by its own reset.
+
+9.2 Taps
+--------
+
+Each net that C1 connects to was measured on C's DEF and with C's
+sign-off parasitics before the cells were chosen, and again on C1
+(``scripts/eco_taps.tcl``, transition at SS with the scan case analysis
+lifted). The write decode is a NOR2x1 about 11 um east of the bank with
+34 ps of margin, so it takes one load only, the bank's spare buffer
+nearest to it, which then drives the flop and the OR4. The other taps
+lie within 8 um of their drivers or on strong drivers. The values are
+listed in the following table.
+
+============== ======================== ========= =========== ===========
+Tap            Driver                   Distance  Before      After
+============== ======================== ========= =========== ===========
+Write decode   NOR2x1 ``_13632_``       9.6 um    76.2 ps     100.2 ps
+Old D net      AND2x2 ``eco_c__129_``   5.8 um    23.6 ps     14.8 ps
+Chain input    SDFHx1 ``frl_rate[1]``   1.5 um    54.0 ps     53.4 ps
+Clock leaf     BUFx12f leaf 4           4.5 um    38.5 ps     39.0 ps
+Scan enable    BUFx5 ``load_slew547``   7.4 um    92.9 ps     96.7 ps
+============== ======================== ========= =========== ===========
+
+The old D net got faster because it no longer runs 16 um west to the
+``ctl_irq_n`` register. The OR4 now drives that run.
+
+9.3 Routing and Masks
+---------------------
+
+The touched nets keep their wires, and the incremental route replaces
+only what no longer fits their pins. Thirteen nets changed, four of
+them new. The decode's branch to the bank climbs to M6 over the dense
+housekeeping rows, and every other change stays on M1 to M4. A
+comparison of C's and C1's GDS (``make check-masks-c1``) lists the
+layers that changed, and no base layer is among them.
+
+9.4 Spare Cells After C1
+------------------------
+
+What each group of the top had in C, what C1 used and what remains are
+listed in the following table. The partition's 19 groups are unchanged,
+with 228 cells.
+
+============== ====== ===================================== ==================================================
+Group          Had    Used by C1                            Remains
+============== ====== ===================================== ==================================================
+bank_west      42     SDFHx1, BUFx2, INVx2, OR4 (one each)  5 SDFHx1, 3 AO22, 3 OA22, 2 AO21, 2 OA21, 2 AND4,
+                                                            1 OR4, 2 NAND2, 2 NOR2, 3 INVx2, 3 BUFx2, 2 BUFx4,
+                                                            2 HB2, 2 HB4, 2 TIEHI, 2 TIELO
+bank_island_0  42     none                                  42, the bank mix
+bank_island_1  42     none                                  42, the bank mix
+spread_0 to 3  10     none                                  10 each, the spread mix
+ID ties        16     three nets moved                      8 open ties: the high ties of bits 0, 1 and 3 to 7
+                                                            and the low tie of bit 2
+============== ====== ===================================== ==================================================
+
+The west bank keeps five flops and 33 gates, buffers, delay cells and
+ties for a later stepping of the housekeeping logic. The picture of the
+west end (``doc/img/rtmr_c1_west.png``) shows the bank's unused spares
+in one colour and the used spares with every net that C1 connects in
+another.
