@@ -15,42 +15,61 @@ CHECK_SEED      ?= 1
 # uncertainty and transition limit. CHECK_REV picks the folders,
 # constraints, reports, hold uncertainty and core period that the
 # checks read. Revision C is the functional ECO on B, whose RTL and
-# testbenches are the patched copy in $(SRC_C).
+# testbenches are the patched copy in $(SRC_C). Revision C1 is a metal
+# stepping of C's top over C's partition, timed with C's constraints,
+# and its sources are the copy in $(SRC_C1).
 CHECK_REV ?= a
-ifeq ($(filter $(CHECK_REV),a b fast c),)
-$(error CHECK_REV is $(CHECK_REV), not a, b, fast or c)
+ifeq ($(filter $(CHECK_REV),a b fast c c1),)
+$(error CHECK_REV is $(CHECK_REV), not a, b, fast, c or c1)
 endif
 
 REV_SUFFIX_a              :=
 REV_SUFFIX_b              := _b
 REV_SUFFIX_fast           := _fast
 REV_SUFFIX_c              := _c
+REV_SUFFIX_c1             := _c1
 REV_SDC_DIR_a             := constraints
 REV_SDC_DIR_b             ?= constraints
 REV_SDC_DIR_fast          ?= constraints
 REV_SDC_DIR_c             ?= constraints
+REV_SDC_DIR_c1            ?= constraints
 REV_HOLD_UNCERTAINTY_a    := 5
 REV_HOLD_UNCERTAINTY_b    := 10
 REV_HOLD_UNCERTAINTY_fast := 10
 REV_HOLD_UNCERTAINTY_c    := 10
+REV_HOLD_UNCERTAINTY_c1   := 10
 REV_CORE_PERIOD_PS_a      := 888.8
 REV_CORE_PERIOD_PS_b      := 888.8
 REV_CORE_PERIOD_PS_fast   := 800
 REV_CORE_PERIOD_PS_c      := 888.8
+REV_CORE_PERIOD_PS_c1     := 888.8
+
+# C1 keeps C's partition and C's constraint files.
+REV_LEVEL_SUFFIX_c1_rxport := _c
+REV_SDC_SUFFIX_c1          := _c
+
+# A top report that stands in for C1's own while its whole sign-off
+# run is missing, such as that of a run of some checks alone
+REV_REPORT_c1_rtmr ?=
 
 # Folder of the RTL and testbenches that a revision's simulations read
 REV_SOURCE_a    := .
 REV_SOURCE_b    := .
 REV_SOURCE_fast := .
 REV_SOURCE_c     = $(SRC_C)
+REV_SOURCE_c1    = $(SRC_C1)
 REV_SOURCE       = $(REV_SOURCE_$(CHECK_REV))
-REV_SOURCE_READY = $(if $(filter c,$(CHECK_REV)),$(SRC_C)/ready)
+REV_READY_c      = $(SRC_C)/ready
+REV_READY_c1     = $(SRC_C1)/ready
+REV_SOURCE_READY = $(REV_READY_$(CHECK_REV))
 
-# rev_dir(revision, level), rev_sdc(revision, level, mode) and
+# rev_suffix(revision, level), rev_dir(revision, level),
+# rev_sdc(revision, level, mode), rev_report(revision, level) and
 # rev_checks(revision)
-rev_dir = $(BUILD)/$(2)$(REV_SUFFIX_$(1))
-rev_sdc = $(REV_SDC_DIR_$(1))/$(2)$(REV_SUFFIX_$(1))_$(3).sdc
-rev_report = $(BUILD)/signoff/$(2)$(REV_SUFFIX_$(1))/report.json
+rev_suffix = $(or $(REV_LEVEL_SUFFIX_$(1)_$(2)),$(REV_SUFFIX_$(1)))
+rev_dir = $(BUILD)/$(2)$(call rev_suffix,$(1),$(2))
+rev_sdc = $(REV_SDC_DIR_$(1))/$(2)$(or $(REV_SDC_SUFFIX_$(1)),$(REV_SUFFIX_$(1)))_$(3).sdc
+rev_report = $(or $(REV_REPORT_$(1)_$(2)),$(BUILD)/signoff/$(2)$(call rev_suffix,$(1),$(2))/report.json)
 rev_checks = $(BUILD)/checks$(REV_SUFFIX_$(1))
 
 CHECKS := $(call rev_checks,$(CHECK_REV))
@@ -83,8 +102,18 @@ BAD_CASES_FAST  := check-flat-timing-fast-files-bad check-flat-timing-fast-b-fil
                    check-ir-fast-layout-bad check-ir-bad check-ir-partition-bad check-scan-shift-bad \
                    check-xprop-bad check-crossing-reset-bad check-bump-sources-bad
 
+# C1 changes only wires of the top, so its masks are compared with C's
+# as well (scripts/masks.mk).
+OWN_CHECKS_C1 := $(OWN_CHECKS) check-masks-c1
+BAD_CASES_C1  := check-flat-timing-c1-files-bad check-flat-timing-c1-b-files-bad check-flat-timing-c1-hold-bad \
+                 check-cell-targets-slvt-bad check-cell-targets-hold-bad check-utilization-bad \
+                 check-ir-c1-layout-bad check-ir-bad check-ir-partition-bad check-scan-shift-bad \
+                 check-scan-shift-c1-clock-bad check-xprop-bad check-crossing-reset-bad check-bump-sources-bad \
+                 check-masks-moved-bad
+
 .PHONY: check-own check-own-bad check-own-b check-own-b-bad check-own-fast check-own-fast-bad \
-        check-own-c check-own-c-bad $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST) $(BAD_CASES_C)
+        check-own-c check-own-c-bad check-own-c1 check-own-c1-bad \
+        $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST) $(BAD_CASES_C) $(BAD_CASES_C1)
 
 # Every check runs, so that one miss does not hide the rest.
 # own_checks(checks, make arguments, label)
@@ -110,6 +139,9 @@ check-own-fast:
 check-own-c:
 	$(call own_checks,$(OWN_CHECKS_C),CHECK_REV=c,own checks of revision C)
 
+check-own-c1:
+	$(call own_checks,$(OWN_CHECKS_C1),CHECK_REV=c1,own checks of revision C1)
+
 # --------------------------------------------------------------------
 # Flat timing
 # --------------------------------------------------------------------
@@ -122,6 +154,7 @@ FLAT_ENV_a    :=
 FLAT_ENV_b    = $(call flat_env,b)
 FLAT_ENV_fast = $(call flat_env,fast)
 FLAT_ENV_c    = $(call flat_env,c) CHECK_TX_SETUP_PS=20
+FLAT_ENV_c1   = $(call flat_env,c1) CHECK_TX_SETUP_PS=20
 
 # flat_timing(output folder, extra environment)
 define flat_timing
@@ -161,6 +194,17 @@ check-flat-timing-c-files-bad:
 check-flat-timing-c-hold-bad:
 	$(call flat_timing,$(call rev_checks,c)/bad/hold,$(FLAT_ENV_c) CHECK_SDC=tests/cases/flat_timing_b_hold.sdc)
 
+# Revision C1 timed with C's top, and with B's partition files
+check-flat-timing-c1-files-bad:
+	$(call flat_timing,$(call rev_checks,c1)/bad/files,$(FLAT_ENV_c1) CHECK_TOP_DIR=$(call rev_dir,c,rtmr))
+
+check-flat-timing-c1-b-files-bad:
+	$(call flat_timing,$(call rev_checks,c1)/bad/files_b,$(FLAT_ENV_c1) CHECK_PARTITION_DIR=$(call rev_dir,b,rxport))
+
+# C's constraints, which C1 takes, without the 10 ps hold uncertainty
+check-flat-timing-c1-hold-bad:
+	$(call flat_timing,$(call rev_checks,c1)/bad/hold,$(FLAT_ENV_c1) CHECK_SDC=tests/cases/flat_timing_b_hold.sdc)
+
 # The grade timed with the base's partition files, of either revision
 check-flat-timing-fast-files-bad:
 	$(call flat_timing,$(call rev_checks,fast)/bad/files,$(FLAT_ENV_fast) CHECK_PARTITION_DIR=$(call rev_dir,a,rxport))
@@ -179,8 +223,9 @@ check-flat-timing-fast-hold-bad:
 define level_check
 	@mkdir -p $(3)
 	@status=0; \
-	for level in $(4); do \
-	    $(CHECK_ENV) CHECK_OUT=$(3) CHECK_LEVEL=$$level CHECK_DIR=$(BUILD)/$${level}$(REV_SUFFIX_$(CHECK_REV)) CHECK_EDIT=$(5) \
+	for pair in $(foreach level,$(4),$(level)=$(call rev_dir,$(CHECK_REV),$(level))); do \
+	    level=$${pair%%=*}; \
+	    $(CHECK_ENV) CHECK_OUT=$(3) CHECK_LEVEL=$$level CHECK_DIR=$${pair#*=} CHECK_EDIT=$(5) \
 	        $(LAYOUT) -exit -no_splash scripts/$(1).tcl > $(3)/$(1)_$$level.log 2>&1 || status=1; \
 	    test -f $(3)/$(1)_$$level.rpt || echo "FAIL $(1) $$level: no report, see $(3)/$(1)_$$level.log" > $(3)/$(1)_$$level.rpt; \
 	done; \
@@ -216,12 +261,13 @@ check-utilization-bad:
 # grade must name their own layouts among their inputs.
 # ir_layouts(revision of the reports, revision of the layouts)
 ir_layouts = $(foreach level,$(LEVELS),--layout $(level)=$(call rev_dir,$(2),$(level))/6_final.def \
-             --recorded $(level)=build/$(level)$(REV_SUFFIX_$(1))/6_final.def)
+             --recorded $(level)=build/$(level)$(call rev_suffix,$(1),$(level))/6_final.def)
 
 IR_OPTIONS_a    :=
 IR_OPTIONS_b    = $(call ir_layouts,b,b)
 IR_OPTIONS_fast = $(call ir_layouts,fast,fast)
 IR_OPTIONS_c    = $(call ir_layouts,c,c)
+IR_OPTIONS_c1   = $(call ir_layouts,c1,c1)
 
 # ir_sum(output folder, extra options)
 define ir_sum
@@ -253,6 +299,12 @@ check-ir-c-layout-bad: IR_REPORT_rtmr = $(call rev_report,c,rtmr)
 check-ir-c-layout-bad:
 	$(call ir_sum,$(call rev_checks,c)/bad/layout,$(call ir_layouts,c,b))
 
+# Revision C1's reports against revision C's layouts
+check-ir-c1-layout-bad: IR_REPORT_rxport = $(call rev_report,c1,rxport)
+check-ir-c1-layout-bad: IR_REPORT_rtmr = $(call rev_report,c1,rtmr)
+check-ir-c1-layout-bad:
+	$(call ir_sum,$(call rev_checks,c1)/bad/layout,$(call ir_layouts,c1,c))
+
 check-ir-bad: IR_REPORT_rxport = tests/cases/ir_bad/rxport_report.json
 check-ir-bad: IR_REPORT_rtmr = tests/cases/ir_bad/rtmr_report.json
 check-ir-bad:
@@ -281,23 +333,28 @@ $(SCAN)/cells.v: scripts/scan_shift.py
 
 SCAN_TOP = $(call rev_dir,$(CHECK_REV),rtmr)/6_final.v
 
-# scan_shift(output folder, rxport netlist, chains traced from)
+# The spare flop that C1 wired in must shift on a chain of its own top.
+SCAN_EXPECT_c1 := spare_bank_west_SDFHx1_0
+
+# scan_shift(output folder, rxport netlist, chains traced from, top
+# netlist if not the traced one)
 define scan_shift
 	@mkdir -p $(1)
 	@status=0; \
 	python3 scripts/scan_shift.py chains --level rxport --netlist $(3) \
 	    --out $(1)/rxport_chains.txt > $(1)/rxport_chains.log 2>&1 || status=1; \
 	python3 scripts/scan_shift.py chains --level rtmr --netlist $(SCAN_TOP) --partition $(3) \
+	    $(addprefix --expect ,$(SCAN_EXPECT_$(CHECK_REV))) \
 	    --out $(1)/rtmr_chains.txt > $(1)/rtmr_chains.log 2>&1 || status=1; \
 	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rxport_scan_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v $(2) \
 	    tb/scan/scan_shift_check.sv tb/scan/rxport_scan_tb.sv +chains=$(1)/rxport_chains.txt \
 	    > $(1)/rxport_shift.log 2>&1 && grep -q '^SCAN PASS' $(1)/rxport_shift.log || status=1; \
 	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rtmr_scan_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v \
-	    rtl/models/fakeregfile_64x64.v $(2) $(SCAN_TOP) \
+	    rtl/models/fakeregfile_64x64.v $(2) $(or $(4),$(SCAN_TOP)) \
 	    tb/scan/scan_shift_check.sv tb/scan/rtmr_scan_tb.sv +chains=$(1)/rtmr_chains.txt \
 	    > $(1)/rtmr_shift.log 2>&1 && grep -q '^SCAN PASS' $(1)/rtmr_shift.log || status=1; \
 	{ echo "rxport $(2)"; cat $(1)/rxport_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rxport_shift.log; \
-	  echo "rtmr $(SCAN_TOP)"; cat $(1)/rtmr_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rtmr_shift.log; } \
+	  echo "rtmr $(or $(4),$(SCAN_TOP))"; cat $(1)/rtmr_chains.log; grep -h '^scan:\|SCAN\|ERROR' $(1)/rtmr_shift.log; } \
 	    > $(1)/scan_shift.rpt; \
 	if [ $$status -eq 0 ]; then echo "PASS check-scan-shift ($(1)/scan_shift.rpt)"; \
 	else grep -h 'FAIL\|fault' $(1)/scan_shift.rpt; echo "FAIL check-scan-shift ($(1)/scan_shift.rpt)"; exit 1; fi
@@ -313,6 +370,14 @@ check-scan-shift-bad: $(SCAN)/cells.v
 	    --case tests/cases/scan_rewire_rxport.txt --out $(CHECKS)/bad/scan/rxport_rewired.v
 	$(call scan_shift,$(CHECKS)/bad/scan,$(CHECKS)/bad/scan/rxport_rewired.v,$(call rev_dir,$(CHECK_REV),rxport)/6_final.v)
 
+# C1's top with the wired-in spare flop clocked from its scan enable,
+# which shift holds high
+check-scan-shift-c1-clock-bad: $(SCAN)/cells.v
+	@mkdir -p $(call rev_checks,c1)/bad/scan_clock
+	python3 scripts/scan_shift.py rewire --netlist $(call rev_dir,c1,rtmr)/6_final.v \
+	    --case tests/cases/scan_rewire_rtmr_c1.txt --out $(call rev_checks,c1)/bad/scan_clock/rtmr_rewired.v
+	$(call scan_shift,$(call rev_checks,c1)/bad/scan_clock,$(call rev_dir,c1,rxport)/6_final.v,$(call rev_dir,c1,rxport)/6_final.v,$(call rev_checks,c1)/bad/scan_clock/rtmr_rewired.v)
+
 # --------------------------------------------------------------------
 # Unknowns after reset
 # --------------------------------------------------------------------
@@ -323,6 +388,7 @@ XPROP_RTL_a    = $(XPROP_RTL)
 XPROP_RTL_b    =
 XPROP_RTL_fast = $(XPROP_RTL)
 XPROP_RTL_c    = $(patsubst build/src_c/%,%,$(call json_list,designs/rtmr_c.json,files))
+XPROP_RTL_c1   = $(patsubst build/src_c1/%,%,$(call json_list,designs/rtmr_c1.json,files))
 
 # xprop(output folder, RTL files, final netlists)
 define xprop
@@ -369,8 +435,14 @@ BAD_REASON_check-flat-timing-c-files-bad      := of revision B
 BAD_REASON_check-flat-timing-c-hold-bad       := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_c)
 BAD_REASON_check-ir-c-layout-bad              := was made on another layout
 BAD_REASON_check-crossing-reset-bad           := violations
+BAD_REASON_check-flat-timing-c1-files-bad     := rtmr_c/6_final.v of revision C
+BAD_REASON_check-flat-timing-c1-b-files-bad   := of revision B
+BAD_REASON_check-flat-timing-c1-hold-bad      := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_c1)
+BAD_REASON_check-ir-c1-layout-bad             := rtmr: $(call rev_report,c1,rtmr) was made on another layout
+BAD_REASON_check-scan-shift-c1-clock-bad      := SCAN FAIL: 1 of 20 chains
 
-# bad_cases(cases, log folder, make arguments)
+# bad_cases(cases, log folder, make arguments, label of a count of
+# the cases caught)
 define bad_cases
 	@mkdir -p $(2)
 	@missed=0; \
@@ -385,6 +457,7 @@ define bad_cases
 	}; \
 	$(foreach case,$(1),run_case $(case) '$(BAD_REASON_$(case))';) \
 	echo "$$missed of $(words $(1)) bad inputs passed"; \
+	$(if $(4),echo "$$(( $(words $(1)) - missed )) of $(words $(1)) $(4) caught";) \
 	test $$missed -eq 0
 endef
 
@@ -401,6 +474,10 @@ check-own-fast-bad:
 # Revision C's own cases and the others on C's files
 check-own-c-bad:
 	$(call bad_cases,$(BAD_CASES_C),$(call rev_checks,c)/bad,CHECK_REV=c)
+
+# Revision C1's own cases, the others on C1's files, and the masks
+check-own-c1-bad:
+	$(call bad_cases,$(BAD_CASES_C1),$(call rev_checks,c1)/bad,CHECK_REV=c1,bad inputs of revision C1)
 
 # --------------------------------------------------------------------
 # Resets against the crossings
@@ -421,6 +498,7 @@ CROSSING_PERIODS_a    :=
 CROSSING_PERIODS_b    :=
 CROSSING_PERIODS_fast := +hk_period_ps=10001
 CROSSING_PERIODS_c    :=
+CROSSING_PERIODS_c1   :=
 CROSSING_BENCH        = $(REV_SOURCE)/tb/unit/crossing_reset/tb_crossing_reset.sv
 
 # crossing_reset(output folder, RTL files)

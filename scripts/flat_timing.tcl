@@ -46,14 +46,27 @@ foreach file $inputs {
 
 # A later revision or the grade that timed a file of another revision
 # would pass on that one's slack. Copies are allowed, the same file
-# under a second name is not.
+# under a second name is not. C1 shares C's partition and constraints,
+# so a file that the revision names itself is never another's.
 set revision_files {
     a    {rxport      rtmr      rtmr_func.sdc      "revision A"}
     b    {rxport_b    rtmr_b    rtmr_b_func.sdc    "revision B"}
     fast {rxport_fast rtmr_fast rtmr_fast_func.sdc "the 1.25 GHz grade"}
     c    {rxport_c    rtmr_c    rtmr_c_func.sdc    "revision C"}
+    c1   {rxport_c    rtmr_c1   rtmr_c_func.sdc    "revision C1"}
+}
+proc file_key {file} {
+    file stat $file status
+    return "$status(dev):$status(ino)"
 }
 if {$revision ne "a"} {
+    set own {}
+    lassign [dict get $revision_files $revision] partition top sdc
+    foreach file [level_files $build_dir/$partition $build_dir/$top constraints/$sdc] {
+        if {[file exists $file]} {
+            dict set own [file_key $file] 1
+        }
+    }
     set others {}
     dict for {other names} $revision_files {
         if {$other eq $revision} {
@@ -62,15 +75,17 @@ if {$revision ne "a"} {
         lassign $names partition top sdc label
         foreach file [level_files $build_dir/$partition $build_dir/$top constraints/$sdc] {
             if {[file exists $file]} {
-                file stat $file status
-                dict set others "$status(dev):$status(ino)" "$file of $label"
+                set key [file_key $file]
+                if {![dict exists $own $key] && ![dict exists $others $key]} {
+                    dict set others $key "$file of $label"
+                }
             }
         }
     }
     foreach file $inputs {
-        file stat $file status
-        if {[dict exists $others "$status(dev):$status(ino)"]} {
-            error "flat timing: revision $revision reads $file, which is [dict get $others "$status(dev):$status(ino)"]"
+        set key [file_key $file]
+        if {[dict exists $others $key]} {
+            error "flat timing: revision $revision reads $file, which is [dict get $others $key]"
         }
     }
 }

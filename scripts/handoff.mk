@@ -3,16 +3,18 @@
 # ====================================================================
 
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_REVS   := a b fast c
+HANDOFF_REVS   := a b fast c c1
 HANDOFF_MODES  := func shift
 HANDOFF_LOGS   := $(HANDOFF)/logs
 TIMER          ?= sta
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVS)) timing-summary timing-summary-b timing-summary-fast \
-        timing-summary-c check-handoff-sdc check-handoff-sdc-b check-handoff-sdc-fast check-handoff-sdc-c check-handoff-bad
+        timing-summary-c timing-summary-c1 check-handoff-sdc check-handoff-sdc-b check-handoff-sdc-fast \
+        check-handoff-sdc-c check-handoff-sdc-c1 check-handoff-bad
 
-# The grade and revision C are handed off on their own, by handoff-fast
-# and handoff-c.
+# The grade and revisions C and C1 are handed off on their own, by
+# handoff-fast, handoff-c and handoff-c1. C1's partition folder holds
+# C's partition files.
 handoff: handoff-a handoff-b
 
 # Files of one level's folder
@@ -117,7 +119,7 @@ $(HANDOFF)/$(1)/$(2)/timing_summary.txt: $(call rev_dir,$(1),$(2))/6_final.def s
         $(wildcard $(call rev_report,$(1),$(2)))
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	python3 scripts/timing_summary.py --report $(call rev_report,$(1),$(2)) --level $(2) --revision $(1) \
-	    --layout $(call rev_dir,$(1),$(2))/6_final.def --recorded build/$(2)$(REV_SUFFIX_$(1))/6_final.def \
+	    --layout $(call rev_dir,$(1),$(2))/6_final.def --recorded build/$(2)$(call rev_suffix,$(1),$(2))/6_final.def \
 	    --out $$@ > $(HANDOFF_LOGS)/$(1)_$(2)_summary.log
 
 $(HANDOFF)/$(1)/$(2)/MANIFEST.txt: $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_files,$(2))) scripts/handoff_manifest.py
@@ -128,6 +130,7 @@ HANDOFF_TITLE_a    := revision A
 HANDOFF_TITLE_b    := revision B
 HANDOFF_TITLE_fast := 1.25 GHz grade
 HANDOFF_TITLE_c    := revision C
+HANDOFF_TITLE_c1   := revision C1
 $(foreach rev,$(HANDOFF_REVS),$(foreach level,$(LEVELS),$(eval $(call handoff_summary,$(rev),$(level)))))
 
 $(foreach rev,$(HANDOFF_REVS),$(eval handoff-$(rev): $(foreach level,$(LEVELS),$(HANDOFF)/$(rev)/$(level)/MANIFEST.txt)))
@@ -142,6 +145,9 @@ timing-summary-fast: $(foreach level,$(LEVELS),$(HANDOFF)/fast/$(level)/timing_s
 	@cat $^
 
 timing-summary-c: $(foreach level,$(LEVELS),$(HANDOFF)/c/$(level)/timing_summary.txt)
+	@cat $^
+
+timing-summary-c1: $(foreach level,$(LEVELS),$(HANDOFF)/c1/$(level)/timing_summary.txt)
 	@cat $^
 
 # --------------------------------------------------------------------
@@ -196,6 +202,9 @@ check-handoff-sdc-fast: $(call handoff_sdc_reports,fast)
 
 check-handoff-sdc-c: $(call handoff_sdc_reports,c)
 	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of revision C)"
+
+check-handoff-sdc-c1: $(call handoff_sdc_reports,c1)
+	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of revision C1)"
 
 # --------------------------------------------------------------------
 # Bad inputs

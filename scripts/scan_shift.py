@@ -180,6 +180,7 @@ def trace_level(module, chains, partition_chains):
     results = []
     for scan_in, scan_out in chains:
         net, inversions, flops, fault = scan_in, 0, 0, ""
+        members = []
         visited_nets = set()
         while True:
             # Follow buffers and inverters to the next scan input, the
@@ -217,11 +218,13 @@ def trace_level(module, chains, partition_chains):
                 flops += 1
                 inversions += 1
                 net = pins["QN"][0]
+            members.append((flops, chain_key(found[0])))
         results.append({"scan_in": scan_in, "scan_out": scan_out, "length": flops,
-                        "inversions": inversions, "fault": fault})
+                        "inversions": inversions, "fault": fault, "members": members})
 
     # Spare flops of revision C have their clock pin on a low tie and
-    # belong to no chain. Only such flops are left out.
+    # belong to no chain. Only such flops are left out. Revision C1
+    # takes one of them into a chain, so it counts as a scan flop.
     tied_low = {pins["L"][0] for master, name, pins in module.instances
                 if master.startswith("TIELO") and "L" in pins}
     spares = [name for master, name, pins in module.instances
@@ -250,6 +253,19 @@ def command_chains(args):
     faults += [chain["scan_in"] + ": no scan flop" for chain in results if chain["length"] == 0]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
+
+    # Flops that a metal ECO stitched in must be found on a chain.
+    for name in args.expect:
+        places = [(index, position, chain["members"]) for index, chain in enumerate(results)
+                  for position, (_, member) in enumerate(chain["members"]) if member == name]
+        if not places:
+            faults.append(f"{name} is on no chain")
+            continue
+        index, position, members = places[0]
+        before = members[position - 1][1] if position > 0 else results[index]["scan_in"]
+        after = members[position + 1][1] if position + 1 < len(members) else results[index]["scan_out"]
+        print(f"expected: {name} on chain {index}, flop {members[position][0]} of {results[index]['length']}, "
+              f"after {before}, before {after}")
     with open(args.out, "w") as writer:
         for index, chain in enumerate(results):
             writer.write(f"{index} {chain['length']} {chain['inversions'] % 2}\n")
@@ -288,17 +304,21 @@ def command_cells(args):
 # ------------------------------------------------------------------
 
 def command_rewire(args):
-    """Copy of a netlist with one scan flop pin moved onto another net."""
+    """Copy of a netlist with one scan flop pin moved onto another net.
+
+    The flop is given by its count in netlist order or by its name.
+    """
     fields = [line.split() for line in Path(args.case).read_text().splitlines()
               if line.strip() and not line.lstrip().startswith("#")]
-    count, pin, source = fields[0][:3]
-    count = int(count)
+    flop, pin, source = fields[0][:3]
+    count = int(flop) if flop.isdigit() else None
     lines = Path(args.netlist).read_text().split("\n")
     seen = 0
     for index, line in enumerate(lines):
-        if re.match(r"\s*SDFH\w+\s", line):
+        match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
+        if match:
             seen += 1
-            if seen != count:
+            if seen != count and match.group(1) != flop:
                 continue
             block = index
             while not lines[block].rstrip().endswith(";"):
@@ -308,9 +328,12 @@ def command_rewire(args):
             rewired = re.sub(rf"\.{pin}\([^)]*\)", f".{pin}({source_net})", text)
             lines[index:block + 1] = rewired.split("\n")
             Path(args.out).write_text("\n".join(lines))
-            print(f"rewire: {pin} of scan flop {count} now on the net of its {source} ({source_net.strip()})")
+            print(f"rewire: {pin} of scan flop {flop} now on the net of its {source} ({source_net.strip()})")
             return 0
-    print(f"rewire: the netlist has fewer than {count} scan flops", file=sys.stderr)
+    if count is None:
+        print(f"rewire: the netlist has no scan flop {flop}", file=sys.stderr)
+    else:
+        print(f"rewire: the netlist has fewer than {count} scan flops", file=sys.stderr)
     return 1
 
 
@@ -321,6 +344,8 @@ def main():
     chains.add_argument("--level", choices=sorted(CHAINS), required=True)
     chains.add_argument("--netlist", required=True)
     chains.add_argument("--partition")
+    chains.add_argument("--expect", action="append", default=[], metavar="FLOP",
+                        help="scan flop that must be on a chain")
     chains.add_argument("--out", required=True)
     cells = commands.add_parser("cells")
     cells.add_argument("--out", required=True)
