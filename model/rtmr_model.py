@@ -682,7 +682,7 @@ def snoop(events, captured=None):
 # Interrupt registers and revision
 # --------------------------------------------------------------------
 
-REVISION = {"A": 0x01, "B": 0x01, "C": 0x03}
+REVISION = {"A": 0x01, "B": 0x01, "C": 0x03, "C1": 0x04}
 IRQ_MASK = 0x07
 IRQ_STATUS = 0x08
 
@@ -697,13 +697,17 @@ def irq_registers(cycles, revision="C"):
     ('write', offset, value), ('core_reset',) and ('hk_reset',).
     Returns (IRQ_STATUS, IRQ_MASK, ctl_irq_n) after each cycle's edge.
     """
-    width = 0xFF if revision == "C" else 0x0F
+    block_events = revision in ("C", "C1")
+    width = 0xFF if block_events else 0x0F
     sticky, loaded, status, mask, irq_n = 0, None, 0, 0, 1
+    held = False
     trace = []
     for steps in cycles:
         pulses, set_bits, clear_bits, reset = 0, 0, 0, False
+        strobe = False
+        mask_next = mask
         for step in steps:
-            if step[0] == "pulse" and revision == "C":
+            if step[0] == "pulse" and block_events:
                 pulses |= 0x10 << step[1]
                 sticky |= 0x10 << step[1]
             elif step[0] == "load":
@@ -715,19 +719,125 @@ def irq_registers(cycles, revision="C"):
                 loaded = None
             elif step[0] == "write" and step[1] == IRQ_STATUS:
                 clear_bits |= step[2] & width
+                strobe = True
             elif step[0] == "write" and step[1] == IRQ_MASK:
-                mask = step[2] & width
+                mask_next = step[2] & width
             elif step[0] == "core_reset":
                 sticky, loaded = 0, None
             elif step[0] == "hk_reset":
                 reset = True
+
+        # IRQ_MASK is a register, so ctl_irq_n sees a new mask one edge
+        # after its write, as it sees a cleared status bit.
         if reset:
             status, mask, irq_n = 0, 0, 1
         else:
-            irq_n = 0 if status & mask else 1
+            rearm = revision == "C1" and (strobe or held)
+            irq_n = 1 if rearm or not status & mask else 0
             status = (status & ~clear_bits) | set_bits
+            mask = mask_next
+
+        # the held copy of the IRQ_STATUS write strobe has no reset
+        held = strobe
         trace.append((status, mask, irq_n))
     return trace
+
+
+def irq_pin(cycles, revision="C1", first=0):
+    """ctl_irq_n after each edge from cycle first on, as a string."""
+    return "".join(str(irq_n) for _, _, irq_n in irq_registers(cycles, revision)[first:])
+
+
+# --------------------------------------------------------------------
+# Interrupt re-arm cases of revision C1
+# --------------------------------------------------------------------
+# The testbench runs these sequences and compares ctl_irq_n with the
+# expected string at every housekeeping edge, from two cycles before
+# the write under test (the first write where there are two).
+
+WRITE_SPACING = 3000
+
+
+def settle(ports, mask):
+    """Cycles that leave the events of ports set and IRQ_MASK written."""
+    cycles = [[("pulse", port) for port in ports], [("load",)], [("capture",)], [("ack",)],
+              [("write", IRQ_MASK, mask)], [], []]
+    return cycles
+
+
+def window(length, steps):
+    """length empty cycles, then steps added as (cycle, step)."""
+    cycles = [[] for _ in range(length)]
+    for cycle, step in steps:
+        cycles[cycle].append(step)
+    return cycles
+
+
+def rearm_cases():
+    """(name, cycles, first checked cycle, expected ctl_irq_n) per case."""
+    cases = []
+
+    def add(name, prefix, length, steps, pins):
+        cases.append((name, prefix + window(length, steps), len(prefix), pins))
+
+    # IRQ_MASK writes that turn the set bit 6 off and bit 7 on
+    port_events = settle((0, 1, 2, 3), 0x40)
+    add("mask_off", port_events, 8, [(2, ("write", IRQ_MASK, 0x00))], "00011111")
+    add("mask_on", port_events + [[("write", IRQ_MASK, 0x00)]], 8,
+        [(2, ("write", IRQ_MASK, 0x80))], "11100000")
+
+    # An event of port 3 captured before, in and after the cycle of a
+    # write that clears bit 7, the only enabled bit.
+    trial = settle((0, 1, 2, 3), 0x80) + [[("pulse", 3)], [("load",)]]
+    clear = (2, ("write", IRQ_STATUS, 0x80))
+    add("clear_last", trial, 8, [clear], "00111111")
+    add("event_after_write", trial, 8, [clear, (3, ("capture",))], "00110000")
+    add("event_second_after_write", trial, 8, [clear, (4, ("capture",))], "00111000")
+    add("event_in_write", trial, 8, [clear, (2, ("capture",))], "00110000")
+    add("event_before_write", trial, 8, [clear, (1, ("capture",))], "00111111")
+
+    # write-one-to-clear of bits 7:4 with all four enabled
+    three = settle((0, 1, 2), 0x80)
+    add("mask_all", three, 8, [(2, ("write", IRQ_MASK, 0xF0))], "11100000")
+    three_enabled = settle((0, 1, 2), 0xF0)
+    add("clear_two_of_three", three_enabled, 8, [(2, ("write", IRQ_STATUS, 0x5A))], "00110000")
+    add("clear_last_of_three", three_enabled + [[("write", IRQ_STATUS, 0x5A)], []], 8,
+        [(2, ("write", IRQ_STATUS, 0xA5))], "00111111")
+
+    # Port 3's event captured with IRQ_STATUS clear, and a failed block
+    # of the port in the cycle of that transfer's acknowledge, or one
+    # core cycle before it. IRQ_STATUS is cleared two cycles after the
+    # capture, and the next transfer is captured four cycles later.
+    acknowledge = settle((), 0xF0) + [[("pulse", 3)], [("load",)]]
+    add("pulse_in_acknowledge", acknowledge, 10,
+        [(0, ("capture",)), (1, ("pulse", 3)), (1, ("ack",)), (2, ("write", IRQ_STATUS, 0xF0)),
+         (3, ("load",)), (6, ("capture",)), (7, ("ack",))], "1011111000")
+    add("pulse_before_acknowledge", acknowledge, 10,
+        [(0, ("capture",)), (0, ("pulse", 3)), (1, ("ack",)), (2, ("write", IRQ_STATUS, 0xF0)),
+         (3, ("load",)), (6, ("capture",)), (7, ("ack",))], "1011111111")
+
+    # port 2's event masked, then enabled
+    add("mask_enable_port_two", settle((2,), 0x10), 8, [(2, ("write", IRQ_MASK, 0x50))], "11100000")
+
+    # re-arm after both resets, ports 0 to 2 set
+    after_resets = settle((0, 1, 2), 0x00)
+    add("mask_two", after_resets, 8, [(2, ("write", IRQ_MASK, 0x30))], "11100000")
+    two_enabled = settle((0, 1, 2), 0x30)
+    add("clear_one_of_two", two_enabled, 8, [(2, ("write", IRQ_STATUS, 0x10))], "00110000")
+    one_left = two_enabled + [[("write", IRQ_STATUS, 0x10)], []]
+    add("write_zero", one_left, 8, [(2, ("write", IRQ_STATUS, 0x00))], "00110000")
+    add("mask_no_rearm", one_left, 8, [(2, ("write", IRQ_MASK, 0x70))], "00000000")
+    both = one_left + [[("write", IRQ_MASK, 0x70)], []]
+    add("consecutive_writes", both, WRITE_SPACING + 8,
+        [(2, ("write", IRQ_STATUS, 0x40)), (2 + WRITE_SPACING, ("write", IRQ_STATUS, 0x20))],
+        "0011" + "0" * (WRITE_SPACING - 2) + "111111")
+
+    # housekeeping reset over the pulse of a write that leaves bit 6 set
+    reset = settle((1, 2), 0x70)
+    add("hk_reset_in_pulse", reset, 11,
+        [(2, ("write", IRQ_STATUS, 0x20))] + [(cycle, ("hk_reset",)) for cycle in range(3, 8)],
+        "00111111111")
+    return cases
 
 
 # --------------------------------------------------------------------
@@ -1000,6 +1110,31 @@ def selftest(seed):
            "housekeeping reset: registers not cleared or unsent event lost")
     expect(run(carried + [[("write", IRQ_MASK, 0xFF), ("write", IRQ_STATUS, 0x0F)]], "B") == (0, 0x0F, 1)
            and REVISION["B"] == 0x01 and REVISION["C"] == 0x03, "revision B reads block-error bits")
+    expect(irq_registers(carried + [[("write", IRQ_MASK, 0xFF)], [("write", IRQ_STATUS, 0x0F)], []], "A")
+           == irq_registers(carried + [[("write", IRQ_MASK, 0xFF)], [("write", IRQ_STATUS, 0x0F)], []], "B"),
+           "revisions A and B differ")
+
+    # IRQ_MASK and IRQ_STATUS are both registers, so a write to either
+    # reaches ctl_irq_n at the same edge (C's testbench checks this)
+    enabled = settle((3,), 0x80)
+    for revision in ("C", "C1"):
+        unmask = irq_pin(enabled + window(8, [(2, ("write", IRQ_MASK, 0x00))]), revision, len(enabled))
+        clear = irq_pin(enabled + window(8, [(2, ("write", IRQ_STATUS, 0x80))]), revision, len(enabled))
+        expect(unmask == "00011111" and clear == ("00011111" if revision == "C" else "00111111"),
+               "revision %s: IRQ_MASK write shows at %s, IRQ_STATUS write at %s" % (revision, unmask, clear))
+
+    # revision C1: every IRQ_STATUS write re-arms ctl_irq_n. The cases are
+    # the testbench's, with ctl_irq_n from two cycles before the write.
+    expect(REVISION["C1"] == 0x04 and REVISION["C"] == 0x03 and REVISION["A"] == REVISION["B"] == 0x01,
+           "REVISION of C1")
+    for name, cycles, first, pins in rearm_cases():
+        trace = irq_pin(cycles, "C1", first)
+        expect(trace == pins, "C1 case %s: ctl_irq_n %s, expected %s" % (name, trace, pins))
+    by_name = {case[0]: case for case in rearm_cases()}
+    expect(all(irq_pin(by_name[name][1], "C", by_name[name][2]) == "00000000"
+               for name in ("event_in_write", "clear_one_of_two", "write_zero")), "revision C re-arms")
+    expect(irq_pin(by_name["pulse_in_acknowledge"][1], "C", by_name["pulse_in_acknowledge"][2]) == "1001111000",
+           "revision C: a pulse in the cycle of the acknowledge is lost")
 
     for text in failures:
         print("FAIL  %s" % text)
