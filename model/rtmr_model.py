@@ -6,6 +6,7 @@
 import argparse
 import os
 import random
+import re
 import sys
 
 # --------------------------------------------------------------------
@@ -756,6 +757,7 @@ def irq_pin(cycles, revision="C1", first=0):
 # the write under test (the first write where there are two).
 
 WRITE_SPACING = 3000
+BENCH_PATCH = "eco/tb_c1.patch"
 
 
 def settle(ports, mask):
@@ -838,6 +840,21 @@ def rearm_cases():
         [(2, ("write", IRQ_STATUS, 0x20))] + [(cycle, ("hk_reset",)) for cycle in range(3, 8)],
         "00111111111")
     return cases
+
+
+def bench_pins(path=BENCH_PATCH):
+    """The testbench's string for each re-arm case, from its patch."""
+    pins = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r'\+\s+"(\w+)":\s+return (.+);$', line)
+            if not found or found.group(1) == "default":
+                continue
+            text = ""
+            for literal, zeros in re.findall(r'"([01]*)"|zeros\(WRITE_SPACING - (\d+)\)', found.group(2)):
+                text += "0" * (WRITE_SPACING - int(zeros)) if zeros else literal
+            pins[found.group(1)] = text
+    return pins
 
 
 # --------------------------------------------------------------------
@@ -945,7 +962,7 @@ def prove(pattern, lengths):
 # Self-test of the model
 # --------------------------------------------------------------------
 
-def selftest(seed):
+def selftest(seed, bench_patch=BENCH_PATCH):
     rng = random.Random(seed)
     failures = []
     checks = [0]
@@ -1136,6 +1153,16 @@ def selftest(seed):
     expect(irq_pin(by_name["pulse_in_acknowledge"][1], "C", by_name["pulse_in_acknowledge"][2]) == "1001111000",
            "revision C: a pulse in the cycle of the acknowledge is lost")
 
+    # the testbench's strings are the model's
+    if os.path.exists(bench_patch):
+        bench = bench_pins(bench_patch)
+        expect(sorted(bench) == sorted(by_name), "re-arm cases only in the testbench: %s; only in the model: %s"
+               % (" ".join(sorted(set(bench) - set(by_name))) or "none", " ".join(sorted(set(by_name) - set(bench))) or "none"))
+        for name in sorted(set(bench) & set(by_name)):
+            expect(bench[name] == by_name[name][3], "testbench string of %s differs from the model's" % name)
+    else:
+        expect(False, "%s not found" % bench_patch)
+
     for text in failures:
         print("FAIL  %s" % text)
     print("selftest: %d passed, %d failed" % (checks[0] - len(failures), len(failures)))
@@ -1169,6 +1196,7 @@ def main():
 
     test = commands.add_parser("selftest", help="check the model against its own rules")
     test.add_argument("--seed", type=int, default=1)
+    test.add_argument("--bench", default=BENCH_PATCH, help="testbench patch with the re-arm strings")
 
     args = parser.parse_args()
     if args.command == "prove":
@@ -1176,7 +1204,7 @@ def main():
         return prove(parse_pattern(args.pattern), lengths)
     if args.command == "cases":
         return generate_cases(args.seed, args.out)
-    return selftest(args.seed)
+    return selftest(args.seed, args.bench)
 
 
 if __name__ == "__main__":
