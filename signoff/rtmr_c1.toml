@@ -154,13 +154,21 @@ max                         = 0
 # Faults the testbench must catch
 # ------------------------------------------------------------------
 [[fault]]
-patch                       = "tests/cases/regen_second_parity_forced_c.patch"
-fails                       = "bench"
-
-[[fault]]
-patch                       = "tests/cases/select_fill_stalled_port_c.patch"
-fails                       = "bench"
-
-[[fault]]
-patch                       = "tests/cases/irq_block_clear_wins_c.patch"
+patch                       = "tests/cases/irq_rearm_one_cycle_c1.patch"
 fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/irq_rearm_on_mask_c1.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/irq_block_clear_wins_c1.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/regen_second_parity_forced_c1.patch"
+fails                       = "bench:run/test=failed_blocks"
+
+[[fault]]
+patch                       = "tests/cases/select_fill_stalled_port_c1.patch"
+fails                       = "bench:run/test=port_switch"
