@@ -145,9 +145,15 @@ RM2  A long tap cannot be mended in metal       serious   Every tap is measured 
      tapped 8 um away and longer patch nets 124           chosen (distance from the chosen spare to  after) in the revision C1
      to 132 ps, closed by a buffer at the                 the driver, and the net's transition). A   run record (run 16),
      driver and an LVT driver, which C1 cannot            tap is taken only near its driver or where transition check in the
-     add or swap. The west bank lies at 15.5 to           the driver has margin, and otherwise a     sign-off of ``rtmr_c1``
-     21.0 um by 220.3 to 225.2 um, so a tap far           spare buffer near the driver takes the
-     from the ``ctl_irq_n`` register's D logic,           load. The held strobe has no reset, so no
-     the write decode or a chain neighbour                reset net is tapped.
-     pushes its driver past 110 ps.
+     add or swap. The west bank lies at 15.5 to           the driver has margin, and otherwise a     sign-off of ``rtmr_c1``;
+     21.0 um by 220.3 to 225.2 um, so a tap far           spare buffer near the driver takes the     the held strobe's lack of
+     from the ``ctl_irq_n`` register's D logic,           load. The held strobe has no reset, so no  reset by the ``irq`` run
+     the write decode or a chain neighbour                reset net is tapped.                       on C1, case
+     pushes its driver past 110 ps.                                                                  ``hk_reset_in_pulse``
 ==== ========================================== ========= ========================================== ==========================
+
+The re-arm's edges, writes in consecutive transactions and a
+housekeeping reset in the pulse are covered by the ``irq`` run on C1,
+whose 19 re-arm cases compare ``ctl_irq_n`` with the model at every
+housekeeping edge (``event_in_write``, ``consecutive_writes`` and
+``hk_reset_in_pulse`` among them).
