@@ -89,3 +89,16 @@ CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim --threads $(CHECK_THREADS)
             --cache $(CHECKS)/sim_cache --seed $(CHECK_SEED) +seed=$(CHECK_SEED)
 CHECK_SIM_NETLIST = -nospecify
 CHECK_SIM_TOP     = --top
+
+# --------------------------------------------------------------------
+# Mutants of a revision's new lines
+# --------------------------------------------------------------------
+# scripts/eco_mutants.py fills in the fields in braces. The compile
+# step only elaborates, so that a mutant the simulator refuses is told
+# apart from one that fails a run. A run with --threads 1 still keeps a
+# second thread about three quarters busy, so the script holds its jobs
+# to as many cores as it has jobs. The runs of one mutant share one
+# build through the cache.
+MUTANT_COMPILE = $(SIMULATOR) elab --top {top} -f {files}
+MUTANT_RUN     = $(SIMULATOR) sim --threads 1 --build-threads 1 --seed 1 --cache {cache} \
+                 --top {top} -f {files} {plusargs}
