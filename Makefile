@@ -27,6 +27,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/masks.mk
+include scripts/mutants.mk
 
 .PHONY: all synth equiv signoff-early signoff ci FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level) signoff-$(level)-b signoff-$(level)-fast)

@@ -1,0 +1,68 @@
+# ====================================================================
+# mutants.mk  mutants of revision C's and C1's new RTL lines
+# ====================================================================
+
+MUTANT_JOBS    ?= 4
+MUTANT_TIMEOUT ?= 120
+MUTANT_RUNS    ?=
+
+MUTANTS := $(BUILD)/mutants
+
+.PHONY: mutants-c mutants-c1 mutants-bad mutants-c-unmutated-bad mutants-c-survivor-bad
+
+$(MUTANTS)/cells.v: scripts/scan_shift.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_shift.py cells --out $@
+
+# --------------------------------------------------------------------
+# Mutants of a patch's added lines
+# --------------------------------------------------------------------
+# Every mutant that compiles goes through every run of the bench, so
+# that each run's count of catches is known. The unmutated sources must
+# pass every run first. A survivor fails the target unless
+# eco/survivors_REV.txt lists it as equivalent or names the weakness of
+# the bench that it shows. MUTANT_RUNS picks some runs, such as
+# 'test=irq', for a short trial.
+# mutants(output folder, design file, RTL patch, build folder, survivor
+# list, runs)
+define mutants
+	rm -rf $(1)
+	mkdir -p $(1)
+	python3 scripts/eco_mutants.py --design $(2) --patch $(3) --build $(4) \
+	    --cells $(MUTANTS)/cells.v --out $(1) \
+	    --compile '$(MUTANT_COMPILE)' --run '$(MUTANT_RUN)' --runs '$(6)' \
+	    --jobs $(MUTANT_JOBS) --timeout $(MUTANT_TIMEOUT) \
+	    $(if $(wildcard $(5)),--survivors $(5))
+endef
+
+mutants-c: src-c $(MUTANTS)/cells.v
+	$(call mutants,$(MUTANTS)/c,designs/rtmr_c.json,eco/rtl_c.patch,$(BUILD),eco/survivors_c.txt,$(MUTANT_RUNS))
+
+mutants-c1: src-c1 $(MUTANTS)/cells.v
+	$(call mutants,$(MUTANTS)/c1,designs/rtmr_c1.json,eco/rtl_c1.patch,$(BUILD),eco/survivors_c1.txt,$(MUTANT_RUNS))
+
+# --------------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------------
+# A copy of C's sources with a fault in the port selector, which the
+# bench catches, so the unmutated sources fail it. The design file's
+# build/ stands for the folder of the copy.
+MUTANTS_BAD := $(MUTANTS)/bad
+
+mutants-c-unmutated-bad: src-c $(MUTANTS)/cells.v
+	rm -rf $(MUTANTS_BAD)/unmutated
+	mkdir -p $(MUTANTS_BAD)/unmutated/src_c
+	cp -r $(SRC_C)/rtl $(SRC_C)/tb $(MUTANTS_BAD)/unmutated/src_c/
+	patch -s -p3 -d $(MUTANTS_BAD)/unmutated/src_c < tests/cases/select_fill_stalled_port_c.patch
+	$(call mutants,$(MUTANTS_BAD)/unmutated/out,designs/rtmr_c.json,eco/rtl_c.patch,$(MUTANTS_BAD)/unmutated,eco/survivors_c.txt,)
+
+# C's mutants against the link training run alone, which never reads
+# the interrupt registers, so most of them survive unlisted.
+mutants-c-survivor-bad: src-c $(MUTANTS)/cells.v
+	$(call mutants,$(MUTANTS_BAD)/survivor,designs/rtmr_c.json,eco/rtl_c.patch,$(BUILD),eco/survivors_c.txt,test=link_training)
+
+BAD_REASON_mutants-c-unmutated-bad := the unmutated sources fail the bench
+BAD_REASON_mutants-c-survivor-bad  := survived and is not listed
+
+mutants-bad:
+	$(call bad_cases,mutants-c-unmutated-bad mutants-c-survivor-bad,$(MUTANTS_BAD))
