@@ -259,6 +259,8 @@ Other targets:
 | `make final-rxport-c final-rtmr-c` | revision C, the ECO on B's routed databases with spares, under `build/LEVEL_c/`, with a spare report and picture |
 | `make check-own-c`, `check-own-c-bad` | every own check on revision C (flat timing with +20 ps on `tx_data`, the crossing and four-state benches on C's RTL), and its bad inputs |
 | `make handoff-c`, `check-handoff-sdc-c` | revision C's hand-off folders under `build/handoff/c/` and their resolved SDC check |
+| `make mutants-c`, `mutants-c1` | single-change mutants of the lines that revision C's or C1's RTL patch adds, each through every run of the revision's bench, with the count each run catches, in `build/mutants/REV/mutants.txt`; a survivor fails it unless `eco/survivors_REV.txt` lists it |
+| `make mutants-bad` | the mutant target on a bench that fails unmutated and on a run that leaves survivors unlisted, both of which it must fail |
 | `make signoff` | the three revisions of both levels and the grade rebuilt and signed off one at a time, then the project's checks of all four; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record, `SIGNOFF_FLAGS_FAST` and `SIGNOFF_FLAGS_C` for the grade's and C's runs alone |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
@@ -280,7 +282,7 @@ installed flow platform.
 |---|---|
 | `doc/` | specification, interface, plan, review table, integration notes |
 | `rtl/` | SystemVerilog, one module a file, with the SRAM models in `rtl/models/` |
-| `eco/` | revision C's patches of the RTL, the top-level testbench and the crossing bench |
+| `eco/` | revision C's and C1's patches of the RTL, the top-level testbench and the crossing bench, and the mutants that may survive |
 | `tb/` | top-level testbench, DDC agent, unit testbenches, scan and four-state benches, the list of open sign-off items (`tb/pending`) |
 | `model/` | reference model and the proof of the forced parity pattern |
 | `constraints/` | SDC for each level and mode |
