@@ -180,10 +180,10 @@ model:
 # the rest, and the results are listed in a fixed order at the end.
 CI_LANES       := rtmr rxport flow
 CI_STEPS_rtmr   := function-rtmr
-CI_STEPS_rxport := function-rxport bench-rtmr_c
+CI_STEPS_rxport := function-rxport bench-rtmr_c bench-rtmr_c1
 CI_STEPS_flow   := model synth-rxport place-rxport equiv-rxport-placed views-rxport synth-rtmr \
                    signoff-early-rxport signoff-early-rtmr check-floorplan-rxport check-crossing-reset \
-                   place-rxport_fast signoff-early-rxport_fast synth-rtmr-c
+                   place-rxport_fast signoff-early-rxport_fast synth-rtmr-c synth-rtmr-c1
 CI_ARGS_rtmr    := SIGNOFF_JOBS=8
 CI_ARGS_rxport  := SIGNOFF_JOBS=5
 CI_ARGS_flow    := SIGNOFF_JOBS=2 LAYOUT_THREADS=2 TOOL_THREADS=2 CHECK_THREADS=2
