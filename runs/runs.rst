@@ -72,6 +72,7 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 15     rtmr    800 ps release   +37.1     0         +8.3     0         0      1,550        15
 15     rxport  C release, PASS  +83.9     0         +10.0    0         0      3,459        15
 15     rtmr    C release, PASS  +72.8     0         +9.4     0         0      1,589        15
+16     rtmr    C1, PASS         +72.8     0         +9.4     0         0      1,589        16
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -106,3 +107,6 @@ parasitics. The rows marked PASS are the recorded whole runs.
 Run 15 is the release 1.2 run of the three revisions and the grade from
 a clean checkout of commit 8a924ca, with sign-off's release bars on all
 eight configurations.
+
+Run 16 is revision C1, the metal-only stepping of C's top. Its row is
+the recorded whole run of ``rtmr_c1`` over ``rxport_c``.

@@ -47,6 +47,22 @@ rtmr_c,setup_slack_ns,0.072806
 rtmr_c,synth_cells,8467
 rtmr_c,timed_endpoints,8568
 rtmr_c,wire_length_um,60946.6
+rtmr_c1,bench_cycles,12170
+rtmr_c1,bench_latency_cycles,15
+rtmr_c1,bench_link_gbps,48
+rtmr_c1,cell_area_um2,1588.8
+rtmr_c1,core_area_um2,35250.9
+rtmr_c1,die_area_um2,35668.5
+rtmr_c1,excepted_endpoints,2488
+rtmr_c1,exceptions,9
+rtmr_c1,hold_slack_ns,0.009434
+rtmr_c1,max_delays_ns,11.7776
+rtmr_c1,period_ns,0.8888
+rtmr_c1,power_mw,191.321
+rtmr_c1,setup_slack_ns,0.072806
+rtmr_c1,synth_cells,8457
+rtmr_c1,timed_endpoints,8572
+rtmr_c1,wire_length_um,60965.5
 rtmr_fast,bench_cycles,12170
 rtmr_fast,bench_latency_cycles,15
 rtmr_fast,bench_link_gbps,48
