@@ -11,7 +11,9 @@ and the housekeeping logic. The design has about 101,500 placed cells and
 20 SRAM macros. A 1.25 GHz speed grade lays the same RTL out again with
 an 800 ps core clock, and revision C, an ECO on revision B, adds a
 block-error interrupt for each port, a metal-programmable revision ID,
-a faster transmit stage and spare cells.
+a faster transmit stage and spare cells. Revision C1 is a metal-only
+stepping of C's top, made from those spares, which reads 0x04 as its
+revision and re-arms the interrupt pin after every status write.
 
 <img src="doc/img/rtmr_route.png" alt="Routed top with its four partitions" width="260">
 
@@ -68,6 +70,17 @@ the grade and C and the frozen comparison of B passed. The DEF and GDS
 of A, B and the grade kept release 1.1's hashes, and C's equal those of
 run 14.
 
+Revision C1 (`rtmr_c1`) is **signed off**: a metal-only ECO on C's
+routed top that wires four spares of the west bank into a re-arm of
+`ctl_irq_n` (high for two housekeeping cycles after every `IRQ_STATUS`
+write) and moves three ID bits to the other tie of their pair, so that
+`REVISION` reads 0x04. No cell is added, removed, moved or resized, no
+base layer changes, and the partition is C's. `signoff run --record`
+gave SIGNOFF PASS (run 16, commit 2404493), with the cells and layers of
+C kept by `[frozen]`, and its own checks, flat timing over `rxport_c` and
+the mask comparison pass (`make check-own-c1`). Its taps, changed cells,
+masks and the spares that remain are in run 16 and the plan, section 9.
+
 The status of each item is listed below.
 
 | Item | State |
@@ -87,6 +100,7 @@ The status of each item is listed below.
 | Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 | Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
+| Revision C1 | `make final-rtmr-c1`: SIGNOFF PASS, `rtmr_c1` 31 checks (run 16, excerpt in `runs/excerpts/rtmr_c1.txt`); 3 cells added and 3 removed (ID ties), none moved or resized, 13 nets rerouted, 11 metal and via layers changed; `make check-own-c1` passes, each of its 15 bad inputs fails; `make handoff-c1` |
 
 The open items and known weaknesses are listed below.
 
@@ -116,11 +130,20 @@ The open items and known weaknesses are listed below.
 - The crossings are safe against a reset of either domain only when the
   receiving side's reset lasts two cycles, which the reset synchronizer
   gives (run 08).
-- Revision C's spare cells and the unused cell of each ID pair have not
-  been used for a metal fix. That they serve one rests on their mix and
-  places (plan, section 8.3). The spare flops are on no scan chain.
-- In revision C a pulse in exactly the cycle of a status acknowledge is
-  covered by the model's selftest alone, not by the testbench.
+- Revision C1 changes M5, V4, V5 and M6 as well as M1 to M4, because the
+  write decode's branch to the west bank climbs to M6 over the dense
+  housekeeping rows. Five attempts to hold it lower failed (run 16), and
+  a hand-drawn route on a special net was not tried. The decode's net
+  reads 100.2 ps of transition against 110 ps, through a spare buffer
+  9.6 um from its driver.
+- The unused spares of C's top flops (21) and of the partition (38) are
+  on no scan chain. C1's flop joins chain 19.
+- C's own testbench checks a block-error pulse in exactly the cycle of a
+  status acknowledge only through the model's selftest. C1's bench checks
+  it (`pulse_in_acknowledge` in the `irq` run).
+- The project's own equivalence proof of C1's routed netlist gave no
+  answer in three jobs (tool notes, section 9). Sign-off's `equiv` and
+  `rtl` checks stand in for it.
 - Hold at FF at revision C's top is +9.4 ps at sign-off with 10 ps
   uncertainty (flat +10.5 ps), less than B's +10.0 ps.
 - The register files have a typical view only, so timing and power on
@@ -136,9 +159,10 @@ those of the release runs (run 11, commit f1897c3, and run 13, commit
 6d653df). The grade's come from run 12, a clean checkout of commit
 dd2b26a, and equal those of runs 13 and 15. Revision C's come from run
 14, the recorded runs of its layouts as of commit fa8c609, and equal
-those of the release run (run 15, commit 8a924ca). The excerpts in
-`runs/excerpts/` are of run 13, and those of `rxport_c` and `rtmr_c` of
-run 14; those in `runs/excerpts/release/` are of run 15. Each figure names the
+those of the release run (run 15, commit 8a924ca). Revision C1's come
+from run 16, the recorded run at commit 2404493. The excerpts in
+`runs/excerpts/` are of run 13, those of `rxport_c` and `rtmr_c` of
+run 14 and that of `rtmr_c1` of run 16; those in `runs/excerpts/release/` are of run 15. Each figure names the
 run that made it, recorded under `runs/`.
 
 ### RTL freeze
@@ -193,24 +217,27 @@ transition limit is revision B's.
 | Placed cells | | 23,312 / 10,752 | 12 |
 | Power at 800 ps | | 42.1 / 212.4 mW | 12 |
 
-Revision C's targets are B's. Its results are listed below with B's.
+Revision C's targets are B's, and C1's are C's. Their results are
+listed below with B's. C1 changes only the top, over C's partition.
 
-| Target | Limit | Revision B, rxport / rtmr | Revision C, rxport / rtmr | Run |
-|---|---|---|---|---|
-| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 / +72.9 ps | +83.9 / +72.8 ps | 10, 14 |
-| Hold slack, FF, 10 ps | >= 0 | +10.0 / +10.0 ps | +10.0 / +9.4 ps | 10, 14 |
-| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +0.8 / +11.2 ps | +67.6 / +10.5 ps | 10, 14, `check-own-c` |
-| Flat setup on `tx_data` | >= +20 ps | +0.8 ps | +88.6 ps | 14, `check-own-c` |
-| Maximum transition | 110 ps | 106.0 / 104.3 ps | 106.0 / 104.4 ps | 10, 14 |
-| Hold buffers | < 10% of cell area | 2.12% / 5.65% | 2.10% / 5.54% | 14, `check-own-c` |
-| SLVT cells | <= 28% | 0% / 0% | 0% / 1.93% | 14, `check-own-c` |
-| Static IR drop, top fed at the bumps | 1% + 2%, 3% in all | 0.67% / 1.55% (sum 2.21%) | 0.67% / 1.55% (sum 2.22%) | 14, `check-own-c` |
-| Link rate / latency | >= 47.9 Gbps / <= 16 cycles | 48.0 Gbps / 15 | 48.0 Gbps / 15 | 14 |
-| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 97/100% / 93/95% | 14 |
-| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | unchanged | 14 |
-| Cells added (ECO's count) / moved | 3% / 2% of B | | 0 of 681, 0 of 454 / 219 of 324, 60 of 216 | 14 |
-| Spare and ID cells | about 1% / 1.5% | | 228 (1.00%) / 166 (1.53%) and 16 ID cells | 14 |
-| Power | | 37.9 / 191.1 mW | 37.9 / 191.3 mW | 14 |
+| Target | Limit | Revision B, rxport / rtmr | Revision C, rxport / rtmr | Revision C1, rtmr | Run |
+|---|---|---|---|---|---|
+| Setup slack at 1.125 GHz, SS | >= 0 | +84.0 / +72.9 ps | +83.9 / +72.8 ps | +72.8 ps | 10, 14, 16 |
+| Hold slack, FF, 10 ps | >= 0 | +10.0 / +10.0 ps | +10.0 / +9.4 ps | +9.4 ps | 10, 14, 16 |
+| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +0.8 / +11.2 ps | +67.6 / +10.5 ps | +67.6 / +10.5 ps | 10, 14, 16, `check-own-c1` |
+| Flat setup on `tx_data` | >= +20 ps | +0.8 ps | +88.6 ps | +88.6 ps | 14, 16, `check-own-c1` |
+| Maximum transition | 110 ps | 106.0 / 104.3 ps | 106.0 / 104.4 ps | 104.4 ps | 10, 14, 16 |
+| Hold buffers | < 10% of cell area | 2.12% / 5.65% | 2.10% / 5.54% | 5.54% | 14, 16, `check-own-c1` |
+| SLVT cells | <= 28% | 0% / 0% | 0% / 1.93% | 1.93% | 14, 16, `check-own-c1` |
+| Static IR drop, top fed at the bumps | 1% + 2%, 3% in all | 0.67% / 1.55% (sum 2.21%) | 0.67% / 1.55% (sum 2.22%) | 1.55% (sum 2.22%) | 14, 16, `check-own-c1` |
+| Link rate / latency | >= 47.9 Gbps / <= 16 cycles | 48.0 Gbps / 15 | 48.0 Gbps / 15 | 48.0 Gbps / 15 | 14, 16 |
+| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 97/100% / 93/95% | 93/95% | 14, 16 |
+| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | unchanged | unchanged | 14, 16 |
+| Cells added (ECO's count) / moved | 3% / 2% of B | | 0 of 681, 0 of 454 / 219 of 324, 60 of 216 | none | 14, 16 |
+| Cells added / removed / moved / resized (sign-off) | 3 / 3 / 0 / 0 (C1) | | | 3 / 3 / 0 / 0 | 16 |
+| Base layers changed | none (C1) | | | none; M1 to M6 and V1 to V5 changed | 16, `check-masks-c1` |
+| Spare and ID cells | about 1% / 1.5% | | 228 (1.00%) / 166 (1.53%) and 16 ID cells | 4 spares used, 162 remain | 14, 16 |
+| Power | | 37.9 / 191.1 mW | 37.9 / 191.3 mW | 191.3 mW | 14, 16 |
 
 The flat timing, cell-share and summed-drop figures come from the
 project's checks on the same layouts; `make check-own check-own-b` reruns
@@ -259,9 +286,14 @@ Other targets:
 | `make final-rxport-c final-rtmr-c` | revision C, the ECO on B's routed databases with spares, under `build/LEVEL_c/`, with a spare report and picture |
 | `make check-own-c`, `check-own-c-bad` | every own check on revision C (flat timing with +20 ps on `tx_data`, the crossing and four-state benches on C's RTL), and its bad inputs |
 | `make handoff-c`, `check-handoff-sdc-c` | revision C's hand-off folders under `build/handoff/c/` and their resolved SDC check |
+| `make src-c1`, `final-rtmr-c1` | revision C1's sources (C's patches, then C1's) in `build/src_c1/`, and its metal ECO on C's routed top under `build/rtmr_c1/` |
+| `make check-own-c1`, `check-own-c1-bad` | every own check on revision C1 over C's partition, with the mask comparison against C, and its bad inputs |
+| `make check-masks-c1`, `check-masks-c1-bad` | C's and C1's GDS compared layer by layer, failing on any base layer, and a copy with one cell moved, which it must fail |
+| `make handoff-c1`, `check-handoff-sdc-c1` | revision C1's hand-off folders under `build/handoff/c1/` and their resolved SDC check |
+| `make image-rtmr-c1` | the picture of the west end with the spares that C1 uses and its nets (`doc/img/rtmr_c1_west.png`) |
 | `make mutants-c`, `mutants-c1` | single-change mutants of the lines that revision C's or C1's RTL patch adds, each through every run of the revision's bench, with the count each run catches, in `build/mutants/REV/mutants.txt`; a survivor fails it unless `eco/survivors_REV.txt` lists it |
 | `make mutants-bad` | the mutant target on a bench that fails unmutated and on a run that leaves survivors unlisted, both of which it must fail |
-| `make signoff` | the three revisions of both levels and the grade rebuilt and signed off one at a time, then the project's checks of all four; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record, `SIGNOFF_FLAGS_FAST` and `SIGNOFF_FLAGS_C` for the grade's and C's runs alone |
+| `make signoff` | the three revisions of both levels and the grade rebuilt and signed off one at a time, then C1, then the project's checks of all five; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record, `SIGNOFF_FLAGS_FAST`, `SIGNOFF_FLAGS_C` and `SIGNOFF_FLAGS_C1` for the grade's, C's and C1's runs alone |
 
 `build/` is a plain folder in a fresh checkout. Every result rebuilds from
 the committed files.
