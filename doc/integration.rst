@@ -366,3 +366,53 @@ block, so its bit is best left masked. Chains 17 (core) and 19
 (housekeeping) each hold eight more flops, so B's scan patterns do not
 apply to C. The spare flops have their clock tied low and are on no
 chain.
+
+16 Changes from C to C1
+=======================
+
+Revision C1 is a metal-only stepping of C's top (``build/handoff/c1``).
+Every cell keeps its master, place and orientation, and the partition is
+C's, so C1 fits C's board, package and partition views unchanged. The
+changes that an integrator sees are listed in the following table.
+
+============================= ==================== ========================================
+Item                          Revision C           Revision C1
+============================= ==================== ========================================
+``REVISION`` (0x01)           0x03                 0x04
+``ctl_irq_n`` after a write   follows the bits     held high for two housekeeping cycles
+to ``IRQ_STATUS``                                  (20 ns) after the write's cycle
+Ports, pins and outline       as listed            unchanged
+Scan chain 19                 577 flops            578 flops, the held strobe's flop as
+                                                   flop 103
+Spare cells at the top        166                  162, four of the west bank used
+============================= ==================== ========================================
+
+A host whose interrupt input is edge-triggered sees a new falling edge
+after each ``IRQ_STATUS`` write that leaves a set and enabled bit, and
+must take a high level of at least 20 ns as the gap between two edges
+(interface, section 3.2). A write to ``IRQ_MASK`` gives no pulse.
+Chain 19 holds one more flop, so C's scan patterns do not apply to C1.
+
+The mask layers that C1 changes against C are listed in the following
+table, from the layer-by-layer comparison of their GDS (``make
+check-masks-c1``). No base layer differs.
+
+====== ========== ======== ===========
+Layer  Name       Shapes   Instances
+====== ========== ======== ===========
+19/0   M1         0        118
+20/0   M2         250      309
+21/0   V1         0        118
+25/0   V2         0        191
+30/0   M3         202      247
+35/0   V3         0        56
+40/0   M4         42       59
+45/0   V4         0        3
+50/0   M5         4        5
+55/0   V5         0        2
+60/0   M6         1        2
+====== ========== ======== ===========
+
+The shape column counts the shapes on the layer that only one of the
+two layouts holds, and the instance column the placements that only one
+holds (vias among them), on each layer of the placed cell.

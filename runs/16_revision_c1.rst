@@ -250,7 +250,11 @@ summed drop of 2.08% (VDD) and 2.22% (VSS) with every partition copy
 drawing the 37.95 mW of its own run, all 20 chains shifted with the
 spare flop as flop 103 of chain 19, the four-state reset, the crossing
 resets and the bump feed, and the mask comparison of section 4. Each of
-its 15 bad inputs failed (``make check-own-c1-bad``).
+its 15 bad inputs failed (``make check-own-c1-bad``). ``make handoff-c1``
+built ``build/handoff/c1`` from the same layouts, and
+``check-handoff-sdc-c1`` timed its 12 resolved SDC files within 0.05 ps
+of C1's constraints (the farthest 0.05 ps apart, at the rounding of the
+timer's report).
 
 8 Mutants of the New Lines
 ==========================
