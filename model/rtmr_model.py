@@ -692,10 +692,13 @@ def irq_registers(cycles, revision="C"):
     """IRQ_STATUS, IRQ_MASK and ctl_irq_n over housekeeping cycles.
 
     cycles: one list of steps a housekeeping cycle, taken in order:
-    ('pulse', P) a failed block of port P on the core side, ('load',) a
-    status word loaded with the sticky bits, ('capture',) that word
-    captured, ('ack',) its transfer acknowledged on the core side,
-    ('write', offset, value), ('core_reset',) and ('hk_reset',).
+    ('pulse', P) a failed block of port P on the core side, ('event', B)
+    a core-side event of bit B (0 lock change, 1 deskew error, 2 elastic
+    error), ('request_change',) a training request change seen by the
+    output's snoop, ('load',) a status word loaded with the sticky bits,
+    ('capture',) that word captured, ('ack',) its transfer acknowledged
+    on the core side, ('write', offset, value), ('core_reset',) and
+    ('hk_reset',).
     Returns (IRQ_STATUS, IRQ_MASK, ctl_irq_n) after each cycle's edge.
     """
     block_events = revision in ("C", "C1")
@@ -711,6 +714,11 @@ def irq_registers(cycles, revision="C"):
             if step[0] == "pulse" and block_events:
                 pulses |= 0x10 << step[1]
                 sticky |= 0x10 << step[1]
+            elif step[0] == "event":
+                pulses |= 1 << step[1]
+                sticky |= 1 << step[1]
+            elif step[0] == "request_change":
+                set_bits |= 0x08
             elif step[0] == "load":
                 loaded = sticky
             elif step[0] == "capture" and loaded is not None:
@@ -1130,6 +1138,47 @@ def selftest(seed, bench_patch=BENCH_PATCH):
     expect(irq_registers(carried + [[("write", IRQ_MASK, 0xFF)], [("write", IRQ_STATUS, 0x0F)], []], "A")
            == irq_registers(carried + [[("write", IRQ_MASK, 0xFF)], [("write", IRQ_STATUS, 0x0F)], []], "B"),
            "revisions A and B differ")
+
+    # events of bits 3:0, in every revision, as C's testbench reads them:
+    # a deskew error carried like a block error, a request change set by
+    # the snoop in its own cycle, neither cleared but by a write of one,
+    # and a housekeeping reset that clears every bit
+    def transfer(*events):
+        return [list(events), [("load",)], [("capture",)], [("ack",)]]
+
+    idle = [[] for _ in range(20)]
+    for revision in ("B", "C", "C1"):
+        deskew_errors = [[("hk_reset",)]] + transfer(("event", 1)) + [[("write", IRQ_MASK, 0x02)]] + idle
+        trace = irq_registers(deskew_errors, revision)
+        expect(all(state == (0x02, 0x02, 0) for state in trace[-len(idle):]),
+               "revision %s: deskew error not held in IRQ_STATUS bit 1 with ctl_irq_n low" % revision)
+        cleared = deskew_errors + [[("write", IRQ_STATUS, 0x02)]] + idle
+        expect(irq_registers(cleared, revision)[-1] == (0x00, 0x02, 1),
+               "revision %s: IRQ_STATUS bit 1 not cleared by a one" % revision)
+        repeated = cleared + transfer(("event", 1)) + 5 * (transfer(("event", 1)) + [[], [], []])
+        trace = irq_registers(repeated, revision)
+        expect(all(state == (0x02, 0x02, 0) for state in trace[len(cleared) + 3:]),
+               "revision %s: ctl_irq_n rises between deskew errors" % revision)
+
+        training = transfer(("event", 0), ("event", 1)) + [[("request_change",)]] + idle
+        trace = irq_registers(training, revision)
+        expect(all(state[0] == 0x0B for state in trace[4:]),
+               "revision %s: request change not held in IRQ_STATUS bit 3" % revision)
+        enabled = training + [[("write", IRQ_MASK, 0x08)]] + idle
+        cleared = enabled + [[("write", IRQ_STATUS, 0x08)]] + idle
+        changed = cleared + [[("request_change",)]] + idle
+        expect(irq_registers(enabled, revision)[-1] == (0x0B, 0x08, 0)
+               and irq_registers(cleared, revision)[-1] == (0x03, 0x08, 1)
+               and all(state == (0x0B, 0x08, 0) for state in irq_registers(changed, revision)[len(cleared) + 1:]),
+               "revision %s: IRQ_STATUS bit 3 with IRQ_MASK 0x08 set, cleared and set again" % revision)
+
+    for revision in ("C", "C1"):
+        before = transfer(("event", 0), ("event", 2)) + [[("request_change",)], [("write", IRQ_MASK, 0xFF)], []]
+        reset = before + [[("pulse", port) for port in range(4)] + [("hk_reset",)]] + 3 * [[("hk_reset",)]]
+        trace = irq_registers(reset + transfer() + idle, revision)
+        expect(trace[len(before) - 1] == (0x0D, 0xFF, 0) and trace[len(reset) - 1] == (0x00, 0x00, 1)
+               and trace[-1] == (0xF0, 0x00, 1),
+               "revision %s: housekeeping reset leaves a bit of 3:0 set or loses a block error" % revision)
 
     # IRQ_MASK and IRQ_STATUS are both registers, so a write to either
     # reaches ctl_irq_n at the same edge (C's testbench checks this)
