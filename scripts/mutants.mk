@@ -56,8 +56,9 @@ mutants-c-unmutated-bad: src-c $(MUTANTS)/cells.v
 	patch -s -p3 -d $(MUTANTS_BAD)/unmutated/src_c < tests/cases/select_fill_stalled_port_c.patch
 	$(call mutants,$(MUTANTS_BAD)/unmutated/out,designs/rtmr_c.json,eco/rtl_c.patch,$(MUTANTS_BAD)/unmutated,eco/survivors_c.txt,)
 
-# C's mutants against the link training run alone, which never reads
-# the interrupt registers, so most of them survive unlisted.
+# C's mutants against the link training run alone, which reads no
+# interrupt bit but the training request change, so most of them
+# survive unlisted.
 mutants-c-survivor-bad: src-c $(MUTANTS)/cells.v
 	$(call mutants,$(MUTANTS_BAD)/survivor,designs/rtmr_c.json,eco/rtl_c.patch,$(BUILD),eco/survivors_c.txt,test=link_training)
 
