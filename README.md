@@ -314,7 +314,7 @@ installed flow platform.
 |---|---|
 | `doc/` | specification, interface, plan, review table, integration notes |
 | `rtl/` | SystemVerilog, one module a file, with the SRAM models in `rtl/models/` |
-| `eco/` | revision C's and C1's patches of the RTL, the top-level testbench and the crossing bench, and the mutants that may survive |
+| `eco/` | revision C's and C1's patches of the RTL, the top-level testbench and the crossing bench, and the list of mutants that may survive where a revision has one |
 | `tb/` | top-level testbench, DDC agent, unit testbenches, scan and four-state benches, the list of open sign-off items (`tb/pending`) |
 | `model/` | reference model and the proof of the forced parity pattern |
 | `constraints/` | SDC for each level and mode |
