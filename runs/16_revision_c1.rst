@@ -262,26 +262,36 @@ timer's report).
 The mutants of the lines that C's and C1's RTL patches add are made from
 the patched copy by ``scripts/eco_mutants.py``, and every mutant runs
 through every run of the revision's bench (``make mutants-c``, ``make
-mutants-c1``). C's 75 hand-made mutants of run 14 were not kept, so the
-generated set replaces them. On C's bench, 80 of C's 85 mutants were
-caught, with 0 refused and 0 undecided, in 1,165 s on four cores. The
-count that each run caught is listed in the following table.
+mutants-c1``, four jobs). C's 75 hand-made mutants of run 14 were not
+kept, so the generated set replaces them.
 
-================ ==========
-Run              Caught
-================ ==========
-``irq``          77 of 85
-``port_switch``  10 of 85
-``reset_hk``     7 of 85
-the other 9      0 each
-================ ==========
+The first run on C's bench caught 80 of C's 85 mutants. The five
+survivors showed two weaknesses of C's bench: ``IRQ_STATUS`` bits 1 and 3
+were never read back after their events (#27, #29), and bits 3:0 were
+never read after a housekeeping reset before they were cleared (#35,
+#36, #38). C's bench patch now reads bit 1 after the deskew run's errors
+and bit 3 after the link-training run's request changes, each enabled on
+``ctl_irq_n`` and cleared, and compares all eight bits after the ``irq``
+run's housekeeping reset. The runs then caught every mutant of both
+revisions, with none refused or undecided. The count that each bench run
+caught is listed in the following table; the other runs caught none.
 
-The five survivors show two weaknesses of C's bench, and are listed in
-``eco/survivors_c.txt``: ``IRQ_STATUS`` bits 1 and 3 are never read
-back after their events (#27, #29), and bits 3:0 are never read after a
-housekeeping reset before they are cleared (#35, #36, #38). C1's 42
-mutants could not run on C's bench, whose ``irq`` run fails on C1's RTL
-unmutated, as it must.
+================== ============ ============ ============
+Bench run          C, before    C, after     C1
+================== ============ ============ ============
+``irq``            77           81           38
+``port_switch``    10           10           20
+``reset_hk``       7            7            17
+``deskew``         0            33           23
+``link_training``  0            19           24
+Caught             80 of 85     85 of 85     42 of 42
+Wall time          1,143 s      1,115 s      620 s
+================== ============ ============ ============
+
+Each mutant ran with seed 1 only. C1's mutants #11 and #13, a clear value
+of bit 1 or 3, fall only to the tests added to C's bench, which C1's
+inherits. ``make mutants-bad`` fails on a bench that fails unmutated and
+on a run of ``link_training`` alone, which leaves 66 survivors unlisted.
 
 9 Not Checked
 =============

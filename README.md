@@ -101,6 +101,7 @@ The status of each item is listed below.
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 | Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
 | Revision C1 | `make final-rtmr-c1`: SIGNOFF PASS, `rtmr_c1` 31 checks (run 16, excerpt in `runs/excerpts/rtmr_c1.txt`); 3 cells added and 3 removed (ID ties), none moved or resized, 13 nets rerouted, 11 metal and via layers changed; `make check-own-c1` passes, each of its 15 bad inputs fails; `make handoff-c1` |
+| Mutants of C's and C1's new RTL lines | `make mutants-c mutants-c1`: 85 of 85 and 42 of 42 caught, each through every bench run, with the count per run in run 16 |
 
 The open items and known weaknesses are listed below.
 
