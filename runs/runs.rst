@@ -73,6 +73,15 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 15     rxport  C release, PASS  +83.9     0         +10.0    0         0      3,459        15
 15     rtmr    C release, PASS  +72.8     0         +9.4     0         0      1,589        15
 16     rtmr    C1, PASS         +72.8     0         +9.4     0         0      1,589        16
+17     rxport  release, PASS    +84.0     0         +10.0    0         0      3,427        17
+17     rtmr    release, PASS    +72.9     0         +13.2    0         0      1,538        17
+17     rxport  B release, PASS  +84.0     0         +10.0    0         0      3,429        17
+17     rtmr    B release, PASS  +72.9     0         +10.0    0         0      1,538        17
+17     rxport  800 ps release   +43.3     0         +11.7    0         0      3,481        17
+17     rtmr    800 ps release   +37.1     0         +8.3     0         0      1,550        17
+17     rxport  C release, PASS  +83.9     0         +10.0    0         0      3,459        17
+17     rtmr    C release, PASS  +72.8     0         +9.4     0         0      1,589        17
+17     rtmr    C1 release, PASS +72.8     0         +9.4     0         0      1,589        17
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -110,3 +119,7 @@ eight configurations.
 
 Run 16 is revision C1, the metal-only stepping of C's top. Its row is
 the recorded whole run of ``rtmr_c1`` over ``rxport_c``.
+
+Run 17 is the release 1.3 run of the three revisions, the grade and
+C1 from a clean checkout of commit 506cb3a, with sign-off's release bars
+on all nine configurations.

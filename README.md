@@ -19,8 +19,10 @@ revision and re-arms the interrupt pin after every status write.
 
 ## Status
 
-All three revisions of both levels and the 1.25 GHz grade are **signed
-off**. Release 1.2 is commit 8a924ca, release 1.1 was commit 6d653df, and release 1.0 was commit f1897c3. Revision A is the design as frozen, and revision B is its
+All three revisions of both levels, the 1.25 GHz grade and the metal
+stepping C1 are **signed off**. Release 1.3 is commit 506cb3a, release
+1.2 was commit 8a924ca, release 1.1 was commit 6d653df, and release 1.0
+was commit f1897c3. Revision A is the design as frozen, and revision B is its
 hold and transition ECO for the B stepping (10 ps hold uncertainty,
 110 ps maximum transition), made by a script on A's routed databases at
 each level. From a clean checkout of the release commit into an empty
@@ -81,6 +83,13 @@ C kept by `[frozen]`, and its own checks, flat timing over `rxport_c` and
 the mask comparison pass (`make check-own-c1`). Its taps, changed cells,
 masks and the spares that remain are in run 16 and the plan, section 9.
 
+For release 1.3, a clean checkout of commit 506cb3a into an empty build
+folder ran `make signoff SIGNOFF_FLAGS=--release` over all nine
+configurations in 114 minutes (run 17). The eight of release 1.2 and
+`rtmr_c1` each gave SIGNOFF PASS with the release bars, and the project's
+checks of A, B, the grade, C and C1 passed. The DEF and GDS of the eight
+released layouts kept release 1.2's hashes, and C1's equal run 16's.
+
 The status of each item is listed below.
 
 | Item | State |
@@ -98,6 +107,7 @@ The status of each item is listed below.
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
+| Release 1.3 | commit 506cb3a, nine SIGNOFF PASS with the release bars, the eight released layouts unchanged (run 17, 114 minutes, excerpts in `runs/excerpts/release_1.3/`) |
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 | Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
 | Revision C1 | `make final-rtmr-c1`: SIGNOFF PASS, `rtmr_c1` 31 checks (run 16, excerpt in `runs/excerpts/rtmr_c1.txt`); 3 cells added and 3 removed (ID ties), none moved or resized, 13 nets rerouted, 11 metal and via layers changed; `make check-own-c1` passes, each of its 15 bad inputs fails; `make handoff-c1` |
@@ -161,9 +171,12 @@ those of the release runs (run 11, commit f1897c3, and run 13, commit
 dd2b26a, and equal those of runs 13 and 15. Revision C's come from run
 14, the recorded runs of its layouts as of commit fa8c609, and equal
 those of the release run (run 15, commit 8a924ca). Revision C1's come
-from run 16, the recorded run at commit 2404493. The excerpts in
+from run 16, the recorded run at commit 2404493, and equal those of the
+release 1.3 run (run 17, commit 506cb3a), which found every other main
+figure within 2% of the record as well. The excerpts in
 `runs/excerpts/` are of run 13, those of `rxport_c` and `rtmr_c` of
-run 14 and that of `rtmr_c1` of run 16; those in `runs/excerpts/release/` are of run 15. Each figure names the
+run 14 and that of `rtmr_c1` of run 16; those in `runs/excerpts/release/` are of run 15, and those in
+`runs/excerpts/release_1.3/` of run 17. Each figure names the
 run that made it, recorded under `runs/`.
 
 ### RTL freeze
