@@ -157,7 +157,15 @@ during this one.
 
 Revision C1's hand-off folders were built in the working build folder
 at commit 2404493, from the same layouts (run 16), and were not built
-again in the release checkout. CI_LINE
+again in the release checkout.
+
+On a clean clone of commit 506cb3a, with an empty HOME and a bare
+environment, ``.ci/run`` passed its 18 steps in 507 s, among them C1's
+bench and the synthesis of its top::
+
+   PASS bench-rtmr_c1 (83 s)
+   PASS synth-rtmr-c1 (5 s)
+   18 passed, 0 failed
 
 7 Not Checked
 =============
