@@ -94,7 +94,7 @@ The status of each item is listed below.
 
 | Item | State |
 |---|---|
-| Specification, interface, plan, review table | written (`doc/`), review rows R1 to R12 |
+| Specification, interface, plan, review table | written (`doc/`), review rows R1 to R12, RC1 to RC6 (revision C) and RM1 and RM2 (revision C1) |
 | RTL of both levels, reference model, testbench | complete; 12 testbench runs pass in Verilator in 19.0 s (run 09) |
 | Synthesis, placement, clock trees, routing, GDS, views | done at both levels, no overflow, no router or DRC violation |
 | Outline | frozen at 34.02 x 203.04 um and 150.12 x 237.60 um, a goal of both levels (run 09) |
