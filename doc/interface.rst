@@ -80,7 +80,7 @@ after every write.
 Offset      Name                 Access Reset     Fields
 =========== ==================== ====== ========= ==================================================
 0x00        ``DEVICE_ID``        RO     0x4D      constant
-0x01        ``REVISION``         RO     0x01      constant; 0x03 in revision C, 0x04 in C1
+0x01        ``REVISION``         RO     0x01      constant; 0x03 in revision C, 0x04 in C1, 0x05 in D
 0x02        ``PORT_SELECT``      RW     strap     [1:0] selected input port
 0x03        ``LANE_MODE``        RW     0x00      [3:0] port P in three-lane mode
 0x04        ``ELASTIC_START``    RW     0x20      [5:0] start fill in words; 0 acts as 1
@@ -166,6 +166,29 @@ deglitch or noise filter longer than that swallows it, and so does a
 sampled input that cannot place a sample inside it. The rise and fall
 times of the board's line count against the 20 ns. An edge-triggered
 host that misses the pulse sees no new edge, as on revision C.
+
+3.3 Revision D
+--------------
+
+Revision D changes ``REVISION`` to 0x05 and adds one partition input. No
+register offset changes, and the top's ports are those of revision C1.
+The new port is listed in the following table.
+
+===================== ===== ====== ======== ==========================================
+Port                  Dir   Width  Edge     Function
+===================== ===== ====== ======== ==========================================
+``cfg_hold``          in    1      north    hold the north outputs at the idle word
+===================== ===== ====== ======== ==========================================
+
+The top drives ``cfg_hold`` of partition P high while P is neither the
+current nor a requested port (specification, section 8.1). While the hold
+lasts, the partition's ``lane_char`` reads zero and ``lane_valid`` and
+``lane_mark`` read low, and its status outputs stay live. A port that
+``PORT_SELECT`` names carries its characters again three core cycles
+after the core-side copy of the register changes, and the selector reads
+it two cycles after that. A switch therefore starts five core cycles
+after the core-side copy changes, in addition to the crossing's delay.
+
 
 4 Ordering Rules
 ================

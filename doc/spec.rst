@@ -606,4 +606,99 @@ a synchronizer's first stage.
 Clock gates are instantiated through the ``clock_gate`` wrapper, whose test
 enable is ``scan_en``. The gated groups are the candidate banks of a
 locked lane, the pattern generators while their lane sends data, and the
-lanes that a three-lane mode leaves idle.
+lanes that a three-lane mode leaves idle. Revision D adds the groups of
+8.3.
+
+
+8 Revision D
+============
+
+Revision D has the function of revision C1 and is laid out again from its
+RTL at both levels. ``REVISION`` reads 0x05 (bits 0 and 2 on their
+tie-high cells). The interrupt re-arm of 4.8 is ordinary logic in D. The
+other changes save power. Only the idle port hold of 8.1 changes what a
+level's pins show. The rest is seen at no pin.
+
+8.1 Idle Port Hold
+------------------
+
+A port that is neither the current port of the selector nor a requested
+port has its north outputs held still, so that its characters stop
+toggling the long wires to the top and the selector's inputs. The
+requested ports are the core-side copy of ``PORT_SELECT`` and every copy
+of it in the selector's request delay. The top computes the hold of each
+port in a register, which drives the partition's ``cfg_hold`` input and is
+low after a core reset.
+
+The partition registers ``cfg_hold`` once. In the first cycle in which
+that register is high, the north output registers load the idle word:
+``lane_char`` zero, ``lane_valid`` low and ``lane_mark`` low. Their clock
+then stops until the register falls, and the next edge after it falls
+loads the deskewed characters again. A core reset opens the hold, and the
+output registers take their reset values at its first edge whatever the
+hold was. The aligners, checkers and deskew of a held port run on, so its
+lanes stay locked and deskewed. ``rx_locked`` and every ``stat_`` output
+stay live.
+
+The selector acts on the request five core cycles after the core-side
+``PORT_SELECT`` changes. The cycles of a request to port P are listed in
+the following table, counted from the cycle t in which the core-side copy
+first reads P.
+
+========= =======================================================
+Cycle     Event
+========= =======================================================
+t         core-side ``PORT_SELECT`` reads P
+t + 1     the top's hold of port P is low
+t + 2     the partition's hold register of port P is low
+t + 3     port P's north outputs carry its deskewed characters
+t + 5     the selector reads P as the requested port
+========= =======================================================
+
+A requested port's outputs are therefore live two cycles before the
+selector reads them. The three steps of a switch (4.1) are unchanged and
+count from the cycle in which the selector reads the request. The old
+port stays current until the splice, so it is never held during a
+switch. A change back to the current port during step 1 cancels the
+switch as before, and the current port was never held. A port stops
+being requested five cycles after the core-side copy leaves it, and its
+hold rises one cycle later if it is not the current port.
+
+8.2 Candidate Banks
+-------------------
+
+While a lane is locked, its candidate bank's clock is stopped and the
+bank's inputs (the payloads and character kinds of every offset) are held
+still. When the lane drops its lock, the bank's clock starts again and
+every candidate is cleared as at reset before it tests a word. Lock, lock
+loss and relock are as in 3.2. A lane locks within 288 valid words (two
+groups of 144 at 16 candidates) of the first start character at its
+offset, after a core reset and after a lock loss alike.
+
+8.3 Clock Gates
+---------------
+
+Revision D gates the clocks of the groups in the following table. Each
+gate's enable comes from a register of its own level, and its test enable
+is ``scan_en``. No gate changes a value that a pin or register read shows.
+
+============================== ======== ==========================================
+Group                          Level    Clock runs in a cycle with
+============================== ======== ==========================================
+deskew register file, write    rxport   a write
+deskew register file, read     rxport   a read
+block checker syndromes        rxport   a valid aligned character
+deskew write staging           rxport   a valid checked character
+north output registers         rxport   the hold low, and one cycle after it rises
+elastic register file, write   rtmr     a write
+elastic register file, read    rtmr     a read
+elastic write path             rtmr     a valid character from the selector
+parity regenerator             rtmr     a take
+transmit output registers      rtmr     a take
+============================== ======== ==========================================
+
+A register file's read data holds between reads, as in every revision.
+The regenerator and the transmit output registers load on every take,
+inserted gaps and filler included, so their gates follow the registered
+take and never the character's valid. A group of fewer than eight
+registers keeps its enable and has no gate of its own.
