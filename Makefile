@@ -7,6 +7,7 @@ ALIGN_CANDIDATES ?= 16
 SIGNOFF_JOBS     ?= 4
 LEVELS           := rxport rtmr
 GRADE_LEVELS     := rxport_fast rtmr_fast
+D_LEVELS         := rxport_d rtmr_d
 
 # --------------------------------------------------------------------
 # One make call per build folder

@@ -11,15 +11,16 @@ LAYOUT_COMMON  := flow/common/load.tcl flow/common/scan.tcl
 
 # Levels laid out from a netlist: the base's and the grade's. A grade
 # level (LEVEL_fast) wraps its base level's scripts and constraints.
-LAYOUT_LEVELS   := $(LEVELS) $(GRADE_LEVELS)
-level_base      = $(patsubst %_fast,%,$(1))
+LAYOUT_LEVELS   := $(LEVELS) $(GRADE_LEVELS) $(D_LEVELS)
+level_base      = $(patsubst %_d,%,$(patsubst %_fast,%,$(1)))
 level_scripts   = $(sort flow/$(1)/$(2) flow/$(call level_base,$(1))/$(2))
 
 # The constraints of revisions B and C (LEVEL_b_*.sdc, LEVEL_c_*.sdc)
 # feed their ECOs alone, and the grade's (LEVEL_fast_*.sdc) the grade
-# alone.
-level_sdc       = $(if $(filter %_fast,$(1)),constraints/$(call level_base,$(1)).sdc $(wildcard constraints/$(1)_*.sdc),\
-                  $(filter-out constraints/$(1)_b_% constraints/$(1)_c_% constraints/$(1)_c1_% constraints/$(1)_fast_%,$(wildcard constraints/$(1)*.sdc)))
+# alone. Revision D's source C's, which source the base's.
+level_sdc       = $(if $(filter %_d,$(1)),$(call level_sdc,$(call level_base,$(1))) $(wildcard constraints/$(call level_base,$(1))_c_*.sdc constraints/$(1)_*.sdc),\
+                  $(if $(filter %_fast,$(1)),constraints/$(call level_base,$(1)).sdc $(wildcard constraints/$(1)_*.sdc),\
+                  $(filter-out constraints/$(1)_b_% constraints/$(1)_c_% constraints/$(1)_c1_% constraints/$(1)_d_% constraints/$(1)_fast_%,$(wildcard constraints/$(1)*.sdc))))
 FLOORPLAN_DEPS  = $(LAYOUT_COMMON) flow/common/floorplan.tcl flow/common/pdn.tcl \
                   $(call level_scripts,$(1),setup.tcl) $(call level_scripts,$(1),floorplan.tcl) $(call level_sdc,$(1))
 PLACE_DEPS     := $(LAYOUT_COMMON) flow/common/place.tcl flow/common/report.tcl
@@ -202,3 +203,4 @@ include flow/eco.mk
 include flow/fast.mk
 include flow/revc.mk
 include flow/revc1.mk
+include flow/revd.mk

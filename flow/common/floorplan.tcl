@@ -119,6 +119,9 @@ if {[info exists pin_source_def]} {
         }
         set name [$bterm getName]
         if {![dict exists $places $name]} {
+            if {[info exists pin_new] && $name in $pin_new} {
+                continue
+            }
             error "floorplan: pin $name has no place in $pin_source_def"
         }
         lassign [dict get $places $name] layer x y
@@ -140,6 +143,33 @@ if {[info exists pin_source_def]} {
         }
     }
     puts "floorplan: [dict size $places] pin places read from $pin_source_def, $moved pins moved onto them"
+
+    # A new pin (pin_new) keeps the place that place_pins gave it, which
+    # no moved pin may share.
+    if {[info exists pin_new]} {
+        foreach name $pin_new {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "floorplan: new pin $name is not in the netlist"
+            }
+            set new_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            foreach other [$block getBTerms] {
+                if {$other eq $bterm || [$other getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                foreach bpin [$other getBPins] {
+                    foreach box [$bpin getBoxes] {
+                        if {[$box getTechLayer] eq [$new_box getTechLayer]
+                            && [$box xMin] < [$new_box xMax] && [$new_box xMin] < [$box xMax]
+                            && [$box yMin] < [$new_box yMax] && [$new_box yMin] < [$box yMax]} {
+                            error "floorplan: new pin $name overlaps pin [$other getName]"
+                        }
+                    }
+                }
+            }
+            puts "floorplan: new pin $name at ([$new_box xMin] [$new_box yMin]) on [[$new_box getTechLayer] getName]"
+        }
+    }
 }
 
 # ------------------------------------------------------------------

@@ -1,0 +1,43 @@
+# ==================================================================
+# setup.tcl  rtmr top settings, revision D
+# ==================================================================
+# Revision D lays out its own RTL again on the base's floorplan, with
+# D's partition in place of the base's.
+
+if {![info exists ::env(FLOW_BLOCK_DIR)]} {
+    set ::env(FLOW_BLOCK_DIR) $build_dir/rxport_d
+}
+source flow/rtmr/setup.tcl
+
+set netlist         [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build_dir/rtmr_d/synth.v"}]
+set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/rtmr_d_func.sdc"}]
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set pin_source_def  $build_dir/rtmr/2_floorplan.def
+
+# ------------------------------------------------------------------
+# Transmit output stage
+# ------------------------------------------------------------------
+
+# Revision C's output stage: the strong SLVT scan flop on every tx_data
+# register.
+set output_registers {u_tx_out.tx_data* SDFHx4_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Each partition draws what D's own placed estimate gave.
+set block_power_mw  {}
+if {[file exists $block_dir/3_place_power.rpt]} {
+    set reader [open $block_dir/3_place_power.rpt]
+    while {[gets $reader line] >= 0} {
+        if {[lindex $line 0] eq "total_power"} {
+            set block_power_mw [list rxport [lindex $line 1]]
+        }
+    }
+    close $reader
+}

@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------
+# rxport_d.toml  receive-port partition revision D sign-off
+# ------------------------------------------------------------------
+include                     = "signoff/rxport_d.limits.toml"
+design                      = "designs/rxport_d.json"
+
+[files]
+synth                       = "build/rxport_d/synth.v"
+def                         = "build/rxport_d/6_final.def"
+gds                         = "build/rxport_d/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name                        = "func"
+sdc                         = ["constraints/rxport_d_func.sdc"]
+
+[[mode]]
+name                        = "shift"
+sdc                         = ["constraints/rxport_d_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# The receive pins of the top run straight to the south edge.
+[[timing.port]]
+name                        = ["rx_*"]
+modes                       = ["func", "shift"]
+input_ns                    = [0.400, 0.400]
+output_ns                   = [0.400, 0.400]
+
+# The top keeps 60% of the core period on the north paths.
+[[timing.port]]
+name                        = ["lane_*", "stat_*"]
+modes                       = ["func", "shift"]
+output_ns                   = [0.0, 0.53328]
+
+[[timing.port]]
+name                        = ["cfg_*", "rst_core_n"]
+modes                       = ["func", "shift"]
+input_ns                    = [0.0, 0.53328]
+
+[[timing.port]]
+name                        = ["scan_in*", "scan_out*"]
+input_pct                   = [20, 20]
+output_pct                  = [20, 20]
+
+[[timing.port]]
+name                        = ["*"]
+driver                      = "BUFx4_ASAP7_75t_R"
+load_ff                     = 5
+
+# ------------------------------------------------------------------
+# Macros and inserted logic
+# ------------------------------------------------------------------
+[[macro]]
+name                        = "fakeregfile_32x46"
+model                       = ["rtl/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold                        = { scan_en = 0 }
+ports                       = ["scan_in*", "scan_out*"]
+stage                       = "layout"
+reason                      = "scan flops are swapped in and chains stitched after the floorplan"
+
+[[allow]]
+what                        = "unread_input"
+names                       = ["scan_mode"]
+reason                      = "the partition has no reset synchronizer to bypass, so scan_mode only keeps the scan interface of both levels alike"
