@@ -118,3 +118,10 @@ $(BUILD)/%_d/6_final.gds: $(BUILD)/%_d/6_final.def flow/common/stream.py
 	    -rd top=$* -rd out_file=$@ -rd allow_empty='fakeregfile.*' -rd pin_metal=$(PIN_METAL_$*) \
 	    > $(BUILD)/$*_d/6_final_gds.log 2>&1 || { tail -20 $(BUILD)/$*_d/6_final_gds.log; exit 1; }
 	@grep '^stream:' $(BUILD)/$*_d/6_final_gds.log | tail -5
+
+# --------------------------------------------------------------------
+# Spares
+# --------------------------------------------------------------------
+# C's spare plans place D's spare groups at placement.
+$(BUILD)/rxport_d/3_place.stamp: flow/common/spares.tcl flow/rxport/eco_c.tcl
+$(BUILD)/rtmr_d/3_place.stamp: flow/common/spares.tcl flow/rtmr/eco_c.tcl

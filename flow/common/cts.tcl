@@ -142,8 +142,10 @@ puts "cts: clock pins of [llength $macro_clocks] register files taken off"
 # Tree
 # ------------------------------------------------------------------
 
+# A level may widen the leaves (cts_options in its clock settings).
+set cts_more [expr {[info exists cts_options] ? $cts_options : {}}]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_skew $cts_max_skew_ps -max_slew $cts_max_slew_ps
+    -max_skew $cts_max_skew_ps -max_slew $cts_max_slew_ps {*}$cts_more
 
 # ------------------------------------------------------------------
 # Register file clock pins back on the tree

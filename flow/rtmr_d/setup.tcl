@@ -41,3 +41,17 @@ if {[file exists $block_dir/3_place_power.rpt]} {
     }
     close $reader
 }
+
+# ------------------------------------------------------------------
+# Spares and ID bits
+# ------------------------------------------------------------------
+
+# Revision C's banks and spread groups are placed again, and the eight
+# ID bit pairs stand where C put them, by the housekeeping registers.
+set spare_plan      flow/rtmr/eco_c.tcl
+set id_pattern      {u_revision_id.g_bit*}
+set id_near         {20.0 214.0}
+
+# The west bank stands in sparser logic than C's, since C1's decode
+# branch to it had to climb to M6 over the dense housekeeping rows.
+set spare_room      {bank_west 14.0 8.0 40}

@@ -17,3 +17,10 @@ set sdc_file        [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "c
 # new hold input keeps the place that pin placement gave it.
 set pin_source_def  $build_dir/rxport/2_floorplan.def
 set pin_new         {cfg_hold}
+
+# ------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------
+
+# Revision C's spread groups are placed again.
+set spare_plan      flow/rxport/eco_c.tcl
