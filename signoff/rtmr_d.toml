@@ -4,9 +4,15 @@
 include                     = ["signoff/rtmr_d.limits.toml", "signoff/rtmr_bumps.toml"]
 design                      = "designs/rtmr_d.json"
 
+# A placement estimate of power runs the power check alone on the placed
+# layout (-D stage=3_place), with the partition's own estimate.
+[vars]
+stage                       = "6_final"
+partition_report            = "build/signoff/rxport_d/report.json"
+
 [files]
 synth                       = "build/rtmr_d/synth.v"
-def                         = "build/rtmr_d/6_final.def"
+def                         = "build/rtmr_d/$stage.def"
 gds                         = "build/rtmr_d/6_final.gds"
 
 # ------------------------------------------------------------------
@@ -68,7 +74,7 @@ name                        = "rxport"
 lef                         = "build/rxport_d/rxport.lef"
 gds                         = "build/rxport_d/6_final.gds"
 lib                         = { slow = "build/rxport_d/rxport_ss.lib", typical = "build/rxport_d/rxport_tt.lib", fast = "build/rxport_d/rxport_ff.lib" }
-report                      = "build/signoff/rxport_d/report.json"
+report                      = "$partition_report"
 
 # ------------------------------------------------------------------
 # Inserted logic

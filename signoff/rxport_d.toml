@@ -4,9 +4,14 @@
 include                     = "signoff/rxport_d.limits.toml"
 design                      = "designs/rxport_d.json"
 
+# A placement estimate of power runs the power check alone on the placed
+# layout (-D stage=3_place).
+[vars]
+stage                       = "6_final"
+
 [files]
 synth                       = "build/rxport_d/synth.v"
-def                         = "build/rxport_d/6_final.def"
+def                         = "build/rxport_d/$stage.def"
 gds                         = "build/rxport_d/6_final.gds"
 
 # ------------------------------------------------------------------
