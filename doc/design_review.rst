@@ -157,3 +157,55 @@ housekeeping reset in the pulse are covered by the ``irq`` run on C1,
 whose 19 re-arm cases compare ``ctl_irq_n`` with the model at every
 housekeeping edge (``event_in_write``, ``consecutive_writes`` and
 ``hk_reset_in_pulse`` among them).
+
+4 Revision D
+============
+
+The plan for revision D was reviewed by one reviewer against the
+requirements, the specification, the run records of C and C1 and their
+sign-off figures. The banks' held input and its clear on restart, the
+timing of the gates' enables, the scan test enables, a housekeeping
+reset during a switch, the status outputs left live and the static drop
+at the lower power showed no fault, and the plan's power arithmetic
+matched the recorded figures. The five findings and their fixes are
+listed in the following table.
+
+==== ========================================== ========= ========================================== ==========================
+No.  Failing case                               Severity  Fix                                        Covered by
+==== ========================================== ========= ========================================== ==========================
+RD1  Holding an unselected port breaks the      serious   A port is held only while it is neither    ``port_switch`` run on D
+     switch. With port 1 selected and                     the current nor a requested port. The      (switch mid-block,
+     ``PORT_SELECT`` set to 2 mid-block, port 1           output registers load the idle word        cancelled switch, switch
+     is unselected at once, but the switch                (valid low, character zero) before the     to a long-held port, core
+     still forwards it for about 34 characters            hold, and reset opens it. The selector     reset during a hold),
+     and paces its gaps on port 1's lane 0                reads a request five cycles late, so the   the four-state check of D
+     valid. Frozen valid high writes a stale              new port's outputs are live two cycles
+     character every cycle, frozen low forces             before it reads them (specification,
+     every block, a cancelled switch loses                section 8.1).
+     characters, ``switch_now`` reads stale
+     pins, and a hold closed through a core
+     reset leaves ``lane_valid`` unreset.
+RD2  Gated on valid, the parity regenerator     serious   The regenerator and the transmit output    ``elastic_slow`` and
+     skips the gaps that the elastic buffer               registers are gated on the registered      ``elastic_fast`` on D's
+     inserts, so in the ``elastic_slow`` run              take. Only groups that load on a valid     RTL and netlists
+     one output block in three fails at the               character are gated on valid.
+     sink.
+RD3  The power goals do not hold each level's   serious   The partition's power instance is          the locked ``power_mw``
+     own logic. The top's goal is a sum, so a             ``u_rxport1``, the selected copy. The      goals, and the project's
+     partition at 32.05 mW lets the top keep              top's own logic (its figure less four      check of the top's own
+     C's 29.5 mW of its own. The partition's              partition figures and its register files)  logic, with a bad input
+     activity came from ``u_rxport0``, a held             is held to 25.1 mW by the project's own
+     copy in D, counted for all four copies.              check, from the two reports.
+RD4  A clock tree sized to the sign-off bar     serious   The tree aims at about 52 ps at typical,   D's clocks check, with the
+     has no margin: a leaf that extracts above            and the extracted slew is read before      slew of each level in the
+     the flow's estimate fails the 60 ps                  sign-off.                                  run record
+     limit.
+RD5  Downsizing by setup slack alone breaks     serious   Downsizing keeps each net within 100 ps    D's electrical and hold
+     transition and hold. C's worst                       at SS and keeps the 11 ps hold margin at   figures at both levels and
+     transitions are 106.0 and 104.4 ps and its           FF.                                        flat, against C's
+     hold at FF +10.0 and +9.4 ps, on the
+     flow's 11 ps margin.
+==== ========================================== ========= ========================================== ==========================
+
+The plan's relock bound was corrected to the specification's (288 valid
+words at 16 candidates), which the ``bit_slip`` run on D asserts.
