@@ -25,6 +25,7 @@ endif
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/power.mk
 include scripts/handoff.mk
 include scripts/masks.mk
 include scripts/mutants.mk

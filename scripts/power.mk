@@ -1,0 +1,47 @@
+# ====================================================================
+# power.mk  power breakdown of sign-off runs
+# ====================================================================
+
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_LABEL   ?=
+POWER_TABLES  ?= runs/power
+
+.PHONY: power-tables-c power-breakdown-case check-power-breakdown-bad check-power-bad
+
+# --------------------------------------------------------------------
+# Breakdown of whole sign-off runs
+# --------------------------------------------------------------------
+# power_breakdown(sign-off folder, table)
+define power_breakdown
+	@mkdir -p $(dir $(2))
+	python3 scripts/power_breakdown.py $(1) -o $(2) $(if $(POWER_LABEL),--label '$(POWER_LABEL)')
+endef
+
+# The top's breakdown reads the partition report beside its own.
+power-tables-c:
+	$(call power_breakdown,$(POWER_SIGNOFF)/rxport_c,$(POWER_TABLES)/rxport_c.rst)
+	$(call power_breakdown,$(POWER_SIGNOFF)/rtmr_c,$(POWER_TABLES)/rtmr_c.rst)
+
+# A small layout with one cell of each kind, whole and with its
+# instance table cut short
+POWER_CASE      := tests/cases/power_breakdown
+POWER_CASE_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+                   asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz \
+                   fakeregfile_32x46.lib)
+POWER_CASE_ARGS  = --config $(POWER_CASE)/config.toml $(addprefix --liberty ,$(POWER_CASE_LIBS))
+
+power-breakdown-case:
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_breakdown.py $(POWER_CASE) $(POWER_CASE_ARGS) -o $(BUILD)/power/case.rst
+
+check-power-breakdown-bad: power-breakdown-case
+	python3 scripts/power_breakdown.py $(POWER_CASE) $(POWER_CASE_ARGS) \
+	    --instances $(POWER_CASE)/power/instances_truncated.tsv -o $(BUILD)/power/case_truncated.rst
+
+# --------------------------------------------------------------------
+# Bad inputs
+# --------------------------------------------------------------------
+BAD_REASON_check-power-breakdown-bad := the table was cut short
+
+check-power-bad:
+	$(call bad_cases,check-power-breakdown-bad,$(BUILD)/power/bad)
