@@ -1,12 +1,12 @@
 # ====================================================================
-# power.mk  power breakdown of sign-off runs
+# power.mk  power breakdown and the top's own-logic power
 # ====================================================================
 
 POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_LABEL   ?=
 POWER_TABLES  ?= runs/power
 
-.PHONY: power-tables-c power-breakdown-case check-power-breakdown-bad check-power-bad
+.PHONY: power-tables-c power-breakdown-case check-power-breakdown-bad check-power-d check-power-d-bad check-power-bad
 
 # --------------------------------------------------------------------
 # Breakdown of whole sign-off runs
@@ -39,9 +39,27 @@ check-power-breakdown-bad: power-breakdown-case
 	    --instances $(POWER_CASE)/power/instances_truncated.tsv -o $(BUILD)/power/case_truncated.rst
 
 # --------------------------------------------------------------------
+# Own logic of revision D's top
+# --------------------------------------------------------------------
+POWER_OWN_PARTITION ?= $(BUILD)/signoff/rxport_d/report.json
+POWER_OWN_TOP       ?= $(BUILD)/signoff/rtmr_d/report.json
+
+# power_own(partition report, top report)
+power_own = python3 scripts/power_own.py --partition $(1) --top $(2) \
+	    --limits signoff/rtmr_d.limits.toml --partition-limits signoff/rxport_d.limits.toml
+
+check-power-d:
+	$(call power_own,$(POWER_OWN_PARTITION),$(POWER_OWN_TOP))
+
+# A top report 1.9 mW over the bar
+check-power-d-bad:
+	$(call power_own,tests/cases/power_own_bad/rxport_report.json,tests/cases/power_own_bad/rtmr_report.json)
+
+# --------------------------------------------------------------------
 # Bad inputs
 # --------------------------------------------------------------------
 BAD_REASON_check-power-breakdown-bad := the table was cut short
+BAD_REASON_check-power-d-bad         := FAIL check-power-d: own logic 27.00 mW, at most 25.10 mW
 
 check-power-bad:
-	$(call bad_cases,check-power-breakdown-bad,$(BUILD)/power/bad)
+	$(call bad_cases,check-power-breakdown-bad check-power-d-bad,$(BUILD)/power/bad)
