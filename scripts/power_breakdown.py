@@ -782,7 +782,8 @@ def breakdown(arguments):
     share = len(behind) / len(clocked) * 100 if clocked else 0.0
     out.append(f"Of the {len(clocked)} clocked registers, {len(behind)} ({share:.1f}%) are behind a clock gate, "
                f"and they draw {behind_power * 1e3:.3f} mW of the registers' {register_power * 1e3:.3f} mW. "
-               f"{len(unclocked)} registers have no clock (spare flops with the clock pin tied).")
+               f"{len(unclocked)} registers have no clock (spare flops with the clock pin tied), and a register "
+               f"behind two gates counts with each in the table below.")
     out.append("")
     if gate_rows:
         out.append("Each gate is listed in the following table, from the pin activity of the sign-off run. "
@@ -807,11 +808,12 @@ def breakdown(arguments):
                    f"fixed figure of its {files} register files.")
         out.append("")
         rows = [["top", f"{figures['power_mw']:.3f}"]]
-        rows += [[f"{copies} x {cell} ({path})", f"-{copies * figure[cell]:.3f}"] for cell, (path, _) in partitions.items()]
+        rows += [[f"{copies} x {cell} (run {part['name']}, {figure[cell]:.3f} mW)", f"-{copies * figure[cell]:.3f}"]
+                 for cell, (_, part) in partitions.items()]
         rows += [[f"{files} register files, fixed", f"-{fixed:.3f}"], ["own logic", f"{own:.3f}"]]
         out.append(table(["Item", "Power (mW)"], rows, "lr"))
         out.append("")
-    return "\n".join(out)
+    return "\n".join(out).rstrip() + "\n"
 
 
 def main():
