@@ -6,7 +6,7 @@ POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_LABEL   ?=
 POWER_TABLES  ?= runs/power
 
-.PHONY: power-tables-c power-breakdown-case check-power-breakdown-bad check-power-d check-power-d-bad check-power-bad
+.PHONY: power-tables-c power-c-port1 power-breakdown-case check-power-breakdown-bad check-power-d check-power-d-bad check-power-bad
 
 # --------------------------------------------------------------------
 # Breakdown of whole sign-off runs
@@ -21,6 +21,13 @@ endef
 power-tables-c:
 	$(call power_breakdown,$(POWER_SIGNOFF)/rxport_c,$(POWER_TABLES)/rxport_c.rst)
 	$(call power_breakdown,$(POWER_SIGNOFF)/rtmr_c,$(POWER_TABLES)/rtmr_c.rst)
+
+# Revision C's partition with the activity of u_rxport1, the port that
+# the workload selects, on the layout of final-rxport-c. Only the power
+# check runs, so the report is a partial one.
+power-c-port1: final-rxport-c
+	signoff run signoff/rxport_c_port1.toml --only power -j $(SIGNOFF_JOBS) --out $(BUILD)/power_c_port1
+	$(call power_breakdown,$(BUILD)/power_c_port1,$(POWER_TABLES)/rxport_c_port1.rst)
 
 # A small layout with one cell of each kind, whole and with its
 # instance table cut short
