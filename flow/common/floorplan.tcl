@@ -144,28 +144,73 @@ if {[info exists pin_source_def]} {
     }
     puts "floorplan: [dict size $places] pin places read from $pin_source_def, $moved pins moved onto them"
 
-    # A new pin (pin_new) keeps the place that place_pins gave it, which
-    # no moved pin may share.
+    # A new pin (pin_new) keeps the place that place_pins gave it where
+    # no moved pin stands within a track of it, and otherwise takes the
+    # nearest such place along its edge.
     if {[info exists pin_new]} {
         foreach name $pin_new {
             set bterm [$block findBTerm $name]
             if {$bterm eq "NULL"} {
                 error "floorplan: new pin $name is not in the netlist"
             }
-            set new_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set bpin [lindex [$bterm getBPins] 0]
+            set new_box [lindex [$bpin getBoxes] 0]
+            set tech_layer [$new_box getTechLayer]
+            set pitch [$tech_layer getPitch]
+            set rect [list [$new_box xMin] [$new_box yMin] [$new_box xMax] [$new_box yMax]]
+            set others {}
             foreach other [$block getBTerms] {
                 if {$other eq $bterm || [$other getSigType] in {POWER GROUND}} {
                     continue
                 }
-                foreach bpin [$other getBPins] {
-                    foreach box [$bpin getBoxes] {
-                        if {[$box getTechLayer] eq [$new_box getTechLayer]
-                            && [$box xMin] < [$new_box xMax] && [$new_box xMin] < [$box xMax]
-                            && [$box yMin] < [$new_box yMax] && [$new_box yMin] < [$box yMax]} {
-                            error "floorplan: new pin $name overlaps pin [$other getName]"
+                foreach other_pin [$other getBPins] {
+                    foreach box [$other_pin getBoxes] {
+                        if {[$box getTechLayer] eq $tech_layer} {
+                            lappend others [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
                         }
                     }
                 }
+            }
+            # Along the edge: x on a north or south pin, y on an east or west one.
+            set die [$block getDieArea]
+            set along [expr {([lindex $rect 1] <= [$die yMin] || [lindex $rect 3] >= [$die yMax]) ? "x" : "y"}]
+            set placed 0
+            for {set step 0} {$step < 400 && !$placed} {incr step} {
+                foreach sign {1 -1} {
+                    set shift [expr {$sign * $step * $pitch}]
+                    lassign $rect x1 y1 x2 y2
+                    if {$along eq "x"} {
+                        set x1 [expr {$x1 + $shift}]
+                        set x2 [expr {$x2 + $shift}]
+                        if {$x1 < [$die xMin] || $x2 > [$die xMax]} {
+                            continue
+                        }
+                    } else {
+                        set y1 [expr {$y1 + $shift}]
+                        set y2 [expr {$y2 + $shift}]
+                        if {$y1 < [$die yMin] || $y2 > [$die yMax]} {
+                            continue
+                        }
+                    }
+                    set clear 1
+                    foreach box $others {
+                        lassign $box ox1 oy1 ox2 oy2
+                        if {$ox1 < $x2 + $pitch && $x1 < $ox2 + $pitch && $oy1 < $y2 + $pitch && $y1 < $oy2 + $pitch} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} {
+                        odb::dbBox_destroy $new_box
+                        odb::dbBox_create $bpin $tech_layer $x1 $y1 $x2 $y2
+                        set new_box [lindex [$bpin getBoxes] 0]
+                        set placed 1
+                        break
+                    }
+                }
+            }
+            if {!$placed} {
+                error "floorplan: no free place for new pin $name on its edge"
             }
             puts "floorplan: new pin $name at ([$new_box xMin] [$new_box yMin]) on [[$new_box getTechLayer] getName]"
         }

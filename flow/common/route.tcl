@@ -45,6 +45,19 @@ repair_timing -setup -setup_margin $setup_margin_ps
 # (FLOW_HOLD_OPTIONS, from the tool settings).
 set hold_options [expr {[info exists ::env(FLOW_HOLD_OPTIONS)] ? $::env(FLOW_HOLD_OPTIONS) : ""}]
 repair_timing -hold -hold_margin $hold_margin_ps {*}$hold_options
+
+# A level may downsize cells whose paths keep setup slack in hand
+# (recover_power in its clock settings: the share of paths in percent,
+# the setup slack kept and the transition bound, both in ps). The bound
+# holds below the limit while it runs, and hold is repaired again after
+# it with the same margin.
+if {[info exists recover_power]} {
+    lassign $recover_power recover_percent recover_setup_ps recover_slew_ps
+    set_max_transition $recover_slew_ps [current_design]
+    repair_timing -recover_power $recover_percent -setup_margin $recover_setup_ps
+    repair_design
+    repair_timing -hold -hold_margin $hold_margin_ps {*}$hold_options
+}
 detailed_placement
 check_placement
 
