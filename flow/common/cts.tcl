@@ -118,8 +118,10 @@ proc partition_clock_gap {clock scene lib_file} {
 # ------------------------------------------------------------------
 
 # The pins are taken off their nets here and hung on the register tree
-# once it stands.
+# once it stands. A pin behind a clock gate of its own stays on the
+# gate, whose output the tree builder treats as a gated branch.
 set macro_clocks {}
+set gated_pins 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
@@ -127,16 +129,23 @@ foreach inst [$block getInsts] {
     set root ""
     foreach pin $cts_macro_pins {
         set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-            set root [[$iterm getNet] getName]
-            $iterm disconnect
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
         }
+        set driver [clock_net_driver $net]
+        if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            incr gated_pins
+            continue
+        }
+        set root [$net getName]
+        $iterm disconnect
     }
     if {$root ne ""} {
         lappend macro_clocks [list $inst $root]
     }
 }
-puts "cts: clock pins of [llength $macro_clocks] register files taken off"
+puts "cts: clock pins of [llength $macro_clocks] register files taken off, $gated_pins left on their clock gates"
 
 # ------------------------------------------------------------------
 # Tree

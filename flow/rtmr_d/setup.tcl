@@ -55,3 +55,12 @@ set id_near         {20.0 214.0}
 # The west bank stands in sparser logic than C's, since C1's decode
 # branch to it had to climb to M6 over the dense housekeeping rows.
 set spare_room      {bank_west 14.0 8.0 40}
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+# Global routing overflowed by one track on M2 at (59.3, 220.0) um, by
+# the second register file's pins, as the grade's did: M2 keeps a
+# smaller reserve, as there.
+set route_adjustments {M2-M7 0.25 M2 0.15 M4 0.0 M6 0.0}
