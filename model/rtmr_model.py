@@ -683,7 +683,7 @@ def snoop(events, captured=None):
 # Interrupt registers and revision
 # --------------------------------------------------------------------
 
-REVISION = {"A": 0x01, "B": 0x01, "C": 0x03, "C1": 0x04}
+REVISION = {"A": 0x01, "B": 0x01, "C": 0x03, "C1": 0x04, "D": 0x05}
 IRQ_MASK = 0x07
 IRQ_STATUS = 0x08
 
@@ -701,7 +701,7 @@ def irq_registers(cycles, revision="C"):
     ('hk_reset',).
     Returns (IRQ_STATUS, IRQ_MASK, ctl_irq_n) after each cycle's edge.
     """
-    block_events = revision in ("C", "C1")
+    block_events = revision in ("C", "C1", "D")
     width = 0xFF if block_events else 0x0F
     sticky, loaded, status, mask, irq_n = 0, None, 0, 0, 1
     held = False
@@ -741,7 +741,7 @@ def irq_registers(cycles, revision="C"):
         if reset:
             status, mask, irq_n = 0, 0, 1
         else:
-            rearm = revision == "C1" and (strobe or held)
+            rearm = revision in ("C1", "D") and (strobe or held)
             irq_n = 1 if rearm or not status & mask else 0
             status = (status & ~clear_bits) | set_bits
             mask = mask_next
@@ -863,6 +863,73 @@ def bench_pins(path=BENCH_PATCH):
                 text += "0" * (WRITE_SPACING - int(zeros)) if zeros else literal
             pins[found.group(1)] = text
     return pins
+
+
+# --------------------------------------------------------------------
+# Idle port hold of revision D
+# --------------------------------------------------------------------
+
+PORT_MASK = 0xF
+IDLE_WORD = {"lane_char": 0, "lane_valid": 0, "lane_mark": 0}
+REQUEST_CYCLES = 5
+
+# Cycles after the core-side PORT_SELECT first reads P (8.1)
+HOLD_TABLE = (("requested", 0, 1), ("hold", 1, 0), ("held", 2, 0), ("live", 3, 1), ("selector", 5, 1))
+
+
+def port_hold(cycles):
+    """Hold of every port, a core cycle at a time.
+
+    cycles: one (select, current, reset) a cycle, as each stands in that
+    cycle: the core-side PORT_SELECT, the selector's current port (None
+    while it forwards nothing) and the core reset. Returns, for every
+    cycle, the ports requested, the top's hold register (hold), the
+    partition's register of cfg_hold (held) and the ports whose north
+    outputs carry characters (live), each as a mask, and the port that
+    the selector reads as requested.
+    """
+    # The request delay is not reset here. Its copies follow the
+    # core-side copy, which holds the strap while the core is in reset.
+    delay = None
+    hold = held = live = 0
+    partition_reset = True
+    trace = []
+    for select, current, reset in cycles:
+        if delay is None:
+            delay = [select] * REQUEST_CYCLES
+        requested = 1 << select
+        for port in delay:
+            requested |= 1 << port
+        trace.append({"requested": requested, "hold": hold, "held": held, "live": live,
+                      "selector": delay[-1]})
+
+        # registers at the edge that ends the cycle
+        kept = requested | (1 << current if current is not None else 0)
+        live = 0 if partition_reset else PORT_MASK & ~held
+        held = 0 if partition_reset else hold
+        hold = 0 if reset else PORT_MASK & ~kept
+        partition_reset = reset
+        delay = [select] + delay[:-1]
+    return trace
+
+
+def hold_bits(trace, key, port, first=0):
+    """One port's bit of a port_hold field from cycle first on, as a string."""
+    if key == "selector":
+        return "".join("1" if state[key] == port else "0" for state in trace[first:])
+    return "".join(str((state[key] >> port) & 1) for state in trace[first:])
+
+
+def north_word(trace, cycle, port, chars):
+    """Port's north outputs in a cycle: its characters where live, else the idle word."""
+    if (trace[cycle]["live"] >> port) & 1:
+        return chars
+    return IDLE_WORD
+
+
+def lock_bound(candidates):
+    """Valid words within which a lane locks after a reset or a lock loss (3.2, 8.2)."""
+    return -(-18 // candidates) * GROUP_WORDS
 
 
 # --------------------------------------------------------------------
@@ -1201,6 +1268,75 @@ def selftest(seed, bench_patch=BENCH_PATCH):
                for name in ("event_in_write", "clear_one_of_two", "write_zero")), "revision C re-arms")
     expect(irq_pin(by_name["pulse_in_acknowledge"][1], "C", by_name["pulse_in_acknowledge"][2]) == "1001111000",
            "revision C: a pulse in the cycle of the acknowledge is lost")
+
+    # revision D: C1's function with its own REVISION
+    expect(REVISION["D"] == 0x05 and REVISION["C1"] == 0x04, "REVISION of D")
+    expect(all(irq_pin(cycles, "D", first) == pins for _, cycles, first, pins in rearm_cases()),
+           "revision D does not re-arm as C1")
+
+    # idle port hold: a request to port 2 while port 0 is current, cycle
+    # t = 10, and the table of 8.1 from it
+    request = [(0, None, True)] * 3 + [(0, 0, False)] * 7 + [(2, 0, False)] * 12
+    trace = port_hold(request)
+    for key, offset, value in HOLD_TABLE:
+        bits = hold_bits(trace, key, 2, 9)
+        expect(bits[offset] != str(value) and bits[offset + 1:] == str(value) * (len(bits) - offset - 1),
+               "port 2's %s is not %d from t + %d (%s from t - 1)" % (key, value, offset, bits))
+    expect(hold_bits(trace, "hold", 0) == "0" * len(trace), "the current port is held during a request")
+    expect(all(hold_bits(trace, "hold", port, 5) == "1" * (len(trace) - 5) for port in (1, 3)),
+           "ports neither current nor requested are not held")
+    expect(all(north_word(trace, cycle, 2, "chars") == ("chars" if cycle >= 13 else IDLE_WORD)
+               for cycle in range(6, len(trace))), "port 2's north outputs before and after t + 3")
+    expect(IDLE_WORD == {"lane_char": 0, "lane_valid": 0, "lane_mark": 0}, "idle word")
+
+    # the switch ends at a splice in cycle 30, after which port 0 is
+    # neither current nor requested and is held from the cycle after
+    splice = request[:10] + [(2, 0, False)] * 20 + [(2, 2, False)] * 6
+    trace = port_hold(splice)
+    expect(hold_bits(trace, "hold", 0) == "0" * 31 + "1" * 5, "old port held before the splice or kept after it")
+    expect(hold_bits(trace, "held", 0)[30:] == "001111" and hold_bits(trace, "live", 0)[30:] == "111000",
+           "old port's north outputs after the splice")
+
+    # a cancelled switch: port 2 requested in cycles 10 and 11 only, and
+    # port 0 current throughout
+    cancel = request[:10] + [(2, 0, False)] * 2 + [(0, 0, False)] * 12
+    trace = port_hold(cancel)
+    expect(hold_bits(trace, "requested", 2)[10:] == "1" * 7 + "0" * 7, "port 2 not requested for five cycles after it left")
+    expect(hold_bits(trace, "hold", 2)[10:] == "1" + "0" * 7 + "1" * 6, "port 2's hold does not rise a cycle after its request ends")
+    expect(hold_bits(trace, "live", 2)[10:] == "000" + "1" * 7 + "000" + "0", "port 2's outputs in a cancelled switch")
+    expect(hold_bits(trace, "hold", 0) == "0" * len(trace), "the current port is held in a cancelled switch")
+
+    # A core reset in cycles 15 to 18 over held ports 2 and 3 opens every
+    # hold from its first edge, and the partition's a cycle later, where
+    # the output registers take their reset values whatever the hold
+    # was. The strap selects port 1, and the selector has no current
+    # port until a splice.
+    reset = request[:10] + [(0, 0, False)] * 5 + [(1, None, True)] * 4 + [(1, None, False)] * 8
+    trace = port_hold(reset)
+    expect(all(hold_bits(trace, "hold", port)[14:24] == "11" + "0000" + "1111" for port in (2, 3)),
+           "a core reset does not open the top's hold, or it does not rise again after it")
+    expect(all(hold_bits(trace, "held", port)[15:25] == "11" + "0000" + "1111" for port in (2, 3)),
+           "the partition's hold does not follow the reset a cycle late")
+    expect(all(hold_bits(trace, "live", port)[17:21] == "0000" for port in range(4))
+           and hold_bits(trace, "live", 1)[19:] == "00" + "1" * 6,
+           "north outputs not at their reset values in the partition's reset, or port 1 not live after it")
+    expect(hold_bits(trace, "hold", 0)[19:] == "00" + "1" * 6, "port 0 not held once its request has left the delay")
+
+    # a lane that restarts its search at any word, clear as at reset,
+    # locks on its offset within 288 valid words at 16 candidates
+    lanes, _ = port_streams(rng, set())
+    stream = lanes[1] * 3
+    slowest = 0
+    for offset in range(18):
+        words = line_words(stream, offset, rng)
+        for start in (0, 37, 101, 190):
+            found = align_lane(words[start:], candidates=16)
+            expect(found is not None and found[0] == offset and found[1] + 1 <= lock_bound(16),
+                   "offset %d, search from word %d: lock %s" % (offset, start, found))
+            if found:
+                slowest = max(slowest, found[1] + 1)
+    expect(lock_bound(16) == 288 and lock_bound(18) == 144 and slowest > GROUP_WORDS,
+           "lock bound, or no offset of the second group tested (slowest %d words)" % slowest)
 
     # the testbench's strings are the model's
     if os.path.exists(bench_patch):
