@@ -933,6 +933,30 @@ def lock_bound(candidates):
 
 
 # --------------------------------------------------------------------
+# Figures of revision D's testbench
+# --------------------------------------------------------------------
+# The testbench holds these as constants, and the selftest reads them
+# from its patch.
+
+BENCH_PATCH_D = "eco/tb_d.patch"
+
+
+def bench_figures(path=BENCH_PATCH_D):
+    """The localparam values that a patch adds, by name."""
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"\+\s+localparam\s+(?:logic\s+\[\d+:0\]|int)\s+(\w+)\s*=\s*([^;]+);", line)
+            if not found:
+                continue
+            value = found.group(2).strip()
+            number = re.fullmatch(r"(?:\d+'h([0-9A-Fa-f]+))|(\d+)", value)
+            if number:
+                figures[found.group(1)] = int(number.group(1), 16) if number.group(1) else int(number.group(2))
+    return figures
+
+
+# --------------------------------------------------------------------
 # Case generation
 # --------------------------------------------------------------------
 
@@ -1037,7 +1061,7 @@ def prove(pattern, lengths):
 # Self-test of the model
 # --------------------------------------------------------------------
 
-def selftest(seed, bench_patch=BENCH_PATCH):
+def selftest(seed, bench_patch=BENCH_PATCH, bench_patch_d=BENCH_PATCH_D):
     rng = random.Random(seed)
     failures = []
     checks = [0]
@@ -1338,6 +1362,16 @@ def selftest(seed, bench_patch=BENCH_PATCH):
     expect(lock_bound(16) == 288 and lock_bound(18) == 144 and slowest > GROUP_WORDS,
            "lock bound, or no offset of the second group tested (slowest %d words)" % slowest)
 
+    # revision D's testbench holds the model's figures
+    if os.path.exists(bench_patch_d):
+        figures = bench_figures(bench_patch_d)
+        wanted = {"REVISION_D": REVISION["D"], "REQUEST_CYCLES": REQUEST_CYCLES, "RELOCK_WORDS": lock_bound(16)}
+        for name, value in wanted.items():
+            expect(figures.get(name) == value, "%s of %s is %s, the model's %d"
+                   % (name, bench_patch_d, figures.get(name), value))
+    else:
+        expect(False, "%s not found" % bench_patch_d)
+
     # the testbench's strings are the model's
     if os.path.exists(bench_patch):
         bench = bench_pins(bench_patch)
@@ -1382,6 +1416,7 @@ def main():
     test = commands.add_parser("selftest", help="check the model against its own rules")
     test.add_argument("--seed", type=int, default=1)
     test.add_argument("--bench", default=BENCH_PATCH, help="testbench patch with the re-arm strings")
+    test.add_argument("--bench-d", default=BENCH_PATCH_D, help="revision D's testbench patch with the model's figures")
 
     args = parser.parse_args()
     if args.command == "prove":
@@ -1389,7 +1424,7 @@ def main():
         return prove(parse_pattern(args.pattern), lengths)
     if args.command == "cases":
         return generate_cases(args.seed, args.out)
-    return selftest(args.seed, args.bench)
+    return selftest(args.seed, args.bench, args.bench_d)
 
 
 if __name__ == "__main__":
