@@ -210,7 +210,10 @@ class Parser:
             first = self.take()
             inner = self.ternary()
             last = self.expect(")")
-            return Node("paren", first, last, inner=inner)
+            node = Node("paren", first, last, inner=inner)
+            if self.peek() == "'(":
+                node = self.cast(node)
+            return node
         if token.text == "{":
             return self.concatenation()
         if token.text == "'{":
