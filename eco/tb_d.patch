@@ -174,7 +174,7 @@
              "irq":           watchdog_us = 2000.0;
              "deskew":        watchdog_us = 350.0;
              "link_training": watchdog_us = 350.0;
-@@ -1797,13 +1859,20 @@
+@@ -1797,13 +1859,21 @@
      //                   old block ending in each elastic slot, a switch
      //                   asked after the old port ran the buffer dry and
      //                   filled at the new port's rate with the takes held,
@@ -192,12 +192,13 @@
      //   bit_slip        R5: slip on a locked lane, relock, others unaffected,
 -    //                   every lane through every offset
 +    //                   every lane through every offset; revision D: the
-+    //                   first slip on a lane of held port 2, and every relock
-+    //                   after a whole block and within 288 valid words
++    //                   first slip on a lane of held port 2, four more slips
++    //                   of every lane at 48 Gbps, and every relock after a
++    //                   whole block and within 288 valid words
      //   deskew          R6: skew 60, skew 70, dead lane, three-lane mode;
      //                   revision C: IRQ_STATUS bit 1 after deskew errors,
      //                   its clear, and ctl_irq_n with it enabled
-@@ -1819,14 +1888,18 @@
+@@ -1819,14 +1889,18 @@
      //                   reset and a housekeeping reset in traffic with a
      //                   read from the first cycle after, and an event lost
      //                   to a core reset before it was sent; revision C1:
@@ -220,7 +221,7 @@
      //   link_training   SCDC requests on channel 4, LTP_CTRL, vendor writes;
      //                   revision C: IRQ_STATUS bit 3 after request changes,
      //                   its clear, and ctl_irq_n with it enabled
-@@ -2617,7 +2690,10 @@
+@@ -2617,7 +2691,10 @@
  
      // The switch is cancelled by writing PORT_SELECT back while the old
      // block is held open, and the other port's SB_STARTs pass meanwhile.
@@ -232,7 +233,7 @@
          int     switches = switch_count;
          int     gaps = fill_gaps;
          int     padded = padded_count;
-@@ -2628,6 +2704,16 @@
+@@ -2628,6 +2705,16 @@
          passed = emitted[other][0];
          hk_reset(other);
          wait_cycles(CFG_SETTLE);
@@ -249,7 +250,7 @@
          select_port(old, 1'b1);
          wait_cycles(CFG_SETTLE);
          if (next_super_start(other, passed) >= emitted[other][0]) begin
-@@ -2957,24 +3043,118 @@
+@@ -2957,24 +3044,118 @@
          bench_error($sformatf("port %0d never reached position %0d of a super block's first block", port, position));
      endtask
  
@@ -371,7 +372,7 @@
              bench_error("not every switch case landed");
          end
          for (int lane = 1; lane < LANES; lane++) begin
-@@ -3050,6 +3230,17 @@
+@@ -3050,6 +3231,17 @@
              waited++;
          end
          if (!rx_locked[2][1]) bench_error("lane 1 of port 2 did not lock again");
@@ -389,7 +390,22 @@
          wait_blocks(2);
          for (int port = 0; port < PORTS; port++) begin
              for (int lane = 0; lane < LANES; lane++) begin
-@@ -3105,6 +3296,19 @@
+@@ -3099,12 +3291,34 @@
+         take_every = 1'b1;
+         for (int port = 0; port < PORTS; port++) source_mode[port] = 2;
+         for (sweep_pass = 0; sweep_pass < 2; sweep_pass++) sweep_offsets(18);
++
++        // Four more slips of every lane at 48 Gbps, where a lock or a lock
++        // loss can fall in a cycle without a word. The bank must still be
++        // cleared before it tests the next word. The cycle limits of the
++        // sweep are doubled, since a word comes in at least every other
++        // cycle.
+         for (int port = 0; port < PORTS; port++) source_mode[port] = 1;
++        sweep_stretch = 2;
++        sweep_offsets(4);
++        sweep_stretch = 1;
+         set_take(16, 27);
+         wait_cycles(1500);
          checker_quiet = 1'b0;
          for (int lane = 0; lane < LANES; lane++) lane_restart(lane, LANE_RESYNC);
          wait_blocks(4);
@@ -402,14 +418,51 @@
 +            end
 +            $display("relocks: %0d after %0d lock losses, at least %0d valid words, at most %0d where no header was corrupted, bound %0d",
 +                     relocks, drops, relock_least, relock_most, RELOCK_WORDS);
-+            if (relocks != drops || relocks < 2 + 2 * 18 * PORTS * LANES) begin
++            if (relocks != drops || relocks < 2 + (2 * 18 + 4) * PORTS * LANES) begin
 +                bench_error($sformatf("%0d relocks after %0d lock losses", relocks, drops));
 +            end
 +        end
      endtask
  
      // ----------------------------------------------------------------
-@@ -3455,7 +3659,7 @@
+@@ -3128,6 +3342,7 @@
+     longint      sweep_earliest[PORTS][LANES];
+     longint      sweep_deadline[PORTS][LANES];
+     int          sweep_pass;
++    int          sweep_stretch = 1;
+ 
+     localparam int RELOCK_LAG = 12;
+     int          sweep_early;
+@@ -3226,7 +3441,7 @@
+                     plan_relock(port, lane);
+                     sweep_since[port][lane] = 0;
+                     sweep_step[port][lane] = SWEEP_RELOCK;
+-                end else if (sweep_since[port][lane] > 600) begin
++                end else if (sweep_since[port][lane] > 600 * sweep_stretch) begin
+                     bench_error($sformatf("port %0d lane %0d kept its lock after a slip to offset %0d",
+                                           port, lane, line_offset[port][lane]));
+                     sweep_step[port][lane] = SWEEP_DONE;
+@@ -3244,16 +3459,16 @@
+                 end else if (rx_locked[port][lane]) begin
+                     sweep_drops[port][lane] = lock_drops[port][lane];
+                     sweep_since[port][lane] = 0;
+-                    sweep_hold[port][lane] = 300;
++                    sweep_hold[port][lane] = 300 * sweep_stretch;
+                     if (sweep_slips[port][lane] % 6 == 1) begin
+                         longint next = block_of(port, emitted[port][lane]) + 2;
+                         for (int k = 0; k < 7; k++) begin
+                             if (k != 3) corrupt(port, lane, next + k, 1 + block_gaps[port][int'((first_block[port] + (next + k) % LOOP_BLOCKS) % LOOP_BLOCKS)] + 20, 18'h00010);
+                         end
+-                        sweep_hold[port][lane] = 11 * 66;
++                        sweep_hold[port][lane] = 11 * 66 * sweep_stretch;
+                     end
+                     sweep_step[port][lane] = SWEEP_HOLD;
+-                end else if (sweep_since[port][lane] > 3 * LOCK_WORDS) begin
++                end else if (sweep_since[port][lane] > 3 * LOCK_WORDS * sweep_stretch) begin
+                     bench_error($sformatf("port %0d lane %0d did not lock again at offset %0d",
+                                           port, lane, line_offset[port][lane]));
+                     sweep_step[port][lane] = SWEEP_DONE;
+@@ -3455,7 +3670,7 @@
      // accesses with the core clock stopped unless a case needs the core.
      localparam logic [7:0] REG_DEVICE_ID = 8'h00;
      localparam logic [7:0] DEVICE_ID     = 8'h4D;
@@ -418,7 +471,7 @@
  
      // The pulse of a failed block leaves the partition five core cycles
      // after the cycle in which the block's last character is on the pins:
-@@ -4121,9 +4325,9 @@
+@@ -4121,9 +4336,9 @@
          source_mode[2] = 2;
          reg_read_bytes(REG_DEVICE_ID, 2, data);
          $display("DEVICE_ID 0x%02h, REVISION 0x%02h", data[0], data[1]);
@@ -430,7 +483,7 @@
          end
          write_reg(REG_IRQ_STATUS, 8'hFF);
          expect_reg(REG_IRQ_STATUS, 8'h00, 8'hFF, "IRQ_STATUS written with 0xFF");
-@@ -4283,6 +4487,7 @@
+@@ -4283,6 +4498,7 @@
          int         adds_before;
          int         drops_before;
          logic [7:0] data[$];
@@ -438,7 +491,7 @@
  
          set_sources(1);
          if (direction > 0) set_take(16000, 27135);
-@@ -4316,6 +4521,20 @@
+@@ -4316,6 +4532,20 @@
                  bench_error($sformatf("DROP_COUNT reads %0d, the bench counted %0d to %0d", data[1], drops_before, drop_count));
              end
          end
