@@ -120,3 +120,38 @@ reason                      = "reset states, lock levels, requests and acknowled
 scheme                      = "qualified"
 from                        = ["u_config_regs.u_config_crossing.word*", "u_config_regs.u_status_crossing.word*"]
 reason                      = "whole words held from the request until the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Faults the testbench must catch
+# ------------------------------------------------------------------
+[[fault]]
+patch                       = "tests/cases/hold_requested_port_d.patch"
+fails                       = "bench:run/test=port_switch"
+
+[[fault]]
+patch                       = "tests/cases/regen_gated_on_valid_d.patch"
+fails                       = "bench:run/test=elastic_slow"
+
+[[fault]]
+patch                       = "tests/cases/bank_restart_no_clear_d.patch"
+fails                       = "bench:run/test=bit_slip"
+
+[[fault]]
+patch                       = "tests/cases/irq_rearm_one_cycle_d.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/irq_rearm_on_mask_d.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/irq_block_clear_wins_d.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/regen_second_parity_forced_d.patch"
+fails                       = "bench:run/test=failed_blocks"
+
+[[fault]]
+patch                       = "tests/cases/select_fill_stalled_port_d.patch"
+fails                       = "bench:run/test=port_switch"

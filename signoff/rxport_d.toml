@@ -73,3 +73,38 @@ reason                      = "scan flops are swapped in and chains stitched aft
 what                        = "unread_input"
 names                       = ["scan_mode"]
 reason                      = "the partition has no reset synchronizer to bypass, so scan_mode only keeps the scan interface of both levels alike"
+
+# ------------------------------------------------------------------
+# Faults the testbench must catch
+# ------------------------------------------------------------------
+[[fault]]
+patch                       = "tests/cases/hold_requested_port_d.patch"
+fails                       = "bench:run/test=port_switch"
+
+[[fault]]
+patch                       = "tests/cases/regen_gated_on_valid_d.patch"
+fails                       = "bench:run/test=elastic_slow"
+
+[[fault]]
+patch                       = "tests/cases/bank_restart_no_clear_d.patch"
+fails                       = "bench:run/test=bit_slip"
+
+[[fault]]
+patch                       = "tests/cases/irq_rearm_one_cycle_d.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/irq_rearm_on_mask_d.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/irq_block_clear_wins_d.patch"
+fails                       = "bench:run/test=irq"
+
+[[fault]]
+patch                       = "tests/cases/regen_second_parity_forced_d.patch"
+fails                       = "bench:run/test=failed_blocks"
+
+[[fault]]
+patch                       = "tests/cases/select_fill_stalled_port_d.patch"
+fails                       = "bench:run/test=port_switch"
