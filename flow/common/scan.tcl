@@ -109,7 +109,7 @@ proc scan_swap {enable_port} {
 # so repair never sees the slew of its tree. Each buffer of the tree
 # whose loads see more than the aim is sized up a step, and kept from
 # later downsizing. Returns the worst slew left on the tree.
-proc scan_enable_sizing {enable_port aim sizes} {
+proc scan_enable_sizing {enable_port aim sizes {split 0}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set buffers {}
@@ -154,9 +154,40 @@ proc scan_enable_sizing {enable_port aim sizes} {
             if {$next >= 0 && $next < [llength $sizes] - 1} {
                 $inst swapMaster [$db findMaster [lindex $sizes $next+1]_ASAP7_75t_$vt]
                 incr resized
+            } elseif {$split} {
+                # A net still over the aim behind the largest buffer is
+                # split: its loads farther from the driver than the middle
+                # one go behind a new buffer of the same size.
+                lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lassign [$iterm getAvgXY] found x y
+                        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y \
+                            [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $iterm]
+                    }
+                }
+                set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach load $far {
+                    set sum_x [expr {$sum_x + [lindex $load 1]}]
+                    set sum_y [expr {$sum_y + [lindex $load 2]}]
+                }
+                set dbu [$block getDbUnitsPerMicron]
+                set name scan_enable_split_[llength $buffers]
+                insert_buffer -buffer_cell $master -load_pins [lmap load $far {lindex $load 3}] \
+                    -location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]] \
+                    -buffer_name $name -net_name ${name}_net
+                foreach iterm [[[lindex $far 0 4] getNet] getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        lappend buffers [$iterm getInst]
+                    }
+                }
+                incr resized
             }
         }
-        puts [format "scan: enable tree of %d buffers, worst slew %.1f, %d sized up" [llength $buffers] $worst $resized]
+        puts [format "scan: enable tree of %d buffers, worst slew %.1f, %d sized up or split" [llength $buffers] $worst $resized]
         if {!$resized} {
             break
         }

@@ -11,3 +11,11 @@ source flow/rtmr/clock.tcl
 # The partition's wider leaves, for power.
 set cts_max_slew_ps     75
 set cts_options         {-sink_clustering_size 80}
+
+# ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# The top's first layout of D left 78 scan enable pins of the selector's
+# first level behind one BUFx12f at 131.6 ps. Such a net is split.
+set scan_enable_split   1
