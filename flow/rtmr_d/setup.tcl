@@ -61,6 +61,7 @@ set spare_room      {bank_west 14.0 8.0 40}
 # ------------------------------------------------------------------
 
 # Global routing overflowed by one track on M2 at (59.3, 220.0) um, by
-# the second register file's pins, as the grade's did: M2 keeps a
-# smaller reserve, as there.
-set route_adjustments {M2-M7 0.25 M2 0.15 M4 0.0 M6 0.0}
+# the second register file's pins, as the grade's did. With the grade's
+# reserve of 15% on M2 it still overflowed by one track at (65.0, 205.2)
+# um, where 29 of the 32 tracks left were used, so M2 keeps 10%.
+set route_adjustments {M2-M7 0.25 M2 0.10 M4 0.0 M6 0.0}
