@@ -237,6 +237,55 @@ def trace_level(module, chains, partition_chains):
     return results, missing
 
 
+def is_clock_gate(master):
+    return master.startswith("ICG")
+
+
+def gate_faults(module, enable):
+    """Clock gates whose test enable is not the scan enable port.
+
+    A gate's SE pin is traced back through buffers to its source. An
+    odd number of inverters on the way is a fault too, since shift then
+    closes the gate. Returns the gate count, the scan flops clocked
+    through a gate and one fault for each gate that is wrong.
+    """
+    drivers = {}
+    for master, name, pins in module.instances:
+        for pin in ("Y", "GCLK"):
+            for net in pins.get(pin, []):
+                drivers[net] = (master, name, pins)
+
+    def source(net):
+        """First driver that is no repeater, and the inversions before it."""
+        inversions = 0
+        seen = set()
+        while net in drivers and net not in seen:
+            seen.add(net)
+            master, name, pins = drivers[net]
+            if not is_repeater(master):
+                return (master, name), inversions
+            inversions += master.startswith("INV")
+            net = pins["A"][0]
+        return net, inversions
+
+    gates = [(master, name, pins) for master, name, pins in module.instances if is_clock_gate(master)]
+    faults = []
+    for master, name, pins in gates:
+        start, inversions = source(pins.get("SE", ["unconnected"])[0])
+        if start != enable or inversions % 2:
+            found = start if isinstance(start, str) else f"{start[1]} ({start[0]})"
+            faults.append(f"clock gate {name}: test enable from {found}"
+                          f"{' inverted' if inversions % 2 else ''}, not from {enable}")
+
+    gated = 0
+    for master, name, pins in module.instances:
+        if is_scan_flop(master):
+            start, _ = source(pins.get("CLK", [""])[0])
+            if isinstance(start, tuple) and is_clock_gate(start[0]):
+                gated += 1
+    return len(gates), gated, faults
+
+
 def command_chains(args):
     modules = parse_netlist(args.netlist)
     partition_chains = []
@@ -253,6 +302,16 @@ def command_chains(args):
     faults += [chain["scan_in"] + ": no scan flop" for chain in results if chain["length"] == 0]
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {missing[0]}")
+
+    # Every clock gate must open while the scan enable is high, so that
+    # its registers shift with the rest of their chain.
+    if args.gate_enable:
+        gates, gated, wrong = gate_faults(modules[args.level], args.gate_enable)
+        print(f"gates: {gates} clock gates, {gates - len(wrong)} with the test enable on {args.gate_enable}, "
+              f"{gated} scan flops clocked through them")
+        if not gates or not gated:
+            faults.append(f"no scan flop is clocked through a clock gate at {args.level}")
+        faults += wrong
 
     # Flops that a metal ECO stitched in must be found on a chain.
     for name in args.expect:
@@ -304,9 +363,10 @@ def command_cells(args):
 # ------------------------------------------------------------------
 
 def command_rewire(args):
-    """Copy of a netlist with one scan flop pin moved onto another net.
+    """Copy of a netlist with one scan flop or clock gate pin moved onto another net.
 
-    The flop is given by its count in netlist order or by its name.
+    A flop is given by its count in netlist order or by its name, a
+    clock gate by its name.
     """
     fields = [line.split() for line in Path(args.case).read_text().splitlines()
               if line.strip() and not line.lstrip().startswith("#")]
@@ -315,10 +375,10 @@ def command_rewire(args):
     lines = Path(args.netlist).read_text().split("\n")
     seen = 0
     for index, line in enumerate(lines):
-        match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
+        match = re.match(r"\s*(SDFH|ICG)\w+\s+(\S+)", line)
         if match:
-            seen += 1
-            if seen != count and match.group(1) != flop:
+            seen += match.group(1) == "SDFH"
+            if (match.group(1) != "SDFH" or seen != count) and match.group(2) != flop:
                 continue
             block = index
             while not lines[block].rstrip().endswith(";"):
@@ -346,6 +406,8 @@ def main():
     chains.add_argument("--partition")
     chains.add_argument("--expect", action="append", default=[], metavar="FLOP",
                         help="scan flop that must be on a chain")
+    chains.add_argument("--gate-enable", metavar="PORT",
+                        help="port that every clock gate's test enable must come from")
     chains.add_argument("--out", required=True)
     cells = commands.add_parser("cells")
     cells.add_argument("--out", required=True)
