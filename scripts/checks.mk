@@ -17,10 +17,11 @@ CHECK_SEED      ?= 1
 # checks read. Revision C is the functional ECO on B, whose RTL and
 # testbenches are the patched copy in $(SRC_C). Revision C1 is a metal
 # stepping of C's top over C's partition, timed with C's constraints,
-# and its sources are the copy in $(SRC_C1).
+# and its sources are the copy in $(SRC_C1). Revision D is C1's
+# function laid out afresh at both levels from the copy in $(SRC_D).
 CHECK_REV ?= a
-ifeq ($(filter $(CHECK_REV),a b fast c c1),)
-$(error CHECK_REV is $(CHECK_REV), not a, b, fast, c or c1)
+ifeq ($(filter $(CHECK_REV),a b fast c c1 d),)
+$(error CHECK_REV is $(CHECK_REV), not a, b, fast, c, c1 or d)
 endif
 
 REV_SUFFIX_a              :=
@@ -28,29 +29,34 @@ REV_SUFFIX_b              := _b
 REV_SUFFIX_fast           := _fast
 REV_SUFFIX_c              := _c
 REV_SUFFIX_c1             := _c1
+REV_SUFFIX_d              := _d
 REV_SDC_DIR_a             := constraints
 REV_SDC_DIR_b             ?= constraints
 REV_SDC_DIR_fast          ?= constraints
 REV_SDC_DIR_c             ?= constraints
 REV_SDC_DIR_c1            ?= constraints
+REV_SDC_DIR_d             ?= constraints
 REV_HOLD_UNCERTAINTY_a    := 5
 REV_HOLD_UNCERTAINTY_b    := 10
 REV_HOLD_UNCERTAINTY_fast := 10
 REV_HOLD_UNCERTAINTY_c    := 10
 REV_HOLD_UNCERTAINTY_c1   := 10
+REV_HOLD_UNCERTAINTY_d    := 10
 REV_CORE_PERIOD_PS_a      := 888.8
 REV_CORE_PERIOD_PS_b      := 888.8
 REV_CORE_PERIOD_PS_fast   := 800
 REV_CORE_PERIOD_PS_c      := 888.8
 REV_CORE_PERIOD_PS_c1     := 888.8
+REV_CORE_PERIOD_PS_d      := 888.8
 
 # C1 keeps C's partition and C's constraint files.
 REV_LEVEL_SUFFIX_c1_rxport := _c
 REV_SDC_SUFFIX_c1          := _c
 
-# A top report that stands in for C1's own while its whole sign-off
-# run is missing, such as that of a run of some checks alone
+# A top report that stands in for C1's or D's own while its whole
+# sign-off run is missing, such as that of a run of some checks alone
 REV_REPORT_c1_rtmr ?=
+REV_REPORT_d_rtmr  ?=
 
 # Folder of the RTL and testbenches that a revision's simulations read
 REV_SOURCE_a    := .
@@ -58,9 +64,11 @@ REV_SOURCE_b    := .
 REV_SOURCE_fast := .
 REV_SOURCE_c     = $(SRC_C)
 REV_SOURCE_c1    = $(SRC_C1)
+REV_SOURCE_d     = $(SRC_D)
 REV_SOURCE       = $(REV_SOURCE_$(CHECK_REV))
 REV_READY_c      = $(SRC_C)/ready
 REV_READY_c1     = $(SRC_C1)/ready
+REV_READY_d      = $(SRC_D)/ready
 REV_SOURCE_READY = $(REV_READY_$(CHECK_REV))
 
 # rev_suffix(revision, level), rev_dir(revision, level),
@@ -111,9 +119,18 @@ BAD_CASES_C1  := check-flat-timing-c1-files-bad check-flat-timing-c1-b-files-bad
                  check-scan-shift-c1-clock-bad check-xprop-bad check-crossing-reset-bad check-bump-sources-bad \
                  check-masks-moved-bad
 
+# D is laid out afresh at both levels, so every check runs on it, and
+# the top's own logic power is held apart from the partitions'.
+OWN_CHECKS_D := $(OWN_CHECKS) check-power-d
+BAD_CASES_D  := check-flat-timing-d-files-bad check-flat-timing-d-top-files-bad check-flat-timing-d-hold-bad \
+                check-cell-targets-slvt-bad check-cell-targets-hold-bad check-utilization-bad \
+                check-ir-d-layout-bad check-ir-bad check-ir-partition-bad check-scan-shift-bad \
+                check-scan-shift-d-gate-bad check-xprop-bad check-crossing-reset-bad check-bump-sources-bad \
+                check-power-d-bad
+
 .PHONY: check-own check-own-bad check-own-b check-own-b-bad check-own-fast check-own-fast-bad \
-        check-own-c check-own-c-bad check-own-c1 check-own-c1-bad \
-        $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST) $(BAD_CASES_C) $(BAD_CASES_C1)
+        check-own-c check-own-c-bad check-own-c1 check-own-c1-bad check-own-d check-own-d-bad \
+        $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST) $(BAD_CASES_C) $(BAD_CASES_C1) $(BAD_CASES_D)
 
 # Every check runs, so that one miss does not hide the rest.
 # own_checks(checks, make arguments, label)
@@ -142,6 +159,9 @@ check-own-c:
 check-own-c1:
 	$(call own_checks,$(OWN_CHECKS_C1),CHECK_REV=c1,own checks of revision C1)
 
+check-own-d:
+	$(call own_checks,$(OWN_CHECKS_D),CHECK_REV=d,own checks of revision D)
+
 # --------------------------------------------------------------------
 # Flat timing
 # --------------------------------------------------------------------
@@ -155,6 +175,7 @@ FLAT_ENV_b    = $(call flat_env,b)
 FLAT_ENV_fast = $(call flat_env,fast)
 FLAT_ENV_c    = $(call flat_env,c) CHECK_TX_SETUP_PS=20
 FLAT_ENV_c1   = $(call flat_env,c1) CHECK_TX_SETUP_PS=20
+FLAT_ENV_d    = $(call flat_env,d) CHECK_TX_SETUP_PS=20
 
 # flat_timing(output folder, extra environment)
 define flat_timing
@@ -204,6 +225,17 @@ check-flat-timing-c1-b-files-bad:
 # C's constraints, which C1 takes, without the 10 ps hold uncertainty
 check-flat-timing-c1-hold-bad:
 	$(call flat_timing,$(call rev_checks,c1)/bad/hold,$(FLAT_ENV_c1) CHECK_SDC=tests/cases/flat_timing_b_hold.sdc)
+
+# Revision D timed with C's partition files, and with C's top
+check-flat-timing-d-files-bad:
+	$(call flat_timing,$(call rev_checks,d)/bad/files,$(FLAT_ENV_d) CHECK_PARTITION_DIR=$(call rev_dir,c,rxport))
+
+check-flat-timing-d-top-files-bad:
+	$(call flat_timing,$(call rev_checks,d)/bad/top_files,$(FLAT_ENV_d) CHECK_TOP_DIR=$(call rev_dir,c,rtmr))
+
+# D's constraints with the hold uncertainty back at the base's 5 ps
+check-flat-timing-d-hold-bad:
+	$(call flat_timing,$(call rev_checks,d)/bad/hold,$(FLAT_ENV_d) CHECK_SDC=tests/cases/flat_timing_d_hold.sdc)
 
 # The grade timed with the base's partition files, of either revision
 check-flat-timing-fast-files-bad:
@@ -268,6 +300,7 @@ IR_OPTIONS_b    = $(call ir_layouts,b,b)
 IR_OPTIONS_fast = $(call ir_layouts,fast,fast)
 IR_OPTIONS_c    = $(call ir_layouts,c,c)
 IR_OPTIONS_c1   = $(call ir_layouts,c1,c1)
+IR_OPTIONS_d    = $(call ir_layouts,d,d)
 
 # ir_sum(output folder, extra options)
 define ir_sum
@@ -305,6 +338,12 @@ check-ir-c1-layout-bad: IR_REPORT_rtmr = $(call rev_report,c1,rtmr)
 check-ir-c1-layout-bad:
 	$(call ir_sum,$(call rev_checks,c1)/bad/layout,$(call ir_layouts,c1,c))
 
+# Revision D's reports against revision C's layouts
+check-ir-d-layout-bad: IR_REPORT_rxport = $(call rev_report,d,rxport)
+check-ir-d-layout-bad: IR_REPORT_rtmr = $(call rev_report,d,rtmr)
+check-ir-d-layout-bad:
+	$(call ir_sum,$(call rev_checks,d)/bad/layout,$(call ir_layouts,d,c))
+
 check-ir-bad: IR_REPORT_rxport = tests/cases/ir_bad/rxport_report.json
 check-ir-bad: IR_REPORT_rtmr = tests/cases/ir_bad/rtmr_report.json
 check-ir-bad:
@@ -336,15 +375,19 @@ SCAN_TOP = $(call rev_dir,$(CHECK_REV),rtmr)/6_final.v
 # The spare flop that C1 wired in must shift on a chain of its own top.
 SCAN_EXPECT_c1 := spare_bank_west_SDFHx1_0
 
+# D's clock gates must all open on scan_en, at both levels.
+SCAN_GATE_ENABLE_d := scan_en
+
 # scan_shift(output folder, rxport netlist, chains traced from, top
 # netlist if not the traced one)
 define scan_shift
 	@mkdir -p $(1)
 	@status=0; \
 	python3 scripts/scan_shift.py chains --level rxport --netlist $(3) \
+	    $(addprefix --gate-enable ,$(SCAN_GATE_ENABLE_$(CHECK_REV))) \
 	    --out $(1)/rxport_chains.txt > $(1)/rxport_chains.log 2>&1 || status=1; \
 	python3 scripts/scan_shift.py chains --level rtmr --netlist $(SCAN_TOP) --partition $(3) \
-	    $(addprefix --expect ,$(SCAN_EXPECT_$(CHECK_REV))) \
+	    $(addprefix --expect ,$(SCAN_EXPECT_$(CHECK_REV))) $(addprefix --gate-enable ,$(SCAN_GATE_ENABLE_$(CHECK_REV))) \
 	    --out $(1)/rtmr_chains.txt > $(1)/rtmr_chains.log 2>&1 || status=1; \
 	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_TOP) rxport_scan_tb $(SCAN)/cells.v rtl/models/fakeregfile_32x46.v $(2) \
 	    tb/scan/scan_shift_check.sv tb/scan/rxport_scan_tb.sv +chains=$(1)/rxport_chains.txt \
@@ -378,6 +421,14 @@ check-scan-shift-c1-clock-bad: $(SCAN)/cells.v
 	    --case tests/cases/scan_rewire_rtmr_c1.txt --out $(call rev_checks,c1)/bad/scan_clock/rtmr_rewired.v
 	$(call scan_shift,$(call rev_checks,c1)/bad/scan_clock,$(call rev_dir,c1,rxport)/6_final.v,$(call rev_dir,c1,rxport)/6_final.v,$(call rev_checks,c1)/bad/scan_clock/rtmr_rewired.v)
 
+# D's partition with one clock gate's test enable moved onto its
+# functional enable, which shift leaves at whatever the chain holds
+check-scan-shift-d-gate-bad: $(SCAN)/cells.v
+	@mkdir -p $(call rev_checks,d)/bad/scan_gate
+	python3 scripts/scan_shift.py rewire --netlist $(call rev_dir,d,rxport)/6_final.v \
+	    --case tests/cases/scan_rewire_gate_rxport_d.txt --out $(call rev_checks,d)/bad/scan_gate/rxport_rewired.v
+	$(call scan_shift,$(call rev_checks,d)/bad/scan_gate,$(call rev_checks,d)/bad/scan_gate/rxport_rewired.v,$(call rev_checks,d)/bad/scan_gate/rxport_rewired.v)
+
 # --------------------------------------------------------------------
 # Unknowns after reset
 # --------------------------------------------------------------------
@@ -389,6 +440,7 @@ XPROP_RTL_b    =
 XPROP_RTL_fast = $(XPROP_RTL)
 XPROP_RTL_c    = $(patsubst build/src_c/%,%,$(call json_list,designs/rtmr_c.json,files))
 XPROP_RTL_c1   = $(patsubst build/src_c1/%,%,$(call json_list,designs/rtmr_c1.json,files))
+XPROP_RTL_d    = $(patsubst build/src_d/%,%,$(call json_list,designs/rtmr_d.json,files))
 
 # xprop(output folder, RTL files, final netlists)
 define xprop
@@ -440,6 +492,11 @@ BAD_REASON_check-flat-timing-c1-b-files-bad   := of revision B
 BAD_REASON_check-flat-timing-c1-hold-bad      := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_c1)
 BAD_REASON_check-ir-c1-layout-bad             := rtmr: $(call rev_report,c1,rtmr) was made on another layout
 BAD_REASON_check-scan-shift-c1-clock-bad      := SCAN FAIL: 1 of 20 chains
+BAD_REASON_check-flat-timing-d-files-bad      := rxport_c/6_final.v of revision C
+BAD_REASON_check-flat-timing-d-top-files-bad  := rtmr_c/6_final.v of revision C
+BAD_REASON_check-flat-timing-d-hold-bad       := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_d)
+BAD_REASON_check-ir-d-layout-bad              := rxport: $(call rev_report,d,rxport) was made on another layout
+BAD_REASON_check-scan-shift-d-gate-bad        := u_north_gate.u_icg: test enable from
 
 # bad_cases(cases, log folder, make arguments, label of a count of
 # the cases caught)
@@ -479,6 +536,9 @@ check-own-c-bad:
 check-own-c1-bad:
 	$(call bad_cases,$(BAD_CASES_C1),$(call rev_checks,c1)/bad,CHECK_REV=c1,bad inputs of revision C1)
 
+check-own-d-bad:
+	$(call bad_cases,$(BAD_CASES_D),$(call rev_checks,d)/bad,CHECK_REV=d,bad inputs of revision D)
+
 # --------------------------------------------------------------------
 # Resets against the crossings
 # --------------------------------------------------------------------
@@ -499,6 +559,7 @@ CROSSING_PERIODS_b    :=
 CROSSING_PERIODS_fast := +hk_period_ps=10001
 CROSSING_PERIODS_c    :=
 CROSSING_PERIODS_c1   :=
+CROSSING_PERIODS_d    :=
 CROSSING_BENCH        = $(REV_SOURCE)/tb/unit/crossing_reset/tb_crossing_reset.sv
 
 # crossing_reset(output folder, RTL files)

@@ -25,7 +25,7 @@ set setup_uncertainty_ps 27.0
 set hold_uncertainty_ps  [setting CHECK_HOLD_UNCERTAINTY 5.0]
 set boundary_paths       5
 
-# Revision C also holds the transmit outputs to a floor of their own.
+# From revision C on, the transmit outputs are held to a floor of their own.
 set tx_setup_floor       [setting CHECK_TX_SETUP_PS ""]
 
 set_thread_count [setting CHECK_THREADS 4]
@@ -54,6 +54,7 @@ set revision_files {
     fast {rxport_fast rtmr_fast rtmr_fast_func.sdc "the 1.25 GHz grade"}
     c    {rxport_c    rtmr_c    rtmr_c_func.sdc    "revision C"}
     c1   {rxport_c    rtmr_c1   rtmr_c_func.sdc    "revision C1"}
+    d    {rxport_d    rtmr_d    rtmr_d_func.sdc    "revision D"}
 }
 proc file_key {file} {
     file stat $file status
