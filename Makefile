@@ -34,7 +34,7 @@ include scripts/mutants.mk
 .PHONY: all synth equiv signoff-early signoff ci FORCE
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equiv-$(level) signoff-early-$(level) function-$(level) signoff-$(level) signoff-$(level)-b signoff-$(level)-fast)
 .PHONY: $(foreach level,$(GRADE_LEVELS),signoff-early-$(level) function-$(level))
-.PHONY: signoff-rxport-c signoff-rtmr-c signoff-rtmr-c1
+.PHONY: signoff-rxport-c signoff-rtmr-c signoff-rtmr-c1 signoff-rxport-d signoff-rtmr-d
 
 all: synth
 
@@ -121,19 +121,21 @@ function-$(1):
 endef
 $(foreach level,$(LEVELS) $(GRADE_LEVELS),$(eval $(call signoff_level,$(level))))
 
-# The release: the three revisions of every level and the 1.25 GHz
-# grade from the committed files to GDS, one whole run at a time, then
-# the project's own checks. Each run is recorded where SIGNOFF_FLAGS
-# holds --record. SIGNOFF_FLAGS_FAST, SIGNOFF_FLAGS_C and SIGNOFF_FLAGS_C1
-# set the grade's and revisions C's and C1's runs apart.
+# The release: every revision of every level and the 1.25 GHz grade
+# from the committed files to GDS, one whole run at a time, then the
+# project's own checks. Each run is recorded where SIGNOFF_FLAGS holds
+# --record. SIGNOFF_FLAGS_FAST, SIGNOFF_FLAGS_C, SIGNOFF_FLAGS_C1 and
+# SIGNOFF_FLAGS_D set the grade's and revisions C's, C1's and D's runs
+# apart.
 SIGNOFF_FLAGS      ?=
 SIGNOFF_FLAGS_FAST ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_C    ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FLAGS_C1   ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_D    ?= $(SIGNOFF_FLAGS)
 
 signoff: signoff-rxport signoff-rtmr signoff-rxport-b signoff-rtmr-b signoff-rxport-fast signoff-rtmr-fast \
-         signoff-rxport-c signoff-rtmr-c signoff-rtmr-c1
-	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b check-own-fast check-own-c check-own-c1
+         signoff-rxport-c signoff-rtmr-c signoff-rtmr-c1 signoff-rxport-d signoff-rtmr-d
+	$(MAKE) --no-print-directory check-own check-own-b check-frozen-b check-own-fast check-own-c check-own-c1 check-own-d
 
 signoff-rxport: final-rxport
 	signoff run signoff/rxport.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -162,6 +164,13 @@ signoff-rtmr-c: final-rtmr-c signoff-rxport-c
 # C1 is signed off over revision C's partition and its report.
 signoff-rtmr-c1: src-c1 synth-rtmr-c1 final-rtmr-c1 signoff-rtmr-c
 	signoff run signoff/rtmr_c1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_C1)
+
+# D is laid out afresh at both levels from its own patched copy.
+signoff-rxport-d: final-rxport_d views-rxport_d signoff-rtmr-c1
+	signoff run signoff/rxport_d.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_D)
+
+signoff-rtmr-d: final-rtmr_d signoff-rxport-d
+	signoff run signoff/rtmr_d.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_D)
 
 # --------------------------------------------------------------------
 # Reference model
