@@ -416,3 +416,36 @@ Layer  Name       Shapes   Instances
 The shape column counts the shapes on the layer that only one of the
 two layouts holds, and the instance column the placements that only one
 holds (vias among them), on each layer of the placed cell.
+
+
+17 Changes from C1 to D
+=======================
+
+Revision D is laid out afresh from its own RTL at both levels
+(``build/handoff/d``), with A's outlines, macro places and pin sides at
+both levels. Its function is C1's, and its purpose is power. The changes
+that an integrator sees are listed in the following table.
+
+============================= ==================== ========================================
+Item                          Revision C1          Revision D
+============================= ==================== ========================================
+``REVISION`` (0x01)           0x04                 0x05
+Top ports and pins            as listed            unchanged
+Partition pins                as listed            one more input, ``cfg_hold``, on the
+                                                   north edge (interface, section 3.3)
+Start of a port switch        on the core-side     five core cycles later
+                              ``PORT_SELECT``
+Unselected ports' north bus   live                 held at the idle word
+Scan chains                   20                   20, laid out afresh, so C1's patterns
+                                                   do not apply
+Clock gates                   banks, patterns,     also every register file's read and
+                              idle lane            write clock, the checkers, deskew
+                                                   staging, elastic packing, regenerators
+                                                   and transmit registers
+Spare cells and ID bits       C's, C1 used four    C's plan placed again, all unused
+============================= ==================== ========================================
+
+Every new clock gate takes its test enable from ``scan_en``, so scan shift
+clocks every register as before. The partition's ``cfg_hold`` is driven
+by the top alone, and a partition used on its own must tie it low. The
+power figures of D against C are given in the plan, section 10.

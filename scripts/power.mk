@@ -6,7 +6,7 @@ POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_LABEL   ?=
 POWER_TABLES  ?= runs/power
 
-.PHONY: power-tables-c power-c-port1 power-breakdown-case check-power-breakdown-bad check-power-d check-power-d-bad check-power-bad
+.PHONY: power-tables-c power-tables-d power-c-port1 power-breakdown-case check-power-breakdown-bad check-power-d check-power-d-bad check-power-bad
 
 # --------------------------------------------------------------------
 # Breakdown of whole sign-off runs
@@ -21,6 +21,10 @@ endef
 power-tables-c:
 	$(call power_breakdown,$(POWER_SIGNOFF)/rxport_c,$(POWER_TABLES)/rxport_c.rst)
 	$(call power_breakdown,$(POWER_SIGNOFF)/rtmr_c,$(POWER_TABLES)/rtmr_c.rst)
+
+power-tables-d:
+	$(call power_breakdown,$(POWER_SIGNOFF)/rxport_d,$(POWER_TABLES)/rxport_d.rst)
+	$(call power_breakdown,$(POWER_SIGNOFF)/rtmr_d,$(POWER_TABLES)/rtmr_d.rst)
 
 # Revision C's partition with the activity of u_rxport1, the port that
 # the workload selects, on the layout of final-rxport-c. Only the power
