@@ -599,6 +599,12 @@ def breakdown(arguments):
     if level == "rtmr" and not partitions:
         raise Failure(f"{report_path} names no partition report among its inputs")
 
+    # A top's run of the power check alone counts each partition at
+    # nothing, so its figure is the top's own logic and fixed files.
+    counted = 0.0 if arguments.partitions_uncounted else 1.0
+    if arguments.partitions_uncounted and not partitions:
+        raise Failure(f"{report_path} is not a top's run, so it has no partitions to leave out")
+
     instances = read_instances(Path(arguments.instances or folder / "power" / "instances.tsv"))
     activity = read_activity(Path(arguments.activity or folder / "activity" / "activity.tcl"))
     clocks = read_clocks(Path(arguments.clocks or folder / "power" / "clocks.log"))
@@ -649,7 +655,7 @@ def breakdown(arguments):
         if kind == "register file":
             parts[3] += macro_mw[cell] / 1e3
         elif kind == "partition":
-            parts[3] += partitions[cell][1]["figures"]["power_mw"] / 1e3
+            parts[3] += counted * partitions[cell][1]["figures"]["power_mw"] / 1e3
 
     sums = [sum(parts[index] for parts in groups.values()) for index in range(4)]
     total = sum(sums)
@@ -680,7 +686,7 @@ def breakdown(arguments):
         if design.kind[instance] == "register file":
             watts += macro_mw[cell] / 1e3
         if unit == PARTITIONS:
-            partition_power += watts + partitions[cell][1]["figures"]["power_mw"] / 1e3
+            partition_power += watts + counted * partitions[cell][1]["figures"]["power_mw"] / 1e3
             continue
         if unit is None:
             unit = PHYSICAL if design.kind[instance] == "physical" else UNATTRIBUTED
@@ -732,7 +738,8 @@ def breakdown(arguments):
     out += ["1 Groups", "========", ""]
     out.append("The power of each group of cells is listed in the following table. Fixed is the figure that "
                "sign-off adds to each register file from the configuration"
-               + (" and to each partition from the partition's own run" if partitions else "") + ".")
+               + (" and to each partition from the partition's own run" if partitions and counted else "") + "."
+               + (" The run counted each partition at 0 mW." if partitions and not counted else ""))
     out.append("")
     rows = []
     for group, parts in groups.items():
@@ -764,7 +771,8 @@ def breakdown(arguments):
                          milliwatts(unit_power[unit]), f"{unit_power[unit] / unit_total * 100:.1f}"])
     if partitions:
         copies = sum(1 for kind in design.kind.values() if kind == "partition")
-        rows.append([f"{PARTITIONS} ({copies} x {sum(part[1]['figures']['power_mw'] for part in partitions.values()) / len(partitions):.3f} mW)",
+        each = counted * sum(part[1]['figures']['power_mw'] for part in partitions.values()) / len(partitions)
+        rows.append([f"{PARTITIONS} ({copies} x {each:.3f} mW)",
                      "", str(copies), milliwatts(partition_power), f"{partition_power / unit_total * 100:.1f}"])
     rows.append(["total", str(sum(unit_registers.values())), str(sum(unit_cells.values()) + (copies if partitions else 0)),
                  milliwatts(unit_total), "100.0"])
@@ -799,16 +807,21 @@ def breakdown(arguments):
     if level == "rtmr":
         copies = sum(1 for kind in design.kind.values() if kind == "partition")
         files = sum(1 for kind in design.kind.values() if kind == "register file")
-        figure = {cell: part[1]["figures"]["power_mw"] for cell, part in partitions.items()}
+        figure = {cell: counted * part[1]["figures"]["power_mw"] for cell, part in partitions.items()}
         fixed = sum(macro_mw[instances[instance][0]] for instance, kind in design.kind.items() if kind == "register file")
         own = figures["power_mw"] - sum(figure[instances[instance][0]] for instance, kind in design.kind.items()
                                         if kind == "partition") - fixed
         out += ["4 Own Logic", "===========", ""]
-        out.append(f"The top's own logic is its power less {copies} times the partition's figure and less the "
-                   f"fixed figure of its {files} register files.")
+        if counted:
+            out.append(f"The top's own logic is its power less {copies} times the partition's figure and less the "
+                       f"fixed figure of its {files} register files.")
+        else:
+            out.append(f"The top's own logic is its power less the fixed figure of its {files} register files, "
+                       f"since the run counted no partition.")
         out.append("")
         rows = [["top", f"{figures['power_mw']:.3f}"]]
-        rows += [[f"{copies} x {cell} (run {part['name']}, {figure[cell]:.3f} mW)", f"-{copies * figure[cell]:.3f}"]
+        rows += [[f"{copies} x {cell} (run {part['name']}, {figure[cell]:.3f} mW)" if counted
+                  else f"{copies} x {cell} (run {part['name']}, not counted)", f"-{copies * figure[cell]:.3f}"]
                  for cell, (_, part) in partitions.items()]
         rows += [[f"{files} register files, fixed", f"-{fixed:.3f}"], ["own logic", f"{own:.3f}"]]
         out.append(table(["Item", "Power (mW)"], rows, "lr"))
@@ -828,6 +841,8 @@ def main():
     parser.add_argument("--config", help="sign-off configuration, signoff/NAME.toml by default")
     parser.add_argument("--partition-report", action="append", default=[], metavar="RUN=REPORT",
                         help="report of a partition's run, in place of the one beside the folder")
+    parser.add_argument("--partitions-uncounted", action="store_true",
+                        help="the top's run counted each partition at 0 mW, as a run of the power check alone does")
     parser.add_argument("--label", help="name of the run, for the first line")
     parser.add_argument("-o", "--output")
     arguments = parser.parse_args()
