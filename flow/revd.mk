@@ -125,18 +125,3 @@ $(BUILD)/%_d/6_final.gds: $(BUILD)/%_d/6_final.def flow/common/stream.py
 # C's spare plans place D's spare groups at placement.
 $(BUILD)/rxport_d/3_place.stamp: flow/common/spares.tcl flow/rxport/eco_c.tcl
 $(BUILD)/rtmr_d/3_place.stamp: flow/common/spares.tcl flow/rtmr/eco_c.tcl
-
-# --------------------------------------------------------------------
-# Power estimate at placement
-# --------------------------------------------------------------------
-# Sign-off's power check alone on the placed layouts, with the
-# workload's activity and placement's loads, before routing.
-.PHONY: power-place-rxport_d power-place-rtmr_d
-
-power-place-rxport_d: place-rxport_d
-	signoff run signoff/rxport_d.toml --only power -j $(SIGNOFF_JOBS) -D stage=3_place \
-	    --out $(BUILD)/power_place/rxport_d
-
-power-place-rtmr_d: place-rtmr_d power-place-rxport_d
-	signoff run signoff/rtmr_d.toml --only power -j $(SIGNOFF_JOBS) -D stage=3_place \
-	    -D partition_report=$(BUILD)/power_place/rxport_d/report.json --out $(BUILD)/power_place/rtmr_d
