@@ -465,3 +465,113 @@ ties for a later stepping of the housekeeping logic. The picture of the
 west end (``doc/img/rtmr_c1_west.png``) shows the bank's unused spares
 in one colour and the used spares with every net that C1 connects in
 another.
+
+
+10 Revision D
+=============
+
+Revision D has C1's function with ``REVISION`` at 0x05 and is laid out
+afresh from its own RTL at both levels, on A's outlines, macro places and
+pins, with C's targets. Its purpose is power: each level's own logic at
+the workload must come down by at least 15% from C's. Power is sign-off's
+figure on the workload run at the typical corner with the layout's
+parasitics, and the partition's activity comes from ``u_rxport1``, the
+port that the workload selects (review row RD3).
+
+10.1 Where C's Power Goes
+-------------------------
+
+C's power by group is listed in the following table, from the release
+1.3 sign-off runs broken down by ``scripts/power_breakdown.py``
+(``runs/power/revision_c.rst``). The register files' figure holds the
+part that their timing view gives and the fixed 1.5 mW and 2.5 mW a file
+that sign-off adds.
+
+======================= ================ ========================
+Group                   rxport_c (mW)    rtmr_c own logic (mW)
+======================= ================ ========================
+clock network           1.22             0.89
+registers               2.44             1.87
+combinational logic     3.47             1.97
+register files, view    24.82            24.80
+register files, fixed   6.00             10.00
+total                   37.95            29.53 + 10.00
+======================= ================ ========================
+
+The register files' timing view charges an energy on every edge of
+``rclk`` and of ``wclk``, so a file clocked on every cycle draws about
+6 mW whether it is accessed or not. That is 78% of the partition's logic
+figure and 84% of the top's. The plan had taken the register files as
+their fixed figures alone, which the breakdown shows to be wrong. The
+candidate banks come next at 2.2 mW, 1.8 mW of it in the syndrome logic
+that the shared input word drives while the bank's clock is gated. On
+port 1 the partition reads 37.94 mW against 37.95 mW on port 0.
+
+10.2 Fixes
+----------
+
+The fixes were chosen from that table, largest first, and each one's
+gain was measured on routed layouts of both levels, a step at a time
+(``runs/power/revision_d_steps.rst``). Sign-off's power check needs routed
+wires and stops on a placed layout, and the flow routes a level in one
+to two minutes, so the steps were judged there. The gains are listed in
+the following table.
+
+========================================= ================ ================
+Fix                                       rxport_d (mW)    top own (mW)
+========================================= ================ ================
+C1's RTL laid out by D's flow             38.02            29.64
+register files' read and write clocks     -17.41           -19.60
+  gated on their enables
+candidate banks' inputs held while the    -2.71            -0.08
+  lane is locked
+gates on valid and take, idle port hold   -0.25            -0.53
+wider clock tree leaves                   +0.03            -0.14
+downsizing after hold repair (not kept)   +0.01            +0.19
+========================================= ================ ================
+
+The register files' gates take each file's clock only in cycles with a
+write or a read. Deskew writes a word every second valid character and
+the elastic buffer every third, so the files' view power falls by 70% at
+the partition and by 79% at the top. The candidate banks' character
+kinds move behind a gate that opens on a valid word of an unlocked lane,
+and their payload is masked while the lane is locked, so the banks'
+logic stands still after lock. The top's differences under about 0.1 mW
+between layouts of the same RTL are the layout's own variation.
+
+Downsizing (``repair_timing -recover_power`` after hold repair on global
+routes, with a 100 ps transition bound and 20 ps of setup kept) resized
+no cell at either level, and the hold repair after it added 59 and 39
+buffers, so it is not used. Review row RD5 therefore binds nothing in D.
+
+10.3 Clock Trees
+----------------
+
+D's tree builder may drive up to 80 sinks from a leaf and aims at 75 ps
+at the slow corner, where C aimed at 60 ps with 64 sinks. On C1's RTL
+this took the partition's tree from 178 buffers to 118 at placement, but
+on D's RTL, whose new gates each start a gated branch, the partition's
+tree keeps 183 buffers against 182, and its power is unchanged. At the
+top the tree falls from 125 buffers to 89 and from 0.92 to 0.76 mW. The
+clock-pin slew at typical that sign-off extracts is 44.3 ps at the
+partition, below the 52 ps aimed at and the 60 ps limit (review row RD4).
+
+10.4 Layout
+-----------
+
+Both levels keep A's floorplan. The partition's new input ``cfg_hold``
+takes the nearest free place on the north edge beside the pins that keep
+A's places. C's spare plans are placed again in free sites after
+legalization and fixed, 228 cells in 19 groups in the partition and 166
+in seven groups at the top, and the eight ID pairs stand side by side by
+the housekeeping registers. During global placement a partial blockage
+of 14 by 8 um stands where the west bank will go. The placer left it
+free of logic, so the bank and the ID pairs stand in an empty patch
+with the housekeeping logic around it, and a later metal fix there has
+routing room on the lower layers.
+
+A register file's clock pin that its own gate drives stays on the gate
+through the clock tree stage. The top's scan enable had 78 pins of the
+selector's first level behind one BUFx12f at 133 ps, and such a net is
+now split. M2 keeps a reserve of 10% at the top after two one-track
+overflows by the second register file.
