@@ -124,7 +124,7 @@ BAD_CASES_C1  := check-flat-timing-c1-files-bad check-flat-timing-c1-b-files-bad
 OWN_CHECKS_D := $(OWN_CHECKS) check-power-d
 BAD_CASES_D  := check-flat-timing-d-files-bad check-flat-timing-d-top-files-bad check-flat-timing-d-hold-bad \
                 check-cell-targets-slvt-bad check-cell-targets-hold-bad check-utilization-bad \
-                check-ir-d-layout-bad check-ir-bad check-ir-partition-bad check-scan-shift-bad \
+                check-ir-d-layout-bad check-ir-d-activity-bad check-ir-bad check-ir-partition-bad check-scan-shift-bad \
                 check-scan-shift-d-gate-bad check-xprop-bad check-crossing-reset-bad check-bump-sources-bad \
                 check-power-d-bad
 
@@ -300,7 +300,11 @@ IR_OPTIONS_b    = $(call ir_layouts,b,b)
 IR_OPTIONS_fast = $(call ir_layouts,fast,fast)
 IR_OPTIONS_c    = $(call ir_layouts,c,c)
 IR_OPTIONS_c1   = $(call ir_layouts,c1,c1)
-IR_OPTIONS_d    = $(call ir_layouts,d,d)
+IR_OPTIONS_d    = $(call ir_layouts,d,d) $(IR_DESIGN_d)
+
+# D's partition report must come from D's design file, whose power
+# instance is the copy that the workload selects.
+IR_DESIGN_d = --design rxport=designs/rxport_d.json --activity rxport=dut.u_rxport1
 
 # ir_sum(output folder, extra options)
 define ir_sum
@@ -343,6 +347,19 @@ check-ir-d-layout-bad: IR_REPORT_rxport = $(call rev_report,d,rxport)
 check-ir-d-layout-bad: IR_REPORT_rtmr = $(call rev_report,d,rtmr)
 check-ir-d-layout-bad:
 	$(call ir_sum,$(call rev_checks,d)/bad/layout,$(call ir_layouts,d,c))
+
+# D's partition report as if made from the base's design file, whose
+# activity comes from u_rxport0
+IR_ACTIVITY_BAD := $(call rev_checks,d)/bad/activity
+
+check-ir-d-activity-bad: IR_REPORT_rxport = $(IR_ACTIVITY_BAD)/rxport/report.json
+check-ir-d-activity-bad: IR_REPORT_rtmr = $(call rev_report,d,rtmr)
+check-ir-d-activity-bad:
+	@mkdir -p $(IR_ACTIVITY_BAD)/rxport
+	python3 -c 'import hashlib, json, sys; report = json.load(open(sys.argv[1])); inputs = report["inputs"]; \
+	    del inputs["designs/rxport_d.json"]; inputs["designs/rxport.json"] = hashlib.sha256(open("designs/rxport.json", "rb").read()).hexdigest(); \
+	    json.dump(report, open(sys.argv[2], "w"))' $(call rev_report,d,rxport) $(IR_REPORT_rxport)
+	$(call ir_sum,$(IR_ACTIVITY_BAD),$(IR_OPTIONS_d))
 
 check-ir-bad: IR_REPORT_rxport = tests/cases/ir_bad/rxport_report.json
 check-ir-bad: IR_REPORT_rtmr = tests/cases/ir_bad/rtmr_report.json
@@ -496,6 +513,7 @@ BAD_REASON_check-flat-timing-d-files-bad      := rxport_c/6_final.v of revision 
 BAD_REASON_check-flat-timing-d-top-files-bad  := rtmr_c/6_final.v of revision C
 BAD_REASON_check-flat-timing-d-hold-bad       := clock uncertainty 5.0 ps, at least $(REV_HOLD_UNCERTAINTY_d)
 BAD_REASON_check-ir-d-layout-bad              := rxport: $(call rev_report,d,rxport) was made on another layout
+BAD_REASON_check-ir-d-activity-bad            := was not made from designs/rxport_d.json
 BAD_REASON_check-scan-shift-d-gate-bad        := u_north_gate.u_icg: test enable from
 
 # bad_cases(cases, log folder, make arguments, label of a count of

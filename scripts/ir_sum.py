@@ -67,6 +67,28 @@ def rail_drops(level, report_path, layout, recorded_as, misses):
     return drops
 
 
+def design_activity(level, report_path, design, instance, misses, lines):
+    """The report must be made from the design file as it is now.
+
+    The design file names the bench instance whose activity the level's
+    power and drop are taken from.
+    """
+    try:
+        inputs = json.loads(report_path.read_text()).get("inputs", {})
+        bench = json.loads(Path(design).read_text()).get("bench", {}).get("instance")
+    except (OSError, ValueError) as error:
+        misses.append(f"{level}: {report_path} or {design} can't be read ({error})")
+        return
+    recorded = inputs.get(design)
+    if recorded is None:
+        misses.append(f"{level}: {report_path} was not made from {design}")
+    elif recorded != sha256(design):
+        misses.append(f"{level}: {report_path} was made from another {design} than the one there now")
+    if instance and bench != instance:
+        misses.append(f"{level}: {design} takes its activity from {bench}, not from {instance}")
+    lines.append(f"activity {level}: {bench} of {design}")
+
+
 def block_power_mw(level, report_path, misses):
     """Power figure of a hardened block's own sign-off run."""
     try:
@@ -132,6 +154,10 @@ def main():
                         help="layout the report must be of (default build/LEVEL/6_final.def)")
     parser.add_argument("--recorded", action="append", default=[], metavar="LEVEL=NAME",
                         help="name of the layout among the report's inputs (default build/LEVEL/6_final.def)")
+    parser.add_argument("--design", action="append", default=[], metavar="LEVEL=PATH",
+                        help="design file that the level's report must be made from")
+    parser.add_argument("--activity", action="append", default=[], metavar="LEVEL=INSTANCE",
+                        help="bench instance that the level's design file must take its activity from")
     parser.add_argument("--block", default=None, metavar="LEVEL",
                         help="hardened block whose copies must load the other level's drop analysis")
     parser.add_argument("--out", required=True)
@@ -161,6 +187,14 @@ def main():
             misses.append(f"{rail}: {total:.3f} % in all, more than {LIMIT_PCT} %")
 
     reports = dict(entry.split("=", 1) for entry in args.report)
+    activities = dict(entry.split("=", 1) for entry in args.activity)
+    for entry in args.design:
+        level, _, design = entry.partition("=")
+        if level not in reports:
+            misses.append(f"{level}: no report given for its design file {design}")
+            continue
+        design_activity(level, Path(reports[level]), design, activities.get(level), misses, lines)
+
     if args.block:
         if args.block not in reports:
             misses.append(f"{args.block}: no report given for the block")
