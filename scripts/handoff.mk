@@ -3,18 +3,18 @@
 # ====================================================================
 
 HANDOFF        := $(BUILD)/handoff
-HANDOFF_REVS   := a b fast c c1
+HANDOFF_REVS   := a b fast c c1 d
 HANDOFF_MODES  := func shift
 HANDOFF_LOGS   := $(HANDOFF)/logs
 TIMER          ?= sta
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVS)) timing-summary timing-summary-b timing-summary-fast \
-        timing-summary-c timing-summary-c1 check-handoff-sdc check-handoff-sdc-b check-handoff-sdc-fast \
-        check-handoff-sdc-c check-handoff-sdc-c1 check-handoff-bad
+        timing-summary-c timing-summary-c1 timing-summary-d check-handoff-sdc check-handoff-sdc-b check-handoff-sdc-fast \
+        check-handoff-sdc-c check-handoff-sdc-c1 check-handoff-sdc-d check-handoff-bad
 
-# The grade and revisions C and C1 are handed off on their own, by
-# handoff-fast, handoff-c and handoff-c1. C1's partition folder holds
-# C's partition files.
+# The grade and revisions C, C1 and D are handed off on their own, by
+# handoff-fast, handoff-c, handoff-c1 and handoff-d. C1's partition
+# folder holds C's partition files.
 handoff: handoff-a handoff-b
 
 # Files of one level's folder
@@ -131,6 +131,7 @@ HANDOFF_TITLE_b    := revision B
 HANDOFF_TITLE_fast := 1.25 GHz grade
 HANDOFF_TITLE_c    := revision C
 HANDOFF_TITLE_c1   := revision C1
+HANDOFF_TITLE_d    := revision D
 $(foreach rev,$(HANDOFF_REVS),$(foreach level,$(LEVELS),$(eval $(call handoff_summary,$(rev),$(level)))))
 
 $(foreach rev,$(HANDOFF_REVS),$(eval handoff-$(rev): $(foreach level,$(LEVELS),$(HANDOFF)/$(rev)/$(level)/MANIFEST.txt)))
@@ -148,6 +149,9 @@ timing-summary-c: $(foreach level,$(LEVELS),$(HANDOFF)/c/$(level)/timing_summary
 	@cat $^
 
 timing-summary-c1: $(foreach level,$(LEVELS),$(HANDOFF)/c1/$(level)/timing_summary.txt)
+	@cat $^
+
+timing-summary-d: $(foreach level,$(LEVELS),$(HANDOFF)/d/$(level)/timing_summary.txt)
 	@cat $^
 
 # --------------------------------------------------------------------
@@ -205,6 +209,9 @@ check-handoff-sdc-c: $(call handoff_sdc_reports,c)
 
 check-handoff-sdc-c1: $(call handoff_sdc_reports,c1)
 	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of revision C1)"
+
+check-handoff-sdc-d: $(call handoff_sdc_reports,d)
+	@echo "PASS check-handoff-sdc ($(words $^) modes and corners of revision D)"
 
 # --------------------------------------------------------------------
 # Bad inputs
