@@ -4,8 +4,8 @@
 include                     = ["signoff/rtmr_d.limits.toml", "signoff/rtmr_bumps.toml"]
 design                      = "designs/rtmr_d.json"
 
-# A placement estimate of power runs the power check alone on the placed
-# layout (-D stage=3_place), with the partition's own estimate.
+# A run of some checks alone may read another stage's DEF (-D stage=) and
+# another partition report (-D partition_report=).
 [vars]
 stage                       = "6_final"
 partition_report            = "build/signoff/rxport_d/report.json"

@@ -4,8 +4,7 @@
 include                     = "signoff/rxport_d.limits.toml"
 design                      = "designs/rxport_d.json"
 
-# A placement estimate of power runs the power check alone on the placed
-# layout (-D stage=3_place).
+# A run of some checks alone may read another stage's DEF (-D stage=).
 [vars]
 stage                       = "6_final"
 
