@@ -82,6 +82,13 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 17     rxport  C release, PASS  +83.9     0         +10.0    0         0      3,459        17
 17     rtmr    C release, PASS  +72.8     0         +9.4     0         0      1,589        17
 17     rtmr    C1 release, PASS +72.8     0         +9.4     0         0      1,589        17
+18a    rxport  D, GDS           +73.9     0         +10.6    0         0      3,517        18
+18b    rxport  D, GDS           +77.5     0         +11.8    0         0      3,496        18
+18a    rtmr    D, route         n/a       n/a       n/a      1         n/a    1,614        18
+18b    rtmr    D, GDS           +45.1     0         +11.1    0         0      1,690        18
+18c    rtmr    D, route         n/a       n/a       n/a      1         n/a    n/a          18
+18     rxport  D, PASS          +87.6     0         +11.2    0         0      3,496        18
+18     rtmr    D, PASS          +59.0     0         +10.4    0         0      1,697        18
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -123,3 +130,12 @@ the recorded whole run of ``rtmr_c1`` over ``rxport_c``.
 Run 17 is the release 1.3 run of the three revisions, the grade and
 C1 from a clean checkout of commit 506cb3a, with sign-off's release bars
 on all nine configurations.
+
+Run 18 is revision D, laid out afresh from D's RTL at both levels. Rows
+18a to 18c are the flow's own report with extracted parasitics, or the
+stage at which the flow stopped. Row 18a of the partition is the first
+layout, whose register files were clocked from ungated leaves, and 18b
+the layout that was signed off. Rows 18a and 18c of the top stopped at
+global routing on a one-track overflow on M2 (the area of 18a is at
+placement), and row 18b is a top whose scan enable then read 133 ps at
+sign-off. The rows marked PASS are the recorded whole runs.
