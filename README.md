@@ -14,6 +14,10 @@ block-error interrupt for each port, a metal-programmable revision ID,
 a faster transmit stage and spare cells. Revision C1 is a metal-only
 stepping of C's top, made from those spares, which reads 0x04 as its
 revision and re-arms the interrupt pin after every status write.
+Revision D has C1's function, reads 0x05, and is laid out afresh at both
+levels for power: its register files are clocked only when accessed, the
+candidate banks' inputs stand still after lock, and unselected ports
+hold their buses, which takes each level's own logic down by 63% and 68%.
 
 <img src="doc/img/rtmr_route.png" alt="Routed top with its four partitions" width="260">
 
@@ -90,6 +94,16 @@ configurations in 114 minutes (run 17). The eight of release 1.2 and
 checks of A, B, the grade, C and C1 passed. The DEF and GDS of the eight
 released layouts kept release 1.2's hashes, and C1's equal run 16's.
 
+Revision D (`rxport_d`, `rtmr_d`) is **signed off** as recorded:
+`signoff run --record` gave SIGNOFF PASS on both levels (run 18,
+commits 9dfd78a and 357adff for the records, over the layouts of commit
+610d77d), with power at 17.69 mW against the locked 33.15 mW and
+90.10 mW against 167.7 mW, and its own checks pass (`make check-own-d`),
+among them the top's own logic at 9.33 mW against 25.1 mW and flat
+timing over four `rxport_d`. Its RTL and testbench changes are patches
+in `eco/` after C1's. The breakdown of C's power, each fix with its
+measured gain and what failed are in run 18 and the plan, section 10.
+
 The status of each item is listed below.
 
 | Item | State |
@@ -111,6 +125,8 @@ The status of each item is listed below.
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 | Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
 | Revision C1 | `make final-rtmr-c1`: SIGNOFF PASS, `rtmr_c1` 31 checks (run 16, excerpt in `runs/excerpts/rtmr_c1.txt`); 3 cells added and 3 removed (ID ties), none moved or resized, 13 nets rerouted, 11 metal and via layers changed; `make check-own-c1` passes, each of its 15 bad inputs fails; `make handoff-c1` |
+| Revision D | `make final-rxport_d final-rtmr_d`: SIGNOFF PASS, `rxport_d` 29 checks and `rtmr_d` 30 (run 18, excerpts in `runs/excerpts/rxport_d.txt` and `rtmr_d.txt`); `make check-own-d` passes its nine checks and each of its 16 bad inputs fails; `make handoff-d check-handoff-sdc-d` (12 modes and corners within 0.03 ps) |
+| Power breakdown | `scripts/power_breakdown.py`: C's and D's recorded runs by group, unit and clock gate (`runs/power/`), each of D's fixes measured on its own layouts (`runs/power/revision_d_steps.rst`) |
 | Mutants of C's and C1's new RTL lines | `make mutants-c mutants-c1`: 85 of 85 and 42 of 42 caught, each through every bench run, with the count per run in run 16 |
 
 The open items and known weaknesses are listed below.
@@ -160,6 +176,25 @@ The open items and known weaknesses are listed below.
 - The register files have a typical view only, so timing and power on
   their paths are estimates. The top's worst setup path starts at a
   64x64 register file's read data.
+- Revision D's power rests almost wholly on the register files'
+  timing view, which charges energy on every clock edge: gating their
+  clocks takes 17.4 and 19.6 mW, against 2.7 and 0.5 mW for every other
+  fix. The plan had counted the register files at their fixed figures
+  alone, which C's breakdown showed to be wrong (plan, section 10.1). The
+  real files' energy per idle edge is not known, so the figures are
+  estimates.
+- No power fix of D was judged at placement: sign-off's power check
+  stops on a placed layout, and each step was measured on routed layouts
+  instead (run 18). The wider clock tree leaves changed nothing at the
+  partition, where the tree builder keeps 64 sinks a leaf, and downsizing
+  resized no cell, so review rows RD4 and RD5 are met by the slew and
+  hold figures, not by those levers.
+- D's top has 103.7 ps of transition on the partition's `scan_en` pin,
+  against that pin's own 105.3 ps limit, and +10.4 ps of hold at FF at
+  sign-off (flat +10.2 ps), under the flow's 11 ps margin.
+- D's partition is measured on `u_rxport1`, the selected port. The held
+  ports' saving shows only in the top's own logic, which counts every
+  copy at the selected one's figure.
 - The locked cell-count limits (40,000 and 28,000) are twice the
   specification's estimates, so that check is looser than the
   specification.
@@ -252,6 +287,28 @@ listed below with B's. C1 changes only the top, over C's partition.
 | Base layers changed | none (C1) | | | none; M1 to M6 and V1 to V5 changed | 16, `check-masks-c1` |
 | Spare and ID cells | about 1% / 1.5% | | 228 (1.00%) / 166 (1.53%) and 16 ID cells | 4 spares used, 162 remain | 14, 16 |
 | Power | | 37.9 / 191.1 mW | 37.9 / 191.3 mW | 191.3 mW | 14, 16 |
+
+Revision D's targets are C's, with the locked power goals and the
+project's own bar on the top's own logic. Its results are listed below
+with C's, from the recorded runs of run 18 and `make check-own-d`.
+
+| Target | Limit | Revision C, rxport / rtmr | Revision D, rxport / rtmr | Run |
+|---|---|---|---|---|
+| Power, workload, TT | <= 33.15 / 167.7 mW (D) | 37.95 / 191.32 mW | 17.69 / 90.10 mW | 14, 18 |
+| Own logic (top: less four partitions and 10.0 mW) | <= 25.1 mW at the top (D) | 31.95 / 29.53 mW | 11.69 / 9.33 mW | 18, `check-power-d` |
+| Setup slack at 1.125 GHz, SS | >= 0 | +83.9 / +72.8 ps | +87.6 / +59.0 ps | 14, 18 |
+| Hold slack, FF, 10 ps | >= 0 | +10.0 / +9.4 ps | +11.2 / +10.4 ps | 14, 18 |
+| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +67.6 / +10.5 ps | +56.6 / +10.2 ps | 14, 18, `check-own-d` |
+| Flat setup on `tx_data` | >= +20 ps | +88.6 ps | +83.8 ps | 14, 18, `check-own-d` |
+| Maximum transition | 110 ps | 106.0 / 104.4 ps | 90.2 / 103.7 ps | 14, 18 |
+| Clock-pin slew, TT | 60 ps | 39.3 / 45.4 ps | 44.3 / 43.3 ps | 14, 18 |
+| Hold buffers | < 10% of cell area | 2.10% / 5.54% | 2.35% / 4.93% | 14, 18, `check-own-d` |
+| SLVT cells | <= 28% | 0% / 1.93% | 0% / 0.59% | 14, 18, `check-own-d` |
+| Static IR drop, summed VDD / VSS | 3% | 2.08% / 2.22% | 0.95% / 1.02% | 14, 18, `check-own-d` |
+| Link rate / latency | >= 47.9 Gbps / <= 16 cycles | 48.0 Gbps / 15 | 48.0 Gbps / 15 | 14, 18 |
+| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 97/95% / 93/95% | 14, 18 |
+| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | 6,907 / 35,669 um2 | 18 |
+| Placed cells | | 22,937 / 11,215 | 23,136 / 12,113 | 14, 18 |
 
 The flat timing, cell-share and summed-drop figures come from the
 project's checks on the same layouts; `make check-own check-own-b` reruns
