@@ -1,7 +1,22 @@
 # ====================================================================
 # rtl_d.patch  revision D: power gating, idle port hold, ID 0x05
 # ====================================================================
-# Applied after rtl_c1.patch.
+# Applied after rtl_c1.patch. The changes by unit, with the power each
+# is meant to save (measured gains in the run record of revision D):
+#
+#   ram_2p_32x46, ram_2p_64x64  read and write clocks gated on their
+#                               enables: the files' clock-edge energy
+#   char_align                  bank kinds behind a gate, payload masked
+#                               while locked: the banks' syndrome logic
+#   block_check                 syndromes gated on valid: their clock pins
+#   deskew_lane                 write staging gated on valid
+#   elastic_lane                pack registers gated on valid
+#   parity_regen, tx_out        remainder and tx_data gated on the
+#                               registered take, never on valid
+#   rxport, port_select, rtmr   idle port hold (cfg_hold) and a five-cycle
+#                               request delay: the held ports' north buses
+#                               and the selector's inputs
+#   rtmr                        REVISION 0x05
 
 --- a/rtl/block_check.sv
 +++ b/rtl/block_check.sv
