@@ -118,10 +118,13 @@ proc partition_clock_gap {clock scene lib_file} {
 # ------------------------------------------------------------------
 
 # The pins are taken off their nets here and hung on the register tree
-# once it stands. A pin behind a clock gate of its own stays on the
-# gate, whose output the tree builder treats as a gated branch.
+# once it stands. Where a level gates its register files' clocks
+# (cts_macro_gates in its clock settings), a pin that a clock gate
+# drives stays on the gate, whose output the tree builder treats as a
+# gated branch.
 set macro_clocks {}
 set gated_pins 0
+set keep_gated [expr {[info exists cts_macro_gates] && $cts_macro_gates}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
@@ -134,7 +137,7 @@ foreach inst [$block getInsts] {
             continue
         }
         set driver [clock_net_driver $net]
-        if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        if {$keep_gated && $driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
             incr gated_pins
             continue
         }

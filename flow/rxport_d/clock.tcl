@@ -15,3 +15,11 @@ source flow/rxport/clock.tcl
 # 64 pins unless the clusters are allowed more.
 set cts_max_slew_ps     75
 set cts_options         {-sink_clustering_size 80}
+
+# ------------------------------------------------------------------
+# Register file clock pins
+# ------------------------------------------------------------------
+
+# Each register file's clocks have gates of their own, and the pins stay
+# on them through the tree stage.
+set cts_macro_gates     1
