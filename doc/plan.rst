@@ -571,7 +571,8 @@ with the housekeeping logic around it, and a later metal fix there has
 routing room on the lower layers.
 
 A register file's clock pin that its own gate drives stays on the gate
-through the clock tree stage. The top's scan enable had 78 pins of the
+through the clock tree stage, at D's levels alone, since the rule also
+moved A's lane-3 files, which hang on the idle lane's gate. The top's scan enable had 78 pins of the
 selector's first level behind one BUFx12f at 133 ps, and such a net is
 now split. M2 keeps a reserve of 10% at the top after two one-track
 overflows by the second register file.

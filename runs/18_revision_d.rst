@@ -87,7 +87,12 @@ register file's clock pins off before the tree and hangs them on the
 nearest leaf after it, and so it had clocked all eight files from
 ungated leaves (``clocked from clknet_leaf_12_clk_core``). A pin that
 its own gate drives now stays on the gate, and the partition read
-17.69 mW.
+17.69 mW. The rule first held at every level, and the first release
+run of D then found A's top at +42.8 ps of setup against the recorded
++72.9 ps: A's lane-3 register files hang on the idle lane's gate, so A's
+tree had changed. The rule is now asked for by D's levels alone
+(``cts_macro_gates``), and every released layout rebuilt with release
+1.3's hashes while D's kept those of their recorded runs (run 19).
 
 The first whole run of the top failed ``electrical``: 79 scan enable
 pins over 110 ps, worst 133.2 ps on the selector's first-level
