@@ -117,7 +117,7 @@ The status of each item is listed below.
 | Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
 | Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
 | Hand-off | `make handoff handoff-fast handoff-c`: one folder per revision, grade and level with a manifest, built from the release 1.1 commit (run 13) and, for C, the release 1.2 commit (run 15); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
-| CI | 18 steps in three lanes, 507 s on a clean copy of commit 506cb3a with an empty HOME and a bare environment (run 17) |
+| CI | 22 steps in three lanes: 507 s for 18 of them on a clean copy of commit 506cb3a alone on the machine (run 17), and all 22 passed on a clean copy of commit 5ce2901 with an empty HOME and a bare environment, in 1527 s at the lowest priority beside the release run (run 19) |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
@@ -329,10 +329,12 @@ coverage, mutants), synthesis, the flow through placement of the
 partition, the equivalence proof of the placed partition, the early
 sign-off of both levels, the floorplan check, the crossing reset check,
 the placement and early sign-off of the grade's partition, and the
-testbenches of revisions C and C1 and the synthesis of their tops, in
-three lanes side by side, and ends with a count of passed and failed
-steps. A clean copy of commit 506cb3a passed it with an empty HOME and a
-bare environment in 507 s (18 steps, run 17). A
+testbenches of revisions C, C1 and D and the synthesis of their tops
+and of D's partition, in three lanes side by side, and ends with a count
+of passed and failed steps. A clean copy of commit 506cb3a passed it with
+an empty HOME and a bare environment in 507 s (18 steps, run 17), and a
+clean copy of commit 5ce2901 passed its 22 steps beside the release run
+of run 19. A
 second make call in the same build folder stops at once.
 
 Other targets:
