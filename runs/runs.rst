@@ -89,6 +89,17 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 18c    rtmr    D, route         n/a       n/a       n/a      1         n/a    n/a          18
 18     rxport  D, PASS          +87.6     0         +11.2    0         0      3,496        18
 18     rtmr    D, PASS          +59.0     0         +10.4    0         0      1,697        18
+19     rxport  release, PASS    +84.0     0         +10.0    0         0      3,427        19
+19     rtmr    release, PASS    +72.9     0         +13.2    0         0      1,538        19
+19     rxport  B release, PASS  +84.0     0         +10.0    0         0      3,429        19
+19     rtmr    B release, PASS  +72.9     0         +10.0    0         0      1,538        19
+19     rxport  800 ps release   +43.3     0         +11.7    0         0      3,481        19
+19     rtmr    800 ps release   +37.1     0         +8.3     0         0      1,550        19
+19     rxport  C release, PASS  +83.9     0         +10.0    0         0      3,459        19
+19     rtmr    C release, PASS  +72.8     0         +9.4     0         0      1,589        19
+19     rtmr    C1 release, PASS +72.8     0         +9.4     0         0      1,589        19
+19     rxport  D release, PASS  +87.6     0         +11.2    0         0      3,496        19
+19     rtmr    D release, PASS  +59.0     0         +10.4    0         0      1,697        19
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -139,3 +150,7 @@ the layout that was signed off. Rows 18a and 18c of the top stopped at
 global routing on a one-track overflow on M2 (the area of 18a is at
 placement), and row 18b is a top whose scan enable then read 133 ps at
 sign-off. The rows marked PASS are the recorded whole runs.
+
+Run 19 is the release 1.4 run of the four revisions, the grade and C1
+from a clean checkout of commit 97f6a08, with sign-off's release bars on
+all eleven configurations.

@@ -23,8 +23,9 @@ hold their buses, which takes each level's own logic down by 63% and 68%.
 
 ## Status
 
-All three revisions of both levels, the 1.25 GHz grade and the metal
-stepping C1 are **signed off**. Release 1.3 is commit 506cb3a, release
+All four revisions of both levels, the 1.25 GHz grade and the metal
+stepping C1 are **signed off**. Release 1.4 is commit 97f6a08, release
+1.3 was commit 506cb3a, release
 1.2 was commit 8a924ca, release 1.1 was commit 6d653df, and release 1.0
 was commit f1897c3. Revision A is the design as frozen, and revision B is its
 hold and transition ECO for the B stepping (10 ps hold uncertainty,
@@ -104,6 +105,14 @@ timing over four `rxport_d`. Its RTL and testbench changes are patches
 in `eco/` after C1's. The breakdown of C's power, each fix with its
 measured gain and what failed are in run 18 and the plan, section 10.
 
+For release 1.4, a clean checkout of commit 97f6a08 into an empty build
+folder ran `make signoff SIGNOFF_FLAGS=--release` over all eleven
+configurations in 129.9 minutes (run 19). The nine of release 1.3,
+`rxport_d` and `rtmr_d` each gave SIGNOFF PASS with the release bars,
+and the project's checks of A, B, the grade, C, C1 and D passed. The DEF
+and GDS of the nine released layouts kept release 1.3's hashes, and D's
+equal run 18's.
+
 The status of each item is listed below.
 
 | Item | State |
@@ -121,6 +130,7 @@ The status of each item is listed below.
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
+| Release 1.4 | commit 97f6a08, eleven SIGNOFF PASS with the release bars, the nine released layouts unchanged (run 19, 129.9 minutes, excerpts in `runs/excerpts/release_1.4/`) |
 | Release 1.3 | commit 506cb3a, nine SIGNOFF PASS with the release bars, the eight released layouts unchanged (run 17, 114 minutes, excerpts in `runs/excerpts/release_1.3/`) |
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 | Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
@@ -208,10 +218,15 @@ dd2b26a, and equal those of runs 13 and 15. Revision C's come from run
 those of the release run (run 15, commit 8a924ca). Revision C1's come
 from run 16, the recorded run at commit 2404493, and equal those of the
 release 1.3 run (run 17, commit 506cb3a), which found every other main
-figure within 2% of the record as well. The excerpts in
+figure within 2% of the record as well. Revision D's come from run 18,
+the recorded runs of commits 9dfd78a and 357adff over the layouts of
+commit 610d77d, and equal those of the release 1.4 run (run 19, commit
+97f6a08), which found every main figure of all eleven configurations
+within 2% of the record. The excerpts in
 `runs/excerpts/` are of run 13, those of `rxport_c` and `rtmr_c` of
 run 14 and that of `rtmr_c1` of run 16; those in `runs/excerpts/release/` are of run 15, and those in
-`runs/excerpts/release_1.3/` of run 17. Each figure names the
+`runs/excerpts/release_1.3/` of run 17, and those in
+`runs/excerpts/release_1.4/` of run 19. Each figure names the
 run that made it, recorded under `runs/`.
 
 ### RTL freeze
