@@ -121,7 +121,32 @@
      endfunction
  
      // A lane whose stream starts from idle, with group 0 searching and an
-@@ -1311,7 +1362,9 @@
+@@ -1274,6 +1325,24 @@
+     // ================================================================
+     logic [71:0] tx_sample;
+ 
++    // The output registers load at the rising edge that ends a take
++    // (4.4), so tx_data holds from each falling edge to the next rising
++    // edge.
++    logic [71:0] tx_falling;
++    bit          tx_falling_seen;
++
++    always @(negedge clk_core) begin
++        tx_falling = tx_data;
++        tx_falling_seen = 1'b1;
++    end
++
++    always @(posedge clk_core) begin
++        if (tx_falling_seen && tx_data !== tx_falling) begin
++            bench_error($sformatf("tx_data changed from %018h to %018h between a falling and a rising edge",
++                                  tx_falling, tx_data));
++        end
++    end
++
+     always @(posedge clk_core) begin
+         cycle = cycle + 1;
+         cycle_time[history_slot(cycle)] = $realtime;
+@@ -1311,7 +1380,9 @@
              for (int lane = 0; lane < LANES; lane++) begin
                  if (lock_last[port][lane] && !rx_locked[port][lane] && rst_core_n) begin
                      lock_drops[port][lane]++;
@@ -131,7 +156,7 @@
                  // A netlist starts from random state, so a lock seen
                  // before the first reset has acted is not judged.
                  if (!lock_last[port][lane] && rx_locked[port][lane] && rst_core_n && core_reset_cycles > 2) begin
-@@ -1610,10 +1663,15 @@
+@@ -1610,10 +1681,15 @@
          drop_count = 0;
          latency_max = 0;
          latency_samples = 0;
@@ -147,7 +172,7 @@
          for (int port = 0; port < PORTS; port++) begin
              rx_data[port] = '0;
              rx_valid[port] = '0;
-@@ -1626,6 +1684,8 @@
+@@ -1626,6 +1702,8 @@
                  garbage_lane[port][lane] = 1'b0;
                  lock_drops[port][lane] = 0;
                  lock_rise_cycle[port][lane] = 0;
@@ -156,7 +181,7 @@
                  forced_seen[port][lane] = 0;
                  search_words[port][lane] = 0;
                  stream_words[port][lane] = 0;
-@@ -1652,6 +1712,8 @@
+@@ -1652,6 +1730,8 @@
              pattern_state[lane] = '0;
              delivered[lane] = 0;
              splice_take[lane] = 0;
@@ -165,7 +190,7 @@
          end
      endtask
  
-@@ -1690,7 +1752,7 @@
+@@ -1690,7 +1770,7 @@
          // deskew and link_training take them to about 245 and 280 us.
          case (test_name)
              "reset_hk":      watchdog_us = 900.0;
@@ -174,7 +199,17 @@
              "irq":           watchdog_us = 2000.0;
              "deskew":        watchdog_us = 350.0;
              "link_training": watchdog_us = 350.0;
-@@ -1797,13 +1859,21 @@
+@@ -1771,7 +1851,8 @@
+     // Runs
+     // ================================================================
+     // Selected with +test=NAME. Every run also checks each output lane
+-    // on every take against the source streams.
++    // on every take against the source streams, and in revision D that
++    // tx_data changes only at rising edges of clk_core.
+     //
+     //   Run             Checks
+     //   --------------  ------------------------------------------------------
+@@ -1797,13 +1878,23 @@
      //                   old block ending in each elastic slot, a switch
      //                   asked after the old port ran the buffer dry and
      //                   filled at the new port's rate with the takes held,
@@ -184,7 +219,9 @@
 +    //                   power-up, with a failed block and no deskew error
 +    //                   counted while held, a cancel with the current port
 +    //                   running in step 1, a core reset while a port is held
-+    //                   and a switch to it after
++    //                   and a switch to it after, and at full rate the new
++    //                   port's SB_START beside the old port's next start,
++    //                   taken with no GAP between the blocks
      //   switch_cut      the first, parity and cancel cases of port_switch
      //   switch_stopped  the stopped port and the stall of port_switch
      //   switch_silent   the silent-port switches of port_switch
@@ -198,7 +235,7 @@
      //   deskew          R6: skew 60, skew 70, dead lane, three-lane mode;
      //                   revision C: IRQ_STATUS bit 1 after deskew errors,
      //                   its clear, and ctl_irq_n with it enabled
-@@ -1819,14 +1889,18 @@
+@@ -1819,14 +1910,18 @@
      //                   reset and a housekeeping reset in traffic with a
      //                   read from the first cycle after, and an event lost
      //                   to a core reset before it was sent; revision C1:
@@ -221,7 +258,7 @@
      //   link_training   SCDC requests on channel 4, LTP_CTRL, vendor writes;
      //                   revision C: IRQ_STATUS bit 3 after request changes,
      //                   its clear, and ctl_irq_n with it enabled
-@@ -2617,7 +2691,10 @@
+@@ -2617,7 +2712,10 @@
  
      // The switch is cancelled by writing PORT_SELECT back while the old
      // block is held open, and the other port's SB_STARTs pass meanwhile.
@@ -233,7 +270,7 @@
          int     switches = switch_count;
          int     gaps = fill_gaps;
          int     padded = padded_count;
-@@ -2628,6 +2705,16 @@
+@@ -2628,6 +2726,16 @@
          passed = emitted[other][0];
          hk_reset(other);
          wait_cycles(CFG_SETTLE);
@@ -250,7 +287,7 @@
          select_port(old, 1'b1);
          wait_cycles(CFG_SETTLE);
          if (next_super_start(other, passed) >= emitted[other][0]) begin
-@@ -2957,24 +3044,118 @@
+@@ -2957,24 +3065,165 @@
          bench_error($sformatf("port %0d never reached position %0d of a super block's first block", port, position));
      endtask
  
@@ -344,10 +381,55 @@
 +
 +    int held_switches;
 +
++    // The new port's SB_START reaches the selector in the cycle of the old
++    // port's next start, so step 2 is empty (4.1): that SB_START is taken
++    // and no GAP goes between the blocks. Both ports and the takes run at
++    // full rate, where a deskew word's partner always comes a cycle after
++    // its first character, so characters that leave the pins together
++    // reach the selector together.
++    int same_cycle_switches;
++
++    task automatic switch_same_cycle(int old, int port);
++        int     switches = switch_count;
++        longint base;
++        longint next;
++        longint aligned;
++
++        hold_port(old, 20, base);
++        next = block_base(old, block_of(old, base) + 1);
++        hk_reset(port);
++        wait_cycles(CFG_SETTLE);
++        source_mode[port] = 2;
++        take_every = 1'b1;
++        release_aligned(old, port, int'(next - base) - 20, aligned);
++        source_mode[old] = 2;
++        wait_port(port, 4000);
++        if (arrival(port, aligned) < 0 || arrival(port, aligned) != arrival(old, next)) begin
++            bench_error($sformatf("port %0d's SB_START left the pins at cycle %0d, port %0d's next start at cycle %0d",
++                                  port, arrival(port, aligned), old, arrival(old, next)));
++        end else if (check_one_switch(old, port, switches)) begin
++            if (switch_restarted || switch_old_base != base || switch_old_forced || switch_base != aligned || switch_gaps != 0) begin
++                bench_error($sformatf("switch with port %0d's SB_START beside port %0d's next start lands on stream index %0d (%0d expected) after %0d GAP",
++                                      port, old, switch_base, aligned, switch_gaps));
++            end else begin
++                same_cycle_switches++;
++            end
++        end
++
++        // back to 48 Gbps
++        @(negedge clk_core);
++        source_mode[old] = 1;
++        source_mode[port] = 1;
++        source_accum[old] = source_accum[port];
++        set_take(16, 27);
++        wait_blocks(2);
++    endtask
++
      task automatic run_port_switch();
          int dry;
  
 +        held_switches = 0;
++        same_cycle_switches = 0;
          switch_setup();
 +        note_deskew_errors(3);
          switch_review(0, 1);
@@ -367,12 +449,14 @@
 -        if (review_landed != 1 || parity_landed != 1 || cancelled != 1 || stopped_switches != 1 || stalls != 1 ||
 -            silent_slots != 3 || dry_switches != 1 || switch_count != 7 + silent_switches) begin
 +        reset_held(0, dry == 1 ? 2 : 1);
++        switch_same_cycle(dry == 1 ? 2 : 1, 0);
 +        if (review_landed != 1 || parity_landed != 1 || cancelled != 2 || stopped_switches != 1 || stalls != 1 ||
-+            silent_slots != 3 || dry_switches != 1 || held_switches != 2 || switch_count != 8 + silent_switches) begin
++            silent_slots != 3 || dry_switches != 1 || held_switches != 2 || same_cycle_switches != 1 ||
++            switch_count != 9 + silent_switches) begin
              bench_error("not every switch case landed");
          end
          for (int lane = 1; lane < LANES; lane++) begin
-@@ -3050,6 +3231,17 @@
+@@ -3050,6 +3299,17 @@
              waited++;
          end
          if (!rx_locked[2][1]) bench_error("lane 1 of port 2 did not lock again");
@@ -390,7 +474,7 @@
          wait_blocks(2);
          for (int port = 0; port < PORTS; port++) begin
              for (int lane = 0; lane < LANES; lane++) begin
-@@ -3099,12 +3291,34 @@
+@@ -3099,12 +3359,34 @@
          take_every = 1'b1;
          for (int port = 0; port < PORTS; port++) source_mode[port] = 2;
          for (sweep_pass = 0; sweep_pass < 2; sweep_pass++) sweep_offsets(18);
@@ -425,7 +509,7 @@
      endtask
  
      // ----------------------------------------------------------------
-@@ -3128,6 +3342,7 @@
+@@ -3128,6 +3410,7 @@
      longint      sweep_earliest[PORTS][LANES];
      longint      sweep_deadline[PORTS][LANES];
      int          sweep_pass;
@@ -433,7 +517,7 @@
  
      localparam int RELOCK_LAG = 12;
      int          sweep_early;
-@@ -3226,7 +3441,7 @@
+@@ -3226,7 +3509,7 @@
                      plan_relock(port, lane);
                      sweep_since[port][lane] = 0;
                      sweep_step[port][lane] = SWEEP_RELOCK;
@@ -442,7 +526,7 @@
                      bench_error($sformatf("port %0d lane %0d kept its lock after a slip to offset %0d",
                                            port, lane, line_offset[port][lane]));
                      sweep_step[port][lane] = SWEEP_DONE;
-@@ -3244,16 +3459,16 @@
+@@ -3244,16 +3527,16 @@
                  end else if (rx_locked[port][lane]) begin
                      sweep_drops[port][lane] = lock_drops[port][lane];
                      sweep_since[port][lane] = 0;
@@ -462,7 +546,7 @@
                      bench_error($sformatf("port %0d lane %0d did not lock again at offset %0d",
                                            port, lane, line_offset[port][lane]));
                      sweep_step[port][lane] = SWEEP_DONE;
-@@ -3455,7 +3670,7 @@
+@@ -3455,7 +3738,7 @@
      // accesses with the core clock stopped unless a case needs the core.
      localparam logic [7:0] REG_DEVICE_ID = 8'h00;
      localparam logic [7:0] DEVICE_ID     = 8'h4D;
@@ -471,7 +555,7 @@
  
      // The pulse of a failed block leaves the partition five core cycles
      // after the cycle in which the block's last character is on the pins:
-@@ -4121,9 +4336,9 @@
+@@ -4121,9 +4404,9 @@
          source_mode[2] = 2;
          reg_read_bytes(REG_DEVICE_ID, 2, data);
          $display("DEVICE_ID 0x%02h, REVISION 0x%02h", data[0], data[1]);
@@ -483,7 +567,7 @@
          end
          write_reg(REG_IRQ_STATUS, 8'hFF);
          expect_reg(REG_IRQ_STATUS, 8'h00, 8'hFF, "IRQ_STATUS written with 0xFF");
-@@ -4283,6 +4498,7 @@
+@@ -4283,6 +4566,7 @@
          int         adds_before;
          int         drops_before;
          logic [7:0] data[$];
@@ -491,7 +575,7 @@
  
          set_sources(1);
          if (direction > 0) set_take(16000, 27135);
-@@ -4316,6 +4532,20 @@
+@@ -4316,6 +4600,20 @@
                  bench_error($sformatf("DROP_COUNT reads %0d, the bench counted %0d to %0d", data[1], drops_before, drop_count));
              end
          end
