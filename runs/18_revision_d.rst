@@ -170,7 +170,27 @@ The own logic falls by 63% at the partition and 68% at the top, against
 the 15% asked. The top's worst transition is on the partition's
 ``scan_en`` pin, 103.7 ps against that pin's own 105.3 ps limit.
 
-8 Not Checked
+8 Mutants
+=========
+
+``make mutants-d`` draws 223 mutants of D's new RTL lines and runs each
+through every bench run. On the bench of commit 88c487b it caught 146
+and 77 survived, in 9,719 s with three jobs::
+
+   223 mutants: 146 caught, 77 survived (0 listed), 0 not compiled, 0 undecided
+
+Most survivors change only what a gate saves: an inverted test enable
+opens a gate in every functional cycle, a dropped term of a gate's
+enable keeps a clock running, and the held port's north registers and
+their gate show at no pin of the top. Others move the selector's request
+delay by a few cycles, which the bench cannot place against the
+crossing's delay. The bench since checks that ``tx_data`` changes only at
+rising edges of ``clk_core`` (commit f4deb33), against the survivors that
+invert a gate's clock. A list of the survivors with the reason for each
+was written but not checked against that bench, so it is not part of
+the project, and ``make mutants-d`` fails on its survivors.
+
+9 Not Checked
 =============
 
 The power figures rest on the register files' typical view and on an

@@ -1,5 +1,5 @@
 # ====================================================================
-# mutants.mk  mutants of revision C's and C1's new RTL lines
+# mutants.mk  mutants of each revision's new RTL lines
 # ====================================================================
 
 MUTANT_JOBS    ?= 4
@@ -8,7 +8,7 @@ MUTANT_RUNS    ?=
 
 MUTANTS := $(BUILD)/mutants
 
-.PHONY: mutants-c mutants-c1 mutants-bad mutants-c-unmutated-bad mutants-c-survivor-bad
+.PHONY: mutants-c mutants-c1 mutants-d mutants-bad mutants-c-unmutated-bad mutants-c-survivor-bad
 
 $(MUTANTS)/cells.v: scripts/scan_shift.py
 	@mkdir -p $(@D)
@@ -40,6 +40,10 @@ mutants-c: src-c $(MUTANTS)/cells.v
 
 mutants-c1: src-c1 $(MUTANTS)/cells.v
 	$(call mutants,$(MUTANTS)/c1,designs/rtmr_c1.json,eco/rtl_c1.patch,$(BUILD),eco/survivors_c1.txt,$(MUTANT_RUNS))
+
+# D's patch changes both levels, and the top's design file holds both.
+mutants-d: src-d $(MUTANTS)/cells.v
+	$(call mutants,$(MUTANTS)/d,designs/rtmr_d.json,eco/rtl_d.patch,$(BUILD),eco/survivors_d.txt,$(MUTANT_RUNS))
 
 # --------------------------------------------------------------------
 # Bad inputs

@@ -205,6 +205,11 @@ The open items and known weaknesses are listed below.
 - D's partition is measured on `u_rxport1`, the selected port. The held
   ports' saving shows only in the top's own logic, which counts every
   copy at the selected one's figure.
+- `make mutants-d` caught 146 of 223 mutants of D's new lines, and 77
+  survive (run 18). Most change only what a clock gate saves, or the
+  selector's request delay by a few cycles, which shows at no pin; no
+  checked list of them exists, so the target fails. Sign-off's own
+  mutant draw passes at both levels of D.
 - The locked cell-count limits (40,000 and 28,000) are twice the
   specification's estimates, so that check is looser than the
   specification.
