@@ -386,7 +386,7 @@ Other targets:
 | `make check-own-d`, `check-own-d-bad` | every own check on revision D at both levels (flat timing with +20 ps on `tx_data`, every clock gate's test enable on `scan_en` in scan shift, the four-state and crossing benches on D's RTL, the top's own-logic power), and its bad inputs |
 | `make handoff-d`, `check-handoff-sdc-d` | revision D's hand-off folders under `build/handoff/d/` and their resolved SDC check |
 | `make image-rtmr-c1` | the picture of the west end with the spares that C1 uses and its nets (`doc/img/rtmr_c1_west.png`) |
-| `make mutants-c`, `mutants-c1` | single-change mutants of the lines that revision C's or C1's RTL patch adds, each through every run of the revision's bench, with the count each run catches, in `build/mutants/REV/mutants.txt`; a survivor fails it unless `eco/survivors_REV.txt` lists it |
+| `make mutants-c`, `mutants-c1`, `mutants-d` | single-change mutants of the lines that revision C's, C1's or D's RTL patch adds, each through every run of the revision's bench, with the count each run catches, in `build/mutants/REV/mutants.txt`; a survivor fails it unless `eco/survivors_REV.txt` lists it |
 | `make mutants-bad` | the mutant target on a bench that fails unmutated and on a run that leaves survivors unlisted, both of which it must fail |
 | `make signoff` | the three revisions of both levels and the grade rebuilt and signed off one at a time, then C1 and both levels of D, then the project's checks of all six; `SIGNOFF_FLAGS=--release` for a release, `--record` to write the record, `SIGNOFF_FLAGS_FAST`, `SIGNOFF_FLAGS_C`, `SIGNOFF_FLAGS_C1` and `SIGNOFF_FLAGS_D` for the grade's, C's, C1's and D's runs alone |
 
