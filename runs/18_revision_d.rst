@@ -190,6 +190,43 @@ invert a gate's clock. A list of the survivors with the reason for each
 was written but not checked against that bench, so it is not part of
 the project, and ``make mutants-d`` fails on its survivors.
 
+A second run on the bench of commit f4deb33, which adds that check and a
+switch whose new ``SB_START`` reaches the selector beside the old port's
+next start, caught 148 and left 75, each listed in
+``eco/survivors_d.txt`` with its reason, so the target passes::
+
+   223 mutants: 148 caught, 75 survived (75 listed), 0 not compiled, 0 undecided
+
+The two runs newly caught are mutant 221 (the transmit registers on the
+falling edge) and 104 (``old_done`` dropped from the switch condition,
+which passes over an ``SB_START`` that meets the old port's start). The
+count of each bench run is listed below.
+
+======================= ======== ==============
+Run                     Caught   Caught alone
+======================= ======== ==============
+``workload``            106      0
+``latency``             98       0
+``failed_blocks``       133      1
+``reset_core``          132      2
+``reset_hk``            126      0
+``port_switch``         130      4
+``bit_slip``            124      0
+``deskew``              123      0
+``irq``                 115      8
+``elastic_fast``        124      0
+``elastic_slow``        124      0
+``link_training``       103      0
+======================= ======== ==============
+
+Of the 75 survivors, 64 are argued equivalent at the top's pins and 11
+are weaknesses: mutants 71 to 74 change the length of the request delay,
+78, 121, 122, 124 and 125 the stage terms that keep a port live while
+the selector still reads it, 83 lets the selector pend on port 0 before
+its first splice, and 188 loads the north registers a cycle early, which
+the latency bound of 16 cycles allows. The run took 6,638 s with three
+jobs.
+
 9 Not Checked
 =============
 

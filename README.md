@@ -205,11 +205,16 @@ The open items and known weaknesses are listed below.
 - D's partition is measured on `u_rxport1`, the selected port. The held
   ports' saving shows only in the top's own logic, which counts every
   copy at the selected one's figure.
-- `make mutants-d` caught 146 of 223 mutants of D's new lines, and 77
-  survive (run 18). Most change only what a clock gate saves, or the
-  selector's request delay by a few cycles, which shows at no pin; no
-  checked list of them exists, so the target fails. Sign-off's own
-  mutant draw passes at both levels of D.
+- `make mutants-d` catches 148 of 223 mutants of D's new lines, and
+  the 75 survivors are listed with their reasons in
+  `eco/survivors_d.txt` (run 18). Of them 64 are argued, not proved,
+  to change no pin of the top: they change what a clock gate saves or
+  a held port's north pins. The other 11 are weaknesses: the length of
+  the selector's request delay and the stage terms of the hold show
+  only against the cycle in which the core-side `PORT_SELECT` changes,
+  which no pin shows, and north registers loaded a cycle early stay
+  within the latency bound. Sign-off's own mutant draw passes at both
+  levels of D.
 - The locked cell-count limits (40,000 and 28,000) are twice the
   specification's estimates, so that check is looser than the
   specification.
