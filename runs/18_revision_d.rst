@@ -186,9 +186,7 @@ their gate show at no pin of the top. Others move the selector's request
 delay by a few cycles, which the bench cannot place against the
 crossing's delay. The bench since checks that ``tx_data`` changes only at
 rising edges of ``clk_core`` (commit f4deb33), against the survivors that
-invert a gate's clock. A list of the survivors with the reason for each
-was written but not checked against that bench, so it is not part of
-the project, and ``make mutants-d`` fails on its survivors.
+invert a gate's clock.
 
 A second run on the bench of commit f4deb33, which adds that check and a
 switch whose new ``SB_START`` reaches the selector beside the old port's
