@@ -60,7 +60,7 @@ Port                  Dir   Width  Edge     Function
 ``scan_mode``         in    1      north    scan mode
 ``lane_char``         out   72     north    deskewed characters
 ``lane_valid``        out   4      north    character valid, equal on the active lanes
-``lane_mark``         out   4      north    the character closes a failed block
+``lane_mark``         out   4      north    the character carries a failed-block mark
 ``cfg_three_lane``    in    1      north    lanes 0 to 2 only
 ``stat_locked``       out   4      north    lane locked, as ``rx_locked``
 ``stat_block_fail``   out   4      north    one-cycle pulse for each failed block of a lane

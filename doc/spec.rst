@@ -143,22 +143,30 @@ The aligner of each lane keeps a 36-bit window of the last two valid words
 is window bits ``k+17:k``.
 
 ``ALIGN_CANDIDATES`` (N, 6 to 18, set to 16 from the synthesis counts)
-candidates search the 18 offsets in
-ceil(18 / N) groups. In group g, candidate i tests offset g*N + i, and an
-offset of 18 or more is not tested. Offset 0 is taken from the newer
-word, which gives the same character a word sooner. A candidate waits for a start
-character at its offset and then checks one block there as in 2.3. It
-succeeds when that block passes, and otherwise waits for the next start.
-A group is given 144 valid words, after which the next group is tested.
-Lock therefore comes within one block after the first start character at
-the right offset is seen, and within ceil(18 / N) times 144 valid words in
-all.
+candidates share the 18 offsets. Candidate i watches offsets i, N + i and
+2N + i, those below 18. Offset 0 is taken from the newer word, which gives
+the same character a word sooner. An idle candidate that sees a start
+character at one of its offsets checks one block there as in 2.3, at the
+lowest such offset where several show a start in the same word. While it
+checks, its other offsets are ignored, and a start character at its own
+offset begins the check again. The candidate succeeds when the block
+passes. Otherwise it is idle again after the first character that breaks
+the block's structure, or after the block's last character.
+
+Lock therefore comes one block after the first start character at the
+right offset that finds its candidate idle: ``rx_locked`` rises five
+cycles after the cycle in which the word that completes that block's
+second parity character at the offset is on ``rx_data``. A character at
+another of the candidate's offsets that reads as a start keeps the
+candidate busy for at most one block, so with at most two such
+characters a lane locks within three blocks of the first start character
+at its offset, at every N.
 
 When a candidate succeeds, the lane locks on its offset, ``rx_locked`` of
 the lane is set, and the candidate bank's clock gate closes. A locked lane
 passes the characters at its offset to the block checker. The lane drops
 its lock after four consecutive failed blocks, as the block checker
-reports them. The bank's gate then reopens, the search starts at group 0,
+reports them. The bank's gate then reopens, every candidate is idle again,
 and the port's deskew restarts.
 
 3.3 Block Checker
@@ -167,10 +175,18 @@ and the port's deskew restarts.
 The checker follows the block structure of 2.2 on the aligned characters
 of a locked lane, computes the four syndromes of every block, and judges a
 block at its second parity character. A failed block is marked: its mark
-travels with that second parity character. A block that a start character
-cuts short has no parity characters to carry a mark. It is counted as a
-failed block and reported to the aligner like any other failed block.
-The checker counts failed blocks for the port's status.
+travels with that second parity character.
+
+``GAP`` characters between blocks are line content and pass unjudged. Any
+other character between blocks counts as one failed block, reported at
+the next start character. Where no start follows, that failed block is
+judged at the position of its second parity character, so a lane that has
+slipped keeps failing blocks. A block that a start character cuts short
+is failed as well. A failed block that is reported at a start character
+has its mark on that start character.
+
+The checker reports every failed block to the aligner (3.2) and counts
+failed blocks for the port's status.
 
 3.4 Deskew
 ----------
@@ -193,7 +209,9 @@ three-lane mode. Deskew restarts when an active lane drops its lock or the
 lane mode changes. A lane that never locks makes the window fail and
 reopen, with a deskew error each time, and the port sends nothing. A
 restart for a lock drop or a mode change is not counted as a deskew
-error. In three-lane mode lane 3 is cleared and its clock is gated, and it
+error. The first character that each active lane sends after a restart
+carries a mark, because the block that was open before the restart may
+have lost its end. In three-lane mode lane 3 is cleared and its clock is gated, and it
 reads as unlocked.
 
 3.5 North Bus
@@ -202,7 +220,9 @@ reads as unlocked.
 Each lane leaves the partition on the 80-bit north bus as a character of
 ``lane_char``, its bit of ``lane_valid`` and its bit of ``lane_mark``, all
 registered. After deskew, the active lanes' valids are equal, and an
-inactive lane's valid is low. A character is zero while its valid is low.
+inactive lane's valid is low. A character is zero while its valid is low,
+and both are low from the first edge of a core reset. ``lane_mark`` is high
+with each marked character of 3.3 and 3.4.
 
 
 4 Top
@@ -253,11 +273,16 @@ Each output lane has a 64x64 two-port SRAM holding three characters a word
 The write side packs characters and writes full words. The read side
 reads on demand and gives one character for each take of the output.
 
-The write side copies a failed-block mark from the second parity character
-to the first, in the pack register or, where the first parity character
-is already written, by a masked write of its mark bit. The second parity
-character keeps its mark as well. All lanes share one write pointer and
-one read pointer, driven by lane 0.
+The write side copies each mark to the character written before it, in
+the pack register or, where that character is already written, by a
+masked write of its mark bit. The marked character keeps its mark as well.
+A failed block's first parity character is therefore marked, and so is
+the last character before a marked start. All lanes share one write
+pointer and one read pointer, driven by lane 0.
+
+A first parity character is given to a take only once the character
+after it has been written, because that character may carry the block's
+mark. A take that finds the first parity character alone is an underflow.
 
 The buffer starts reading once it holds ``ELASTIC_START`` words. Until
 then the output sends ``GAP`` characters. One fill decision is made for
@@ -267,7 +292,9 @@ into a register. Where the fill is above 3 * ``ELASTIC_START`` plus
 it, if there is one in the same SRAM word. A start in the last slot of
 its word keeps the drop for the next block start, which keeps the second
 word out of the regenerator's loop. Where the fill is below 3 * ``ELASTIC_START`` minus
-``ELASTIC_MARGIN``, a gap is added after the next block start read. At
+``ELASTIC_MARGIN``, a ``GAP`` is added between blocks: the next block
+start read that is not a splice waits for one take, in which every lane
+sends ``GAP``. An add therefore leaves every block's gaps as they were. At
 most one gap is added or dropped per block, on every lane at the same
 block start. The buffer absorbs a difference of up to 0.5% between the
 input character rate and the take rate. An overflow or underflow restarts
@@ -283,25 +310,31 @@ replaces the two parity characters with them. The remainder advances two
 symbols a cycle.
 
 The parity of a block is forced as in 2.4 when the block's first parity
-character carries a mark.
+character carries a mark. The second parity character follows the
+first's decision.
 
 Every block sent is complete. Where the buffer cannot finish an open
 block, the regenerator completes it on the following takes with filler
 data characters (18'h10000) up to its 60th data character, followed by
 both parity characters, forced. The filler counts in the codeword, so the
-sink sees a block of normal length that fails its parity check. Where
-only the second parity character is missing, the block's data is whole,
-and the second parity character is sent as regenerated, forced only if
-the block is marked. A block is completed so in three cases:
+sink sees a block of normal length that fails its parity check. Where the
+first parity character has left and only the second is missing, the
+block's data and its forcing are settled, and the second parity character
+is sent as regenerated, forced only if the block is marked. A block is
+completed so in three cases:
 
 - the buffer restarts after an overflow or underflow,
 - the buffer has no character for a take inside the block (the underflow
   itself, whose take already carries the first filler character),
-- a start character flagged as a splice arrives while the block is open,
-  which the selector's switch sequence in 4.1 leaves only to a block that
-  the regenerator frames later than the source (more than three gaps).
+- a start character arrives while the block is open.
 
-Characters from the buffer wait during completion. Between blocks the
+Characters from the buffer wait during completion, and a start character
+that arrived inside the block then begins the next block. Lanes 1 to 3
+follow lane 0's read pointer. In a take in which lane 0 holds the
+pointer, to complete a block or to add a gap, no lane takes its head
+character: a lane with an open block completes it, and a lane between
+blocks sends ``GAP``. Characters that pass a lane while it completes a
+block that lane 0 does not are dropped. Between blocks the
 regenerator sends ``GAP`` in place of any character other than a start or
 a ``GAP``, so the output carries only whole blocks and ``GAP`` characters.
 Such characters reach the buffer after a restart, when the write side
@@ -613,8 +646,9 @@ lanes that a three-lane mode leaves idle. Revision D adds the groups of
 8 Revision D
 ============
 
-Revision D has the function of revision C1 and is laid out again from its
-RTL at both levels. ``REVISION`` reads 0x05 (bits 0 and 2 on their
+Revision D has the function of revision C1, with the aligner, checker,
+deskew, buffer and regenerator rules of sections 3 and 4 as written here,
+and is laid out again from its RTL at both levels. ``REVISION`` reads 0x05 (bits 0 and 2 on their
 tie-high cells). The interrupt re-arm of 4.8 is ordinary logic in D. The
 other changes save power. Only the idle port hold of 8.1 changes what a
 level's pins show. The rest is seen at no pin.
@@ -671,9 +705,8 @@ While a lane is locked, its candidate bank's clock is stopped and the
 bank's inputs (the payloads and character kinds of every offset) are held
 still. When the lane drops its lock, the bank's clock starts again and
 every candidate is cleared as at reset before it tests a word. Lock, lock
-loss and relock are as in 3.2. A lane locks within 288 valid words (two
-groups of 144 at 16 candidates) of the first start character at its
-offset, after a core reset and after a lock loss alike.
+loss and relock are as in 3.2, after a core reset and after a lock loss
+alike.
 
 8.3 Clock Gates
 ---------------

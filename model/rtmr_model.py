@@ -24,6 +24,8 @@ DATA_CHARS = 60
 BLOCKS_PER_SB = 4
 LOCK_LOSS = 4
 GROUP_WORDS = 144
+BLOCK_MAX = 66
+LOCK_DELAY = 5
 DESKEW_SLOTS = 64
 DESKEW_MAX_SKEW = 60
 
@@ -308,8 +310,46 @@ def block_complete(block):
     return gaps > 3 or (len(block) > 1 + gaps and len(block) >= 1 + gaps + DATA_CHARS + 2)
 
 
-def align_lane(words, candidates=18):
+def block_broken(block):
+    """A block under check that can no longer pass on its structure."""
+    gaps = block_gaps(block)
+    return gaps > 3 or any(char >> 16 != HDR_DATA for char in block[1 + gaps:])
+
+
+def align_lane_d(words, candidates):
+    """Candidate search of revision D: every candidate watches its offsets."""
+    groups = -(-18 // candidates)
+    previous = 0
+    trials = {}
+    for index, word in enumerate(words):
+        for slot in range(candidates):
+            offsets = [group * candidates + slot for group in range(groups) if group * candidates + slot < 18]
+            trial = trials.get(slot)
+            if trial is None:
+                starts = [offset for offset in offsets if window_char(previous, word, offset) in START_CHARS]
+                if starts:
+                    trials[slot] = (starts[0], [window_char(previous, word, starts[0])])
+                continue
+            offset, block = trial
+            char = window_char(previous, word, offset)
+            if char in START_CHARS:
+                trials[slot] = (offset, [char])
+                continue
+            block.append(char)
+            if block_broken(block):
+                del trials[slot]
+            elif len(block) == 1 + block_gaps(block) + DATA_CHARS + 2:
+                if check_block(block):
+                    return offset, index
+                del trials[slot]
+        previous = word
+    return None
+
+
+def align_lane(words, candidates=18, revision="C"):
     """Candidate search of 3.2. Returns (offset, word index of lock) or None."""
+    if revision == "D":
+        return align_lane_d(words, candidates)
     groups = -(-18 // candidates)
     previous = 0
     trials = {}
@@ -344,17 +384,22 @@ def aligned_chars(words, offset):
     return chars
 
 
-def frame_blocks(chars):
+def frame_blocks(chars, revision="C"):
     """Follow the block structure of a locked lane.
 
     A block is framed from its start position by its gaps, 60 data and
     two parity characters. A start character inside a frame cuts the
     block short and opens the next one. Returns (block, judged) pairs,
-    where judged is False for a block cut short.
+    where judged is False for a block cut short. In revision D a GAP
+    between blocks is a frame of its own with judged None.
     """
     frames = []
     index = 0
     while index < len(chars):
+        if revision == "D" and chars[index] == CHAR_GAP:
+            frames.append(([CHAR_GAP], None))
+            index += 1
+            continue
         block = [chars[index]]
         index += 1
         gaps = 0
@@ -375,12 +420,14 @@ def frame_blocks(chars):
     return frames
 
 
-def lane_lock_trace(chars):
+def lane_lock_trace(chars, revision="C"):
     """Block results of a locked lane and the lock state after each block."""
     locked = True
     failures = 0
     trace = []
-    for block, judged in frame_blocks(chars):
+    for block, judged in frame_blocks(chars, revision):
+        if judged is None:
+            continue
         passed = judged and check_block(block)
         failures = 0 if passed else failures + 1
         if failures >= LOCK_LOSS:
@@ -389,13 +436,24 @@ def lane_lock_trace(chars):
     return trace
 
 
-def mark_blocks(chars):
-    """Characters with the failed-block mark on each second parity character."""
+def mark_blocks(chars, revision="C"):
+    """Characters with the failed-block mark on each second parity character.
+
+    In revision D a failed block that a start character reports (cut
+    short, or characters other than GAP between blocks) has its mark on
+    that start character.
+    """
     marked = []
-    for block, judged in frame_blocks(chars):
+    cut = False
+    for block, judged in frame_blocks(chars, revision):
+        if judged is None:
+            marked.append((block[0], False))
+            continue
         failed = not check_block(block)
         for index, char in enumerate(block):
-            marked.append((char, failed and judged and index == len(block) - 1))
+            reported = revision == "D" and cut and index == 0 and char in START_CHARS
+            marked.append((char, (failed and judged and index == len(block) - 1) or reported))
+        cut = not judged
     return marked
 
 
@@ -484,11 +542,13 @@ def fill_decision(fill, start_words, margin):
     return 0
 
 
-def elastic(stream, decisions):
-    """Add or drop a gap after block starts.
+def elastic(stream, decisions, revision="C"):
+    """Add or drop a gap at block starts.
 
     decisions maps the block number to +1 (add) or -1 (drop). A splice
-    start takes none and keeps the decision for the next block.
+    start takes none and keeps the decision for the next block. An add
+    puts a GAP after the start, and in revision D before it, between
+    blocks.
     """
     out = []
     block = -1
@@ -499,6 +559,9 @@ def elastic(stream, decisions):
         if char in START_CHARS:
             block += 1
             pending = decisions.get(block, pending)
+            if revision == "D" and pending > 0 and not spliced:
+                out.append((CHAR_GAP, False, False))
+                pending = 0
             out.append((char, mark, spliced))
             index += 1
             if spliced:
@@ -532,12 +595,14 @@ FILLER = data_char(0, 0)
 CUT = ("cut",)
 
 
-def regenerate(stream):
+def regenerate(stream, revision="C"):
     """Parity regeneration, forcing and block completion of 4.3.
 
     CUT in the stream stands for a buffer restart or an empty take inside
     a block. An open block is then completed with filler and forced
-    parity, as it is before a splice start.
+    parity, as it is before a splice start, and in revision D before any
+    start. In revision D a first parity character that CUT or the end of
+    the stream follows is never taken: the block is completed from it.
     """
     out = []
     message = []
@@ -559,7 +624,7 @@ def regenerate(stream):
             data += 1
         out.extend(parity_chars(force(rs_parity(message))))
 
-    for entry in stream:
+    for position, entry in enumerate(stream):
         if entry == CUT:
             if state != "closed":
                 complete()
@@ -567,7 +632,7 @@ def regenerate(stream):
             continue
         char, mark, spliced = entry
         if char in START_CHARS:
-            if spliced and state != "closed":
+            if (spliced or revision == "D") and state != "closed":
                 complete()
             out.append(char)
             message = char_symbols(char)
@@ -585,6 +650,8 @@ def regenerate(stream):
                     state = "parity"
             continue
         if state == "parity":
+            if revision == "D" and (position + 1 == len(stream) or stream[position + 1] == CUT):
+                continue
             parity = rs_parity(message)
             if mark:
                 parity = force(parity)
@@ -927,8 +994,14 @@ def north_word(trace, cycle, port, chars):
     return IDLE_WORD
 
 
-def lock_bound(candidates):
-    """Valid words within which a lane locks after a reset or a lock loss (3.2, 8.2)."""
+def lock_bound(candidates, revision="C"):
+    """Valid words within which a lane locks after a reset or a lock loss (3.2, 8.2).
+
+    Revision D counts from the first start character at the lane's offset
+    to the word of that block's last character.
+    """
+    if revision == "D":
+        return BLOCK_MAX
     return -(-18 // candidates) * GROUP_WORDS
 
 
@@ -1362,10 +1435,72 @@ def selftest(seed, bench_patch=BENCH_PATCH, bench_patch_d=BENCH_PATCH_D):
     expect(lock_bound(16) == 288 and lock_bound(18) == 144 and slowest > GROUP_WORDS,
            "lock bound, or no offset of the second group tested (slowest %d words)" % slowest)
 
+    # revision D: a lane locks one block after the first start character
+    # at its offset, from any word of the search and at every N
+    for candidates in (6, 9, 16, 18):
+        for offset in (0, 5, 11, 17):
+            words = line_words(stream, offset, rng)
+            for start in (0, 37, 101, 190):
+                found = align_lane(words[start:], candidates, revision="D")
+                chars = aligned_chars(words[start:], offset)
+                first = min(index for index, char in enumerate(chars) if char in START_CHARS)
+                expect(found is not None and found[0] == offset
+                       and found[1] - first + 1 <= lock_bound(candidates, "D"),
+                       "revision D, %d candidates, offset %d, search from word %d: lock %s, first start %d"
+                       % (candidates, offset, start, found, first))
+
+    # revision D: GAP between blocks is line content, other characters
+    # fail a block, and a start that reports a failed block is marked
+    blocks = split_blocks(lanes[1])
+    spaced = []
+    for block in blocks:
+        spaced += block + [CHAR_GAP] * 3
+    expect(all(passed for passed, _ in lane_lock_trace(spaced, "D")), "revision D fails GAP between blocks")
+    expect(not all(passed for passed, _ in lane_lock_trace(spaced)), "GAP between blocks passes before D")
+    junk = blocks[0] + [data_char(1, 2)] + blocks[1]
+    trace = lane_lock_trace(junk, "D")
+    expect([passed for passed, _ in trace] == [True, False, True], "revision D, junk between blocks: %s" % trace)
+    marks = mark_blocks(junk, "D")
+    expect([index for index, (_, mark) in enumerate(marks) if mark] == [len(blocks[0]) + 1],
+           "revision D, junk between blocks: mark not on the next start")
+    cut = blocks[0][:-1] + blocks[1]
+    marks = move_marks([(c, m, False) for c, m in mark_blocks(cut, "D")])
+    sent = regenerate(marks, "D")
+    first = sent[:len(blocks[0])]
+    codeword = [s for char in first for s in char_symbols(char)]
+    expect(decode_two(codeword)[0] == "uncorrectable" and sent[len(blocks[0]):len(blocks[0]) + len(blocks[1])] == blocks[1],
+           "revision D, block cut at its second parity character not forced, or the next block not whole")
+
+    # revision D: an add leaves every block's gaps as they were
+    three = [make_block(CHAR_B_START, 3, random_data(rng, START_CHARS + (CHAR_GAP,))) for _ in range(4)]
+    stream = [(char, False, False) for block in three for char in block]
+    sent = regenerate(elastic(stream, {1: 1, 2: 1, 3: 1}, "D"), "D")
+    expect(all(block_gaps(block) == 3 and check_block(block[:len(block) - trailing_gaps(block)])
+               for block in split_blocks(sent)) and len(sent) == len(stream) + 3,
+           "revision D, an add changes a three-gap block")
+    sent = regenerate(elastic(stream, {1: 1}))
+    expect(block_gaps(split_blocks(sent)[1]) == 4, "an add before D does not reach a three-gap block")
+
+    # revision D: a start inside a block completes it, and a first parity
+    # character without its follower is never taken
+    stream = [(char, False, False) for char in lanes[1]]
+    length = block_length(lanes[1])
+    inside = stream[:38] + stream[length:]
+    sent = regenerate(inside, "D")
+    codeword = [s for char in sent[:length] for s in char_symbols(char)]
+    expect(sent[:38] == lanes[1][:38] and sent[38:length - 2] == [FILLER] * (length - 40)
+           and decode_two(codeword)[0] == "uncorrectable" and sent[length] in START_CHARS,
+           "revision D, a start inside a block")
+    sent = regenerate(stream[:length - 1] + [CUT] + stream[length - 1:], "D")
+    codeword = [s for char in sent[:length] for s in char_symbols(char)]
+    expect(sent[:length - 2] == lanes[1][:length - 2] and decode_two(codeword)[0] == "uncorrectable",
+           "revision D, a first parity character taken alone")
+
     # revision D's testbench holds the model's figures
     if os.path.exists(bench_patch_d):
         figures = bench_figures(bench_patch_d)
-        wanted = {"REVISION_D": REVISION["D"], "REQUEST_CYCLES": REQUEST_CYCLES, "RELOCK_WORDS": lock_bound(16)}
+        wanted = {"REVISION_D": REVISION["D"], "REQUEST_CYCLES": REQUEST_CYCLES,
+                  "RELOCK_WORDS": lock_bound(16, "D"), "LOCK_DELAY": LOCK_DELAY}
         for name, value in wanted.items():
             expect(figures.get(name) == value, "%s of %s is %s, the model's %d"
                    % (name, bench_patch_d, figures.get(name), value))
