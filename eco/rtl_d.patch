@@ -17,7 +17,56 @@
 #                               request delay: the held ports' north buses
 #                               and the selector's inputs
 #   rtmr                        REVISION 0x05
+#
+# The block rules of revision D, which earlier revisions do not follow:
+#
+#   align_candidate, char_align each candidate watches all its offsets
+#                               and checks at the first that shows a start
+#   block_check                 GAP between blocks passes, and a start that
+#                               reports a failed block carries the mark
+#   deskew_lane                 first character after a restart marked
+#   rxport                      north outputs masked from a reset's first edge
+#   elastic_ctrl, parity_regen  first parity character waits for its
+#                               follower, gaps added between blocks, any
+#                               start completes an open block, and lanes 1
+#                               to 3 hold with lane 0
 
+--- a/rtl/align_candidate.sv
++++ b/rtl/align_candidate.sv
+@@ -9,11 +9,11 @@
+     input  logic                 clk,
+     input  logic                 rst_n,
+     input  logic                 restart,
+-    input  logic                 hold_idle,
+     input  logic [15:0]          payload,
+     input  logic                 char_data,
+     input  logic                 char_start,
+     input  logic                 char_gap,
++    output logic                 busy,
+     output logic                 success
+ );
+ 
+@@ -60,6 +60,7 @@
+     // its last character, which keeps the zero test out of the syndrome
+     // update.
+     assign success = block_last && (syndromes == 32'h0);
++    assign busy    = in_block;
+ 
+     // The bank clock runs only on cycles with a new valid word, or to
+     // clear, so every edge here takes one character without an enable.
+@@ -72,11 +73,7 @@
+         end else begin
+             block_last <= last_char;
+ 
+-            if (hold_idle) begin
+-                in_block <= 1'b0;
+-                in_body  <= 1'b0;
+-                count    <= '0;
+-            end else if (char_start) begin
++            if (char_start) begin
+                 in_block <= 1'b1;
+                 in_body  <= 1'b0;
+                 count    <= '0;
 --- a/rtl/block_check.sv
 +++ b/rtl/block_check.sv
 @@ -8,6 +8,7 @@
@@ -28,7 +77,32 @@
      input  logic                 char_locked,
      input  logic                 char_valid,
      input  logic [CHAR_BITS-1:0] char_in,
-@@ -90,10 +91,18 @@
+@@ -35,9 +36,9 @@
+     // ----------------------------------------------------------------
+     // Block structure
+     // ----------------------------------------------------------------
+-    // A block is judged at every expected start position, whatever
+-    // arrives there, so that a lane that slipped still fails blocks and
+-    // loses its lock.
++    // A block is judged at every expected start position, whatever other
++    // than GAP arrives there, so that a lane that slipped still fails
++    // blocks and loses its lock.
+     logic       in_block;
+     logic       in_body;
+     logic [5:0] count;
+@@ -47,8 +48,10 @@
+     logic       gap_allowed;
+     logic       block_end;
+     logic       error_next;
++    logic       idle_gap;
+ 
+-    assign opening     = !in_block || is_start;
++    assign idle_gap    = !in_block && is_gap;
++    assign opening     = (!in_block && !is_gap) || is_start;
+     assign cut_short   = in_block && is_start;
+     assign gap_allowed = !in_body && is_gap && (count != 6'(MAX_GAPS));
+     assign block_end   = in_body && !is_start && (count == 6'(BODY_CHARS - 1));
+@@ -90,10 +93,18 @@
  
      assign block_fail = error_next || (syndromes_step != 32'h0);
  
@@ -51,6 +125,24 @@
      end
  
      // ----------------------------------------------------------------
+@@ -105,7 +116,7 @@
+             in_body     <= 1'b0;
+             count       <= '0;
+             block_error <= 1'b0;
+-        end else if (char_valid) begin
++        end else if (char_valid && !idle_gap) begin
+             block_error <= error_next;
+ 
+             if (opening) begin
+@@ -141,7 +152,7 @@
+             block_failed    <= 1'b0;
+         end else begin
+             out_valid       <= char_valid;
+-            out_mark        <= char_valid && block_end && block_fail;
++            out_mark        <= char_valid && ((block_end && block_fail) || cut_short);
+             out_super_start <= char_valid && (char_in == CHAR_SB_START);
+             block_done      <= char_valid && (block_end || cut_short);
+             block_failed    <= cut_short || block_fail;
 --- a/rtl/char_align.sv
 +++ b/rtl/char_align.sv
 @@ -60,28 +60,58 @@
@@ -121,23 +213,142 @@
          end
      end
  
-@@ -187,14 +217,14 @@
-         logic                 candidate_tested;
+@@ -131,40 +161,6 @@
+     end
+ 
+     // ----------------------------------------------------------------
+-    // Group search
+-    // ----------------------------------------------------------------
+-    logic [GROUP_BITS-1:0] group;
+-    logic [GROUP_BITS-1:0] success_group;
+-    logic                  next_group;
+-
+-    if (GROUPS > 1) begin : g_groups
+-        logic [7:0] group_words;
+-
+-        assign next_group = window_valid && (group_words == 8'(GROUP_WORDS - 1));
+-
+-        always_ff @(posedge clk) begin
+-            if (!rst_n || locked || any_success) begin
+-                group       <= '0;
+-                group_words <= '0;
+-            end else if (next_group) begin
+-                group       <= (group == GROUP_BITS'(GROUPS - 1)) ? '0 : group + 1'b1;
+-                group_words <= '0;
+-            end else if (window_valid) begin
+-                group_words <= group_words + 8'd1;
+-            end
+-        end
+-
+-        // A success reports the group of the cycle before it
+-        always_ff @(posedge clk) begin
+-            success_group <= group;
+-        end
+-    end else begin : g_single_group
+-        assign group         = '0;
+-        assign success_group = '0;
+-        assign next_group    = 1'b0;
+-    end
+-
+-    // ----------------------------------------------------------------
+     // Candidate bank
+     // ----------------------------------------------------------------
+     logic bank_enable;
+@@ -179,39 +175,73 @@
+         .gated_clk   (bank_clk)
+     );
+ 
++    // Candidate i watches offsets i, N + i and 2N + i. An idle candidate
++    // takes the lowest of them that shows a start, and keeps it until
++    // its block ends or breaks.
++    logic [ALIGN_CANDIDATES-1:0][GROUP_BITS-1:0] candidate_group;
++
+     for (genvar i = 0; i < ALIGN_CANDIDATES; i++) begin : g_candidate
+-        logic [15:0]          candidate_payload;
+-        logic                 candidate_data;
+-        logic                 candidate_start;
+-        logic                 candidate_gap;
+-        logic                 candidate_tested;
++        logic                  candidate_busy;
++        logic [GROUP_BITS-1:0] group_q;
++        logic                  start_found;
++        logic [GROUP_BITS-1:0] start_group;
++        logic [GROUP_BITS-1:0] group_select;
++        logic [15:0]           candidate_payload;
++        logic                  candidate_data;
++        logic                  candidate_start;
++        logic                  candidate_gap;
  
          always_comb begin
 -            candidate_payload = offset_char[i][15:0];
++            start_found = 1'b0;
++            start_group = '0;
++            for (int g = GROUPS - 1; g >= 0; g--) begin
++                if ((g * ALIGN_CANDIDATES + i < OFFSETS) && offset_start[(g * ALIGN_CANDIDATES + i) % OFFSETS]) begin
++                    start_found = 1'b1;
++                    start_group = GROUP_BITS'(g);
++                end
++            end
++        end
++
++        assign group_select = candidate_busy ? group_q : start_group;
++
++        always_comb begin
 +            candidate_payload = bank_char[i][15:0];
              candidate_data    = offset_data[i];
              candidate_start   = offset_start[i];
              candidate_gap     = offset_gap[i];
-             candidate_tested  = 1'b1;
+-            candidate_tested  = 1'b1;
              for (int g = 1; g < GROUPS; g++) begin
-                 if (group == GROUP_BITS'(g)) begin
+-                if (group == GROUP_BITS'(g)) begin
 -                    candidate_payload = offset_char[(g * ALIGN_CANDIDATES + i) % OFFSETS][15:0];
++                if ((g * ALIGN_CANDIDATES + i < OFFSETS) && (group_select == GROUP_BITS'(g))) begin
 +                    candidate_payload = bank_char[(g * ALIGN_CANDIDATES + i) % OFFSETS][15:0];
                      candidate_data    = offset_data[(g * ALIGN_CANDIDATES + i) % OFFSETS];
                      candidate_start   = offset_start[(g * ALIGN_CANDIDATES + i) % OFFSETS];
                      candidate_gap     = offset_gap[(g * ALIGN_CANDIDATES + i) % OFFSETS];
+-                    candidate_tested  = (g * ALIGN_CANDIDATES + i) < OFFSETS;
+                 end
+             end
+         end
+ 
++        if (GROUPS > 1) begin : g_group
++            always_ff @(posedge bank_clk) begin
++                if (!rst_n || any_success || reopen) begin
++                    group_q <= '0;
++                end else if (!candidate_busy && start_found) begin
++                    group_q <= start_group;
++                end
++            end
++        end else begin : g_single_group
++            assign group_q = '0;
++        end
++
++        assign candidate_group[i] = group_q;
++
+         align_candidate u_candidate (
+             .clk        (bank_clk),
+             .rst_n      (rst_n),
+             .restart    (any_success || reopen),
+-            .hold_idle  (next_group || !candidate_tested),
+             .payload    (candidate_payload),
+             .char_data  (candidate_data),
+             .char_start (candidate_start),
+             .char_gap   (candidate_gap),
++            .busy       (candidate_busy),
+             .success    (success[i])
+         );
+     end
+@@ -227,7 +257,8 @@
+             for (int i = 0; i < ALIGN_CANDIDATES; i++) begin
+                 if (g * ALIGN_CANDIDATES + i < OFFSETS) begin
+                     success_offset[(g * ALIGN_CANDIDATES + i) % OFFSETS] =
+-                        first_success[i] && (success_group == GROUP_BITS'(g));
++                        success_offset[(g * ALIGN_CANDIDATES + i) % OFFSETS] ||
++                        (first_success[i] && (candidate_group[i] == GROUP_BITS'(g)));
+                 end
+             end
+         end
 --- a/rtl/deskew_lane.sv
 +++ b/rtl/deskew_lane.sv
 @@ -7,6 +7,7 @@
@@ -177,6 +388,48 @@
          .write_enable  (write_enable),
          .write_address (write_pointer),
          .write_data    ({{(WORD_BITS - 2 * SLOT_BITS){1'b0}}, in_mark, in_char, pack_slot}),
+@@ -121,8 +133,22 @@
+         end
+     end
+ 
++    // The block that was open at a restart may have lost its end, so the
++    // first character sent after the restart carries a mark.
++    logic restart_mark;
++
++    always_ff @(posedge clk) begin
++        if (!rst_n) begin
++            restart_mark <= 1'b0;
++        end else if (restart) begin
++            restart_mark <= 1'b1;
++        end else if (read_first) begin
++            restart_mark <= 1'b0;
++        end
++    end
++
+     assign out_valid = read_first || read_second;
+     assign out_char  = read_first ? read_data[CHAR_BITS-1:0] : read_data[SLOT_BITS +: CHAR_BITS];
+-    assign out_mark  = read_first ? read_data[CHAR_BITS] : read_data[SLOT_BITS + CHAR_BITS];
++    assign out_mark  = read_first ? (read_data[CHAR_BITS] || restart_mark) : read_data[SLOT_BITS + CHAR_BITS];
+ 
+ endmodule
+--- a/rtl/elastic_ctrl.sv
++++ b/rtl/elastic_ctrl.sv
+@@ -30,6 +30,7 @@
+     output logic [5:0] read_address,
+     output logic [1:0] read_slot,
+     output logic       char_ready,
++    output logic       pair_ready,
+ 
+     output logic       restart,
+     output logic       add_pending,
+@@ -88,6 +89,7 @@
+     assign read_enable     = need_read && words_available;
+     assign read_address    = read_pointer[5:0];
+     assign char_ready      = loaded;
++    assign pair_ready      = fill >= 8'd2;
+     assign underflow       = need_char && primed;
+ 
+     assign fix_hits_read   = read_enable && (read_address == fix_address);
 --- a/rtl/elastic_lane.sv
 +++ b/rtl/elastic_lane.sv
 @@ -5,6 +5,7 @@
@@ -216,15 +469,144 @@
          .write_data    (write_data),
 --- a/rtl/parity_regen.sv
 +++ b/rtl/parity_regen.sv
-@@ -8,6 +8,7 @@
- (
+@@ -5,13 +5,18 @@
+ module parity_regen
+     import rtmr_pkg::*;
+     import gf_pkg::*;
+-(
++#(
++    parameter bit LEAD = 1'b1
++) (
      input  logic        clk,
      input  logic        rst_n,
 +    input  logic        scan_en,
      input  logic        clear,
      input  logic        cut,
      input  logic        take,
-@@ -196,7 +197,17 @@
+     input  logic        char_ready,
++    input  logic        pair_ready,
++    input  logic        lead_hold,
+     input  logic [1:0]  head_slot,
+     input  logic [19:0] head,
+     input  logic [17:0] next_char,
+@@ -58,8 +63,7 @@
+         payload_term = symbol_step(symbol_step(32'h0, payload[15:8]), payload[7:0]);
+     endfunction
+ 
+-    localparam logic [31:0] GAP_TERM = payload_term(CHAR_GAP[15:0]);
+-    localparam logic [17:0] FILLER   = {HDR_DATA, 16'h0000};
++    localparam logic [17:0] FILLER = {HDR_DATA, 16'h0000};
+ 
+     // ----------------------------------------------------------------
+     // State
+@@ -76,7 +80,7 @@
+     logic [5:0]  data_count;
+     logic [31:0] remainder;
+     logic        force_q;
+-    logic        insert_q;
++    logic        added_q;
+     logic        pad_q;
+ 
+     // ----------------------------------------------------------------
+@@ -103,33 +107,43 @@
+     // ----------------------------------------------------------------
+     // A block that the buffer cannot finish is completed here with
+     // filler and forced parity: after a restart, on a take with no
+-    // character inside the block, and before a splice start that meets
+-    // the block still open. Buffer characters wait meanwhile.
++    // character inside the block, and before a start that meets the
++    // block still open. Buffer characters wait meanwhile.
++    //
++    // The first parity character waits for its follower, whose mark it
++    // copies in the buffer. Without one, the take counts as empty.
++    //
++    // Lanes 1 to 3 share lane 0's read pointer. Where lane 0 holds it,
++    // the other lanes hold their head too, completing an open block.
++    logic parity_wait;
+     logic starve;
+     logic ready_live;
++    logic held;
+     logic pad_on_cut;
++    logic start_cut;
+     logic do_pad;
+     logic do_insert;
+     logic do_wait;
+     logic live;
+     logic send_start;
+-    logic start_add;
+     logic start_drop;
+     logic drop_here;
+     logic send_char;
+ 
+-    assign starve     = !insert_q && !pad_q && !char_ready;
+-    assign ready_live = !insert_q && !pad_q && char_ready;
+-    assign pad_on_cut = cut && block_open;
+-    assign do_pad     = pad_q || pad_on_cut || (starve && block_open) ||
+-                        (ready_live && head_is_start && head_splice && block_open);
+-    assign do_insert  = !do_pad && insert_q;
+-    assign do_wait    = !do_pad && starve;
+-    assign live       = !do_pad && ready_live;
+-    assign send_start = live && head_is_start;
+-    assign start_add  = send_start && !head_splice && add_pending;
+-    assign start_drop = send_start && !head_splice && !add_pending && drop_pending;
+-    assign send_char  = live && !head_is_start;
++    assign parity_wait = (phase == PARITY1) && !pair_ready && !head_is_start;
++    assign starve      = !pad_q && (!char_ready || parity_wait);
++    assign ready_live  = !pad_q && char_ready && !parity_wait;
++    assign held        = ready_live && !LEAD && lead_hold;
++    assign pad_on_cut  = cut && block_open;
++    assign start_cut   = ready_live && head_is_start && block_open;
++    assign do_pad      = pad_q || pad_on_cut || (starve && block_open) || start_cut || (held && block_open);
++    assign do_insert   = LEAD && !do_pad && ready_live && !block_open && head_is_start && !head_splice &&
++                         add_pending && !added_q;
++    assign do_wait     = !do_pad && (starve || held);
++    assign live        = !do_pad && !do_insert && ready_live && !held;
++    assign send_start  = live && head_is_start;
++    assign start_drop  = send_start && !head_splice && !add_pending && drop_pending;
++    assign send_char   = live && !head_is_start;
+ 
+     // A gap is dropped by stepping over it while its start goes out, so
+     // the gap must sit in the same read word. A start in slot 2 keeps
+@@ -147,16 +161,12 @@
+     logic [17:0] parity_high;
+     logic [17:0] parity_low;
+     logic [17:0] forced_high;
+-    logic [17:0] own_low;
+ 
++    // The second parity character keeps the first one's decision
+     assign parity_high = {HDR_DATA, remainder[31:16] ^ (force_now ? FORCE_PATTERN[31:16] : 16'h0)};
+-    assign parity_low  = {HDR_DATA, remainder[15:0]  ^ (force_now ? FORCE_PATTERN[15:0]  : 16'h0)};
++    assign parity_low  = {HDR_DATA, remainder[15:0]  ^ (force_q ? FORCE_PATTERN[15:0] : 16'h0)};
+     assign forced_high = {HDR_DATA, remainder[31:16] ^ FORCE_PATTERN[31:16]};
+ 
+-    // A block whose first parity character has gone out is whole, so its
+-    // second keeps the block's own forcing decision.
+-    assign own_low     = {HDR_DATA, remainder[15:0]  ^ (force_q ? FORCE_PATTERN[15:0] : 16'h0)};
+-
+     // ----------------------------------------------------------------
+     // Output select
+     // ----------------------------------------------------------------
+@@ -165,7 +175,7 @@
+         if (do_pad) begin
+             case (phase)
+                 PARITY1: out_char = forced_high;
+-                PARITY2: out_char = own_low;
++                PARITY2: out_char = parity_low;
+                 default: out_char = FILLER;
+             endcase
+         end else if (do_insert || do_wait) begin
+@@ -187,16 +197,25 @@
+     logic [31:0] input_term;
+     logic [31:0] remainder_next;
+ 
+-    assign message_step = send_start || do_insert ||
+-                          ((send_char || do_pad) && ((phase == GAPS) || (phase == DATA)));
++    assign message_step = send_start || ((send_char || do_pad) && ((phase == GAPS) || (phase == DATA)));
+     assign loop_term    = send_start ? 32'h0 : remainder_term(remainder);
+ 
+     // The filler payload is zero, so its term is zero.
+-    assign input_term = do_insert ? GAP_TERM : (payload_term(head_char[15:0]) & {32{!do_pad}});
++    assign input_term = payload_term(head_char[15:0]) & {32{!do_pad}};
  
      assign remainder_next = loop_term ^ input_term;
  
@@ -243,6 +625,53 @@
          if (take && message_step) begin
              remainder <= remainder_next;
          end
+@@ -210,11 +229,10 @@
+             phase      <= IDLE;
+             data_count <= 6'd0;
+             force_q    <= 1'b0;
+-            insert_q   <= 1'b0;
++            added_q    <= 1'b0;
+             pad_q      <= 1'b0;
+         end else if (take) begin
+             if (do_pad) begin
+-                insert_q <= 1'b0;
+                 pad_q    <= (phase != PARITY2);
+                 case (phase)
+                     GAPS: begin
+@@ -237,12 +255,12 @@
+                     end
+                 endcase
+             end else if (do_insert) begin
+-                insert_q <= 1'b0;
++                added_q <= 1'b1;
+             end else if (send_start) begin
+                 phase      <= GAPS;
+                 data_count <= 6'd0;
+                 force_q    <= 1'b0;
+-                insert_q   <= start_add;
++                added_q    <= 1'b0;
+             end else if (send_char) begin
+                 case (phase)
+                     GAPS: begin
+@@ -271,8 +289,7 @@
+                 endcase
+             end
+         end else if (pad_on_cut) begin
+-            insert_q <= 1'b0;
+-            pad_q    <= 1'b1;
++            pad_q <= 1'b1;
+         end
+     end
+ 
+@@ -289,7 +306,7 @@
+     end
+ 
+     assign need_char   = take && starve;
+-    assign add_done    = take && start_add;
++    assign add_done    = take && do_insert;
+     assign drop_done   = take && drop_here;
+     assign splice_done = take && send_start && head_splice;
+ 
 --- a/rtl/port_select.sv
 +++ b/rtl/port_select.sv
 @@ -21,10 +21,33 @@
@@ -479,7 +908,23 @@
      );
  
      // ================================================================
-@@ -292,6 +300,7 @@
+@@ -200,6 +208,7 @@
+     logic [5:0] read_address;
+     logic [1:0] read_slot;
+     logic       char_ready;
++    logic       pair_ready;
+     logic       add_pending;
+     logic       drop_pending;
+     logic       out_three_lane;
+@@ -235,6 +244,7 @@
+         .read_address       (read_address),
+         .read_slot          (read_slot),
+         .char_ready         (char_ready),
++        .pair_ready         (pair_ready),
+         .restart            (elastic_restart),
+         .add_pending        (add_pending),
+         .drop_pending       (drop_pending),
+@@ -292,6 +302,7 @@
          elastic_lane u_elastic_lane (
              .clk             (lane_clk),
              .rst_n           (core_rst_n),
@@ -487,15 +932,27 @@
              .clear           (lane_clear),
              .in_char         (select_char[18*lane+17:18*lane]),
              .in_mark         (select_mark[lane]),
-@@ -312,6 +321,7 @@
-         parity_regen u_parity_regen (
+@@ -309,13 +320,18 @@
+             .next_char       (next_char)
+         );
+ 
+-        parity_regen u_parity_regen (
++        parity_regen #(
++            .LEAD         (lane == 0)
++        ) u_parity_regen (
              .clk          (lane_clk),
              .rst_n        (core_rst_n),
 +            .scan_en      (scan_en),
              .clear        (regen_clear),
              .cut          (elastic_restart),
              .take         (take),
-@@ -347,6 +357,7 @@
+             .char_ready   (char_ready),
++            .pair_ready   (pair_ready),
++            .lead_hold    (advance[0] == 2'd0),
+             .head_slot    (read_slot),
+             .head         (head),
+             .next_char    (next_char),
+@@ -347,6 +363,7 @@
      tx_out u_tx_out (
          .clk            (clk_core),
          .rst_n          (core_rst_n),
@@ -503,7 +960,7 @@
          .tx_ready       (tx_ready),
          .take           (take),
          .data_char      (data_char),
-@@ -410,7 +421,7 @@
+@@ -410,7 +427,7 @@
      // Eight metal-programmable bits. Each is a tie-high and a tie-low
      // cell side by side, with the bit's net on one of them, so that a
      // metal-only stepping can change the value with a wire.
@@ -512,6 +969,16 @@
  
      logic [7:0] revision_id;
  
+--- a/rtl/rtmr_pkg.sv
++++ b/rtl/rtmr_pkg.sv
+@@ -30,7 +30,6 @@
+     localparam int          MAX_GAPS      = 3;
+     localparam int          BLOCKS_PER_SB = 4;
+     localparam int          LOCK_LOSS     = 4;
+-    localparam int          GROUP_WORDS   = 144;
+ 
+     // Forced parity pattern, XORed onto p3, p2, p1, p0
+     localparam logic [31:0] FORCE_PATTERN = 32'h01_02_04_08;
 --- a/rtl/rxport.sv
 +++ b/rtl/rxport.sv
 @@ -20,6 +20,7 @@
@@ -538,7 +1005,7 @@
              .active         (lane_active[n]),
              .restart        (deskew_restart),
              .read           (lane_read[n]),
-@@ -178,27 +181,66 @@
+@@ -178,27 +181,68 @@
      // ----------------------------------------------------------------
      // North output registers
      // ----------------------------------------------------------------
@@ -574,7 +1041,9 @@
 +    logic [LANES-1:0]           out_live;
      logic [LANES*CHAR_BITS-1:0] out_char_valid;
  
-+    assign out_live = out_valid & {LANES{!hold}};
++    // The deskew's outputs run on into the first cycle of a core reset,
++    // which the registered reset masks here.
++    assign out_live = out_valid & {LANES{rst_n && !hold}};
 +
      for (genvar n = 0; n < LANES; n++) begin : g_north
          assign out_char_valid[n*CHAR_BITS +: CHAR_BITS] =
