@@ -50,6 +50,10 @@ order. Each is released inside the block through its own synchronizer.
 The straps ``ctl_strap_addr`` and ``ctl_strap_port`` must be stable while
 ``rst_hk_n`` is low and must not change while the block runs.
 
+The DDC inputs ignore a single spike shorter than 10 ns. The pads of the
+DDC lines must suppress longer spikes, up to the 50 ns that I2C Fast-mode
+Plus asks of an input.
+
 4 Test
 ======
 

@@ -73,8 +73,9 @@ Port                  Dir   Width  Edge     Function
 The registers are eight bits wide and are reached through the vendor
 target (see the specification, section 4.7). An offset that is not listed
 reads as 0x00, and a write to it or to a read-only register is
-acknowledged and ignored. Configuration registers are sent to the core
-after every write.
+acknowledged and ignored. Bits that a register's fields do not name read
+0, and writes to them are ignored. Configuration registers are sent to the
+core after every write.
 
 =========== ==================== ====== ========= ==================================================
 Offset      Name                 Access Reset     Fields
@@ -93,7 +94,9 @@ Offset      Name                 Access Reset     Fields
 0x10 + P    ``LOCK_P``           RO     0x00      [3:0] lane locked, synchronized levels
 0x14 + P    ``DESKEW_ERRORS_P``  RO     0x00      deskew failures, saturating at 255
 0x18 + P    ``BLOCK_ERRORS_P``   RO     0x00      failed blocks of all lanes, saturating at 255
-0x1C        ``ELASTIC_FILL``     RO     0x00      lane 0 fill in characters, saturating at 255
+0x1C        ``ELASTIC_FILL``     RO     0x00      characters of lane 0 written and not yet taken,
+                                                  the pack and read registers included,
+                                                  saturating at 255
 0x1D        ``ADD_COUNT``        RO     0x00      gaps added, modulo 256
 0x1E        ``DROP_COUNT``       RO     0x00      gaps dropped, modulo 256
 0x20 + 3C   ``FRL_RATE_C``       RO     0x00      SCDC offset 0x31 on channel C (0 to 4)
@@ -104,6 +107,9 @@ Offset      Name                 Access Reset     Fields
 The counts and the fill are core-side values. They are cleared by a core
 reset and reach the registers with the next status transfer. The SCDC
 registers are cleared by a housekeeping reset.
+
+``IRQ_STATUS`` [3] is set by a new value of SCDC offset 0x41 or 0x42
+captured on channel 4. The input channels and offset 0x31 do not set it.
 
 ``ctl_irq_n`` is registered. It is low from the housekeeping cycle after
 any bit is set in both ``IRQ_STATUS`` and ``IRQ_MASK``. In revision C1,
@@ -126,12 +132,11 @@ Offset      Name             Revisions A and B                Revision C
                                                               error of port P
 =========== ================ ================================ ================================
 
-In revisions A and B, writes to bits [7:4] of ``IRQ_MASK`` and
-``IRQ_STATUS`` are ignored. The block-error event of port P is set by the
-failed blocks that ``BLOCK_ERRORS_P`` counts, on every port and not only
-the selected one. Firmware can therefore enable the selected port's bit
-alone and leave the other ports trained. The rule of the event is given
-in the specification, section 4.8.
+The block-error event of port P is set by the failed blocks that
+``BLOCK_ERRORS_P`` counts, on every port and not only the selected one.
+Firmware can therefore enable the selected port's bit alone and leave the
+other ports trained. The rule of the event is given in the specification,
+section 4.8.
 
 3.2 Revision C1
 ---------------
@@ -235,4 +240,7 @@ Two lock changes in consecutive cycles         Both set the one sticky lock-chan
 Lock drop during deskew or while the port is   Deskew restarts, and the port's output stops until
 selected                                       the window closes again. A block that was cut
                                                short is completed with filler and forced parity.
+                                               While lane 0 carries a slipped stream, blocks of
+                                               the other lanes may be altered, and each altered
+                                               block leaves with forced parity.
 ============================================== ===================================================

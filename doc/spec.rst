@@ -183,10 +183,12 @@ Every active lane discards what came before its own ``SB_START`` and writes
 from it on, in slot 0 of word 0. Once every active lane has written its
 ``SB_START``, all active lanes read in lock step: a word is read on every
 lane whenever every lane holds a full unread word, and its two characters
-leave on consecutive cycles. The largest skew that is absorbed is 60
-characters. If a lane's buffer fills before every active lane has seen its
-``SB_START``, every lane discards its data, the port's deskew error count
-goes up by one and the window opens again at the next ``SB_START``.
+leave on consecutive cycles. A skew of up to 60 characters is absorbed,
+and one of 61 or 62 characters may be. If a lane's buffer fills before
+every active lane has seen its ``SB_START``, every lane discards its data,
+the port's deskew error count goes up by one and the window opens again at
+the next ``SB_START``. An ``SB_START`` that arrives within two cycles of
+such a failure may be discarded with the data.
 
 The active lanes are lanes 0 to 3, or lanes 0 to 2 where the port is in
 three-lane mode. Deskew restarts when an active lane drops its lock or the
@@ -260,7 +262,7 @@ character keeps its mark as well. All lanes share one write pointer and
 one read pointer, driven by lane 0.
 
 The buffer starts reading once it holds ``ELASTIC_START`` words. Until
-then the output sends ``GAP`` characters. One fill decision is made for
+then the regenerators send ``GAP`` characters. One fill decision is made for
 all lanes from lane 0's fill, in characters, and is taken a cycle early
 into a register. Where the fill is above 3 * ``ELASTIC_START`` plus
 ``ELASTIC_MARGIN``, the next block start read drops the gap that follows
@@ -270,9 +272,16 @@ word out of the regenerator's loop. Where the fill is below 3 * ``ELASTIC_START`
 ``ELASTIC_MARGIN``, a gap is added after the next block start read. At
 most one gap is added or dropped per block, on every lane at the same
 block start. The buffer absorbs a difference of up to 0.5% between the
-input character rate and the take rate. An overflow or underflow restarts
-the buffer and sets the ``ELASTIC_ERROR`` event. A block that is open at
-the restart is completed by the regenerator (4.3).
+input character rate and the take rate, provided that at least one block
+in two of a faster input carries a gap. A new ``ELASTIC_START`` or
+``ELASTIC_MARGIN`` moves only the thresholds, and adds and drops then
+steer the buffer to the new fill without a restart.
+
+An overflow or underflow restarts the buffer and sets the
+``ELASTIC_ERROR`` event. A change of the current port's lane mode
+restarts the buffer as well but sets no event. A block that is open at
+the restart is completed by the regenerator (4.3), except on lane 3 after
+a lane mode change, which switches lane 3 between data and zero at once.
 
 4.3 Parity Regenerator
 ----------------------
@@ -328,6 +337,11 @@ registers in cycle t + 1, so that they load the next character at that
 edge. A take pulls one character from every lane. In three-lane mode lane
 3 sends zero.
 
+The first take after a core reset carries the reset value of the output
+registers, zero on every lane. Before the first splice after a core reset,
+lane 3 sends ``GAP``, or zero where the selected port is in three-lane
+mode.
+
 4.5 Link Training
 -----------------
 
@@ -379,7 +393,8 @@ The block answers on the output's DDC (channel 4) at the 7-bit address
 0x2A, or 0x2B with ``ctl_strap_addr`` high. It drives SDA low through
 ``ddc_sda_oe``. A write gives the register offset and then data bytes; a
 read returns bytes from the current offset. The offset increments after
-each byte. SDA changes 300 ns (30 housekeeping cycles) after SCL falls.
+each byte and wraps from 0xFF to 0x00. SDA changes 300 ns (30
+housekeeping cycles) after SCL falls.
 
 While the core domain is in reset, the target does not acknowledge its
 write address (the master sees a NACK and must retry), so no write is
@@ -404,7 +419,8 @@ one word, sent back to back while the housekeeping domain is out of
 reset. An event is held as a sticky bit on the core side until a
 transfer that carries it is acknowledged, so two events a few cycles
 apart both arrive. The lock bits cross as levels through two-flop
-synchronizers.
+synchronizers. The lock drop of a core reset sets no lock-change event,
+and the relock after it does.
 
 Revision C adds a block-error event for each port (``IRQ_STATUS`` bit
 4 + P). Its rule is as follows.
