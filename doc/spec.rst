@@ -213,8 +213,8 @@ reopen, with a deskew error each time, and the port sends nothing. A
 restart for a lock drop or a mode change is not counted as a deskew
 error. The first character that each active lane sends after a restart
 carries a mark, because the block that was open before the restart may
-have lost its end. In three-lane mode lane 3 is cleared and its clock is gated, and it
-reads as unlocked.
+have lost its end. In three-lane mode lane 3 is cleared and its clock is
+gated, and it reads as unlocked.
 
 3.5 North Bus
 -------------
@@ -345,7 +345,8 @@ character: a lane with an open block completes it, and a lane between
 blocks sends ``GAP``. Characters that pass a lane while it completes a
 block that lane 0 does not are dropped. Between blocks the
 regenerator sends ``GAP`` in place of any character other than a start or
-a ``GAP``, so the output carries only whole blocks and ``GAP`` characters.
+a ``GAP``, so the regenerators' output carries only whole blocks and
+``GAP`` characters.
 Such characters reach the buffer after a restart, when the write side
 begins inside a block, and as the tail of a block with more than three
 gaps.
