@@ -7,9 +7,11 @@ set out_dir  $::env(FLOW_OUT)
 set build_dir [file dirname $out_dir]
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
+set report_file [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : $out_dir}]/check_floorplan.rpt
+
 source flow/$level/setup.tcl
 source flow/common/scan.tcl
-file delete -force $out_dir/check_floorplan.rpt
+file delete -force $report_file
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -370,16 +372,41 @@ foreach chain $scan_chains {
     dict lappend lengths $clock $count
 }
 
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [scan_driver $net]
+    return [expr {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# An unused spare flop of the spare plan (spares.tcl names it
+# spare_GROUP_SDFHx1_N) stays off the chains with its clock and scan
+# enable on its group's low tie. Any other flop off the chains, or a
+# spare that is not held so, is a fault.
+set spare_pattern spare_*_SDFH*
 set scan_flops 0
+set spare_flops 0
 set bad_enable 0
 foreach inst $cells {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    incr scan_flops
-    if {![dict exists $on_chain [$inst getName]]} {
-        lappend chain_faults "[$inst getName] is on no chain"
+    set name [$inst getName]
+    if {![dict exists $on_chain $name]} {
+        if {![string match $spare_pattern $name]} {
+            lappend chain_faults "$name is on no chain"
+        } elseif {![tied_low [$inst findITerm CLK]]} {
+            lappend chain_faults "$name is a spare on no chain whose clock is not tied low"
+        } elseif {![tied_low [$inst findITerm SE]]} {
+            lappend chain_faults "$name is a spare on no chain whose scan enable is not tied low"
+        } else {
+            incr spare_flops
+            continue
+        }
     }
+    incr scan_flops
     if {[enable_root [$inst findITerm SE]] ne $scan_enable} {
         incr bad_enable
     }
@@ -393,20 +420,26 @@ dict for {clock counts} $lengths {
         lappend chain_faults "$clock chains unbalanced: $counts"
     }
 }
+foreach fault [lrange $chain_faults 0 9] {
+    puts "check: scan chains: $fault"
+}
+if {[llength $chain_faults] > 10} {
+    puts "check: scan chains: [expr {[llength $chain_faults] - 10}] faults more"
+}
 record scan_chains [expr {[llength $chain_faults] == 0}] \
-    "$scan_flops scan flops, lengths [join [lmap {clock counts} $lengths {string cat $clock " " $counts}] {, }] [lindex $chain_faults 0]"
+    "$scan_flops scan flops and $spare_flops unused spares, lengths [join [lmap {clock counts} $lengths {string cat $clock " " $counts}] {, }] [lindex $chain_faults 0]"
 
 # ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
-set writer [open $out_dir/check_floorplan.rpt w]
+set writer [open $report_file w]
 foreach result $results {
     puts $writer [format "%-18s %-5s %s" {*}$result]
 }
 puts $writer [expr {$misses ? "floorplan check FAILED, $misses of [llength $results] checks" : "floorplan check passed, [llength $results] checks"}]
 close $writer
-puts [exec cat $out_dir/check_floorplan.rpt]
+puts [exec cat $report_file]
 if {$misses} {
     exit 1
 }

@@ -605,3 +605,48 @@ check-crossing-reset-bad: $(REV_SOURCE_READY)
 	patch -s -d $(CHECKS)/bad/crossing -p1 < tests/cases/crossing_word_reset.patch
 	$(call crossing_reset,$(CHECKS)/bad,$(addprefix $(CHECKS)/bad/crossing/,$(CROSSING_RTL)))
 	@$(call crossing_verdict,$(CHECKS)/bad)
+
+# --------------------------------------------------------------------
+# Floorplan check on bad placements
+# --------------------------------------------------------------------
+# The floorplan check (check-floorplan-LEVEL in flow/flow.mk) on a level's
+# placed layout with the edits of a case, reported apart from the
+# level's own. A's case fails five of the checks at once, and each of
+# D's holds one flop off the chains that the check must not take for
+# an unused spare.
+FLOORPLAN_CASES := check-floorplan-rxport-bad check-floorplan-rxport_d-spare-clock-bad \
+                   check-floorplan-rxport_d-spare-enable-bad check-floorplan-rxport_d-off-chain-bad
+
+BAD_REASON_check-floorplan-rxport-bad                := floorplan check FAILED, 5 of 8 checks
+BAD_REASON_check-floorplan-rxport_d-spare-clock-bad  := spare_g00_SDFHx1_0 is a spare on no chain whose clock is not tied low
+BAD_REASON_check-floorplan-rxport_d-spare-enable-bad := spare_g18_SDFHx1_1 is a spare on no chain whose scan enable is not tied low
+BAD_REASON_check-floorplan-rxport_d-off-chain-bad    := is on no chain
+
+.PHONY: check-floorplan-bad $(FLOORPLAN_CASES)
+
+# floorplan_case(level, edit, output folder)
+define floorplan_case
+	@mkdir -p $(3)
+	@FLOW_LEVEL=$(1) FLOW_OUT=$(BUILD)/$(1) FLOW_THREADS=$(LAYOUT_THREADS) CHECK_EDIT=$(2) CHECK_OUT=$(3) \
+	    $(LAYOUT) -exit -no_splash scripts/check_floorplan.tcl > $(3)/check_floorplan.log 2>&1; status=$$?; \
+	test -f $(3)/check_floorplan.rpt || echo "FAIL floorplan check: no report, see $(3)/check_floorplan.log" > $(3)/check_floorplan.rpt; \
+	grep -h '^check: scan chains:\|^floorplan case:' $(3)/check_floorplan.log; \
+	cat $(3)/check_floorplan.rpt; \
+	if [ $$status -eq 0 ]; then echo "PASS check-floorplan-$(1) ($(3)/check_floorplan.rpt)"; \
+	else echo "FAIL check-floorplan-$(1) ($(3)/check_floorplan.rpt)"; exit 1; fi
+endef
+
+check-floorplan-bad:
+	$(call bad_cases,$(FLOORPLAN_CASES),$(CHECKS)/bad/floorplan,,bad placements)
+
+check-floorplan-rxport-bad: $(BUILD)/rxport/3_place.odb
+	$(call floorplan_case,rxport,tests/cases/floorplan_bad_rxport.tcl,$(CHECKS)/bad/floorplan/rxport)
+
+check-floorplan-rxport_d-spare-clock-bad: $(BUILD)/rxport_d/3_place.odb
+	$(call floorplan_case,rxport_d,tests/cases/floorplan_spare_clock_rxport_d.tcl,$(CHECKS)/bad/floorplan/spare_clock)
+
+check-floorplan-rxport_d-spare-enable-bad: $(BUILD)/rxport_d/3_place.odb
+	$(call floorplan_case,rxport_d,tests/cases/floorplan_spare_enable_rxport_d.tcl,$(CHECKS)/bad/floorplan/spare_enable)
+
+check-floorplan-rxport_d-off-chain-bad: $(BUILD)/rxport_d/3_place.odb
+	$(call floorplan_case,rxport_d,tests/cases/floorplan_off_chain_rxport_d.tcl,$(CHECKS)/bad/floorplan/off_chain)

@@ -174,7 +174,10 @@ The open items and known weaknesses are listed below.
   reads 100.2 ps of transition against 110 ps, through a spare buffer
   9.6 um from its driver.
 - The unused spares of C's top flops (21) and of the partition (38) are
-  on no scan chain. C1's flop joins chain 19.
+  on no scan chain. C1's flop joins chain 19. D places C's spare plans
+  again, with 22 spare flops at the top and 38 in the partition, and the
+  floorplan check accepts a flop off the chains only where it is such a
+  spare with its clock and scan enable tied low.
 - C's own testbench checks a block-error pulse in exactly the cycle of a
   status acknowledge only through the model's selftest. C1's bench checks
   it (`pulse_in_acknowledge` in the `irq` run).
@@ -370,6 +373,7 @@ Other targets:
 | `make handoff-rxport handoff-rtmr` | routed databases, GDS, netlists, SPEF, SDC, partition LEF and Liberty |
 | `make final-rxport-b final-rtmr-b` | revision B, the ECO on A's routed databases, under `build/LEVEL_b/` |
 | `make check-frozen-b`, `check-frozen-b-bad` | B's grid shapes and macro places against A's, and its bad inputs |
+| `make check-floorplan-LEVEL`, `check-floorplan-bad` | the placed layout against the floorplan and scan targets, and the check on A's and D's bad placements, which it must fail |
 | `make check-own` | the project's own checks (flat timing, hold buffers, SLVT, utilization, summed IR drop with the partitions' current, scan shift, four-state reset, crossing resets, bump feed points) |
 | `make check-own-bad` | each own check on its bad input, which it must fail |
 | `make check-own-b`, `check-own-b-bad` | the own checks on revision B (flat timing at 10 ps hold uncertainty, hold buffers, SLVT, summed IR drop, scan shift, four-state reset), and its bad inputs |
