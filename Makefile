@@ -189,14 +189,17 @@ model:
 # checks of each level, and the partition's flow with the early runs.
 # Each step runs in its own make call, so that one failure does not hide
 # the rest, and the results are listed in a fixed order at the end.
-# D's sources are patched first in the flow lane, so that D's synthesis
-# and the partition lane's bench never rebuild the copy at once.
+# D's sources are patched first in the flow lane, and D's function
+# checks come last in the other two, so that no two lanes rebuild the
+# copy at once. D's top is timed early from its netlist over the views
+# of D's partition, as A's top is over A's.
 CI_LANES       := rtmr rxport flow
-CI_STEPS_rtmr   := function-rtmr
-CI_STEPS_rxport := function-rxport bench-rtmr_c bench-rtmr_c1 bench-rtmr_d
+CI_STEPS_rtmr   := function-rtmr function-rtmr_d
+CI_STEPS_rxport := function-rxport bench-rtmr_c bench-rtmr_c1 function-rxport_d
 CI_STEPS_flow   := model src-d synth-rxport place-rxport equiv-rxport-placed views-rxport synth-rtmr \
                    signoff-early-rxport signoff-early-rtmr check-floorplan-rxport check-crossing-reset \
-                   place-rxport_fast signoff-early-rxport_fast synth-rtmr-c synth-rtmr-c1 synth-rxport_d synth-rtmr_d
+                   place-rxport_fast signoff-early-rxport_fast synth-rtmr-c synth-rtmr-c1 synth-rxport_d synth-rtmr_d \
+                   place-rxport_d check-floorplan-rxport_d signoff-early-rxport_d views-rxport_d signoff-early-rtmr_d
 CI_ARGS_rtmr    := SIGNOFF_JOBS=8
 CI_ARGS_rxport  := SIGNOFF_JOBS=5
 CI_ARGS_flow    := SIGNOFF_JOBS=2 LAYOUT_THREADS=2 TOOL_THREADS=2 CHECK_THREADS=2

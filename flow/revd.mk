@@ -7,7 +7,7 @@
 
 SRC_D := $(BUILD)/src_d
 
-.PHONY: src-d synth-d $(foreach level,$(D_LEVELS),synth-$(level) equiv-$(level) function-$(level)) \
+.PHONY: src-d synth-d $(foreach level,$(D_LEVELS),synth-$(level) equiv-$(level) function-$(level) signoff-early-$(level)) \
         bench-rtmr_d views-rxport_d final-d
 
 # --------------------------------------------------------------------
@@ -45,6 +45,15 @@ function-rtmr_d: src-d
 
 bench-rtmr_d: src-d
 	signoff run signoff/rtmr_d.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff_bench_rtmr_d
+
+# --------------------------------------------------------------------
+# Early sign-off
+# --------------------------------------------------------------------
+# As the base's: the placed DEF where it is newer than the netlist.
+$(foreach level,$(D_LEVELS),signoff-early-$(level)): signoff-early-%: $(BUILD)/%/synth.v
+	input=$(BUILD)/$*/synth.v; \
+	if [ $(BUILD)/$*/3_place.def -nt $$input ]; then input=$(BUILD)/$*/3_place.def; fi; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $$input
 
 # --------------------------------------------------------------------
 # Synthesis and equivalence

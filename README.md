@@ -126,7 +126,7 @@ The status of each item is listed below.
 | Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
 | Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
 | Hand-off | `make handoff handoff-fast handoff-c`: one folder per revision, grade and level with a manifest, built from the release 1.1 commit (run 13) and, for C, the release 1.2 commit (run 15); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
-| CI | 22 steps in three lanes: 507 s for 18 of them on a clean copy of commit 506cb3a alone on the machine (run 17), and all 22 passed on a clean copy of commit 5ce2901 with an empty HOME and a bare environment, in 1527 s at the lowest priority beside the release run (run 19) |
+| CI | 28 steps in three lanes, with D's function checks, D's partition's floorplan check and the early sign-off of both of D's levels: all 28 passed from an empty build folder in 1333 s alone on the machine; before them, 18 steps took 507 s on a clean copy of commit 506cb3a (run 17), and 22 passed on a clean copy of commit 5ce2901 with an empty HOME and a bare environment, in 1527 s at the lowest priority beside the release run (run 19) |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
@@ -173,6 +173,12 @@ The open items and known weaknesses are listed below.
   a hand-drawn route on a special net was not tried. The decode's net
   reads 100.2 ps of transition against 110 ps, through a spare buffer
   9.6 um from its driver.
+- CI's 28 steps take 1333 s on 15 cores, over the 20 minutes aimed for.
+  The lanes keep the machine busy for most of the run, the two function
+  lanes end within 9 s of each other, and the flow lane ends 294 s
+  earlier on its two threads, so another split would gain about 40 s at
+  most. Both of D's function checks run the top's testbench, the
+  partition's through the top.
 - The unused spares of C's top flops (21) and of the partition (38) are
   on no scan chain. C1's flop joins chain 19. D places C's spare plans
   again, with 22 spare flops at the top and 38 in the partition, and the
@@ -352,18 +358,31 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the function checks of both levels (lock, design, testbench,
-coverage, mutants), synthesis, the flow through placement of the
-partition, the equivalence proof of the placed partition, the early
-sign-off of both levels, the floorplan check, the crossing reset check,
-the placement and early sign-off of the grade's partition, and the
-testbenches of revisions C, C1 and D and the synthesis of their tops
-and of D's partition, in three lanes side by side, and ends with a count
-of passed and failed steps. A clean copy of commit 506cb3a passed it with
-an empty HOME and a bare environment in 507 s (18 steps, run 17), and a
-clean copy of commit 5ce2901 passed its 22 steps beside the release run
-of run 19. A
-second make call in the same build folder stops at once.
+It runs the function checks (lock, design, testbench, coverage, mutants)
+of both levels of revisions A and D, synthesis, the flow through
+placement of the partition, the equivalence proof of the placed
+partition, the early sign-off of both levels, the floorplan check, the
+crossing reset check, the placement and early sign-off of the grade's
+partition, and the testbenches of revisions C and C1 and the synthesis
+of their tops. For D it also synthesizes both levels, places the
+partition and runs its floorplan check and early sign-off, and runs
+the top's early sign-off on its netlist over the views of D's routed
+partition, as for A. The steps run in three lanes side by side, and CI
+ends with a count of passed and failed steps. A second make call in the
+same build folder stops at once.
+
+A clean copy of commit 506cb3a passed it with an empty HOME and a bare
+environment in 507 s (18 steps, run 17), and a clean copy of commit
+5ce2901 passed its 22 steps beside the release run of run 19. With D's
+function checks, floorplan check and early runs, all 28 steps passed
+from an empty build folder in 1333 s, alone on the 15-core machine. The
+lanes of that run are listed below.
+
+| Lane | Threads | Steps | Wall time |
+|---|---|---|---|
+| `rtmr` | 8 sign-off jobs | `function-rtmr`, `function-rtmr_d` | 634 s + 699 s = 1333 s |
+| `rxport` | 5 sign-off jobs | `function-rxport`, `bench-rtmr_c`, `bench-rtmr_c1`, `function-rxport_d` | 424 s + 149 s + 168 s + 583 s = 1324 s |
+| `flow` | 2 | model, synthesis and flow steps, among them `place-rxport_d` (18 s), `check-floorplan-rxport_d` (2 s), `signoff-early-rxport_d` (165 s), `views-rxport_d` (98 s) and `signoff-early-rtmr_d` (92 s) | 1039 s |
 
 Other targets:
 
