@@ -53,8 +53,8 @@ RTMR_RTL   := $(filter-out rtl/models/%,$(call json_list,design.json,files))
 # changes, so a stage reruns on new content and never on a new date.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+	@next=$@.next.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$next; \
+	if cmp -s $$next $@; then rm -f $$next; else mv -f $$next $@; fi
 endef
 
 SYNTH_COMMON := tools/synth.tcl tools/tools.mk
