@@ -886,6 +886,9 @@ def make_mutants(rtl, patch):
     mutants = []
     readings = []
     for file_order, (name, numbers) in enumerate(added.items()):
+        # A file that the patch only takes lines from has none to mutate
+        if not numbers:
+            continue
         matches = [path for path in rtl if path == name or path.endswith("/" + name)]
         if len(matches) != 1:
             raise CannotRun(f"{patch}: {name} is not one file of the design")
