@@ -84,11 +84,12 @@ endef
 # --------------------------------------------------------------------
 # Simulation for the project's own checks
 # --------------------------------------------------------------------
-# Used by scripts/checks.mk for the scan shift and four-state runs.
+# Used by scripts/checks.mk for the scan shift, four-state and unit runs.
 CHECK_SIM = timeout $(CHECK_TIMEOUT) $(SIMULATOR) sim --threads $(CHECK_THREADS) \
             --cache $(CHECKS)/sim_cache --seed $(CHECK_SEED) +seed=$(CHECK_SEED)
 CHECK_SIM_NETLIST = -nospecify
 CHECK_SIM_TOP     = --top
+CHECK_SIM_PARAM   = -G
 
 # --------------------------------------------------------------------
 # Mutants of a revision's new lines
