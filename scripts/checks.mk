@@ -129,7 +129,7 @@ BAD_CASES_D  := check-flat-timing-d-files-bad check-flat-timing-d-top-files-bad 
                 check-power-d-bad
 
 .PHONY: check-own check-own-bad check-own-b check-own-b-bad check-own-fast check-own-fast-bad \
-        check-own-c check-own-c-bad check-own-c1 check-own-c1-bad check-own-d check-own-d-bad \
+        check-own-c check-own-c-bad check-own-c1 check-own-c1-bad check-own-d check-own-d-bad check-rxport-unit-d \
         $(OWN_CHECKS) $(BAD_CASES) $(BAD_CASES_B) $(BAD_CASES_FAST) $(BAD_CASES_C) $(BAD_CASES_C1) $(BAD_CASES_D)
 
 # Every check runs, so that one miss does not hide the rest.
@@ -650,3 +650,33 @@ check-floorplan-rxport_d-spare-enable-bad: $(BUILD)/rxport_d/3_place.odb
 
 check-floorplan-rxport_d-off-chain-bad: $(BUILD)/rxport_d/3_place.odb
 	$(call floorplan_case,rxport_d,tests/cases/floorplan_off_chain_rxport_d.tcl,$(CHECKS)/bad/floorplan/off_chain)
+
+# --------------------------------------------------------------------
+# Receive-port unit bench of revision D
+# --------------------------------------------------------------------
+# The partition's own bench on D's sources at several candidate counts.
+# It reads the north outputs in every cycle of a core reset, which the
+# top's bench cannot see, and times every lock at every count.
+RXPORT_UNIT_RTL    = rtmr_pkg gf_pkg clock_gate align_candidate char_align block_check ram_2p_32x46 \
+                     deskew_lane deskew_ctrl rxport
+RXPORT_UNIT_N     ?= 6 9 16 18
+RXPORT_UNIT_TESTS ?= basic latency slip skew overskew three lastgroup reset
+RXPORT_UNIT        = $(call rev_checks,d)/rxport_unit
+
+check-rxport-unit-d: $(SRC_D)/ready $(SCAN)/cells.v
+	@mkdir -p $(RXPORT_UNIT)
+	@failed=0; \
+	for n in $(RXPORT_UNIT_N); do \
+	    for test in $(RXPORT_UNIT_TESTS); do \
+	        log=$(RXPORT_UNIT)/n$${n}_$$test.log; \
+	        $(CHECK_SIM) $(CHECK_SIM_PARAM) ALIGN_CANDIDATES=$$n $(CHECK_SIM_TOP) rxport_tb $(SCAN)/cells.v \
+	            rtl/models/fakeregfile_32x46.v $(foreach file,$(RXPORT_UNIT_RTL),$(SRC_D)/rtl/$(file).sv) \
+	            $(SRC_D)/tb/unit/rxport_tb.sv +test=$$test > $$log 2>&1; \
+	        if grep -q '^PASS rxport_tb' $$log && ! grep -q '^ERROR\|FAIL rxport_tb' $$log; then \
+	            echo "pass N=$$n $$test"; \
+	        else \
+	            grep -h '^ERROR' $$log | head -3; echo "FAIL rxport unit N=$$n $$test ($$log)"; failed=$$((failed + 1)); \
+	        fi; \
+	    done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS check-rxport-unit-d"; else echo "FAIL check-rxport-unit-d: $$failed runs"; exit 1; fi
