@@ -107,3 +107,38 @@ fails                       = "bench:run/test=failed_blocks"
 [[fault]]
 patch                       = "tests/cases/select_fill_stalled_port_d.patch"
 fails                       = "bench:run/test=port_switch"
+
+[[fault]]
+patch                       = "tests/cases/gap_between_failed_d.patch"
+fails                       = "bench:run/test=workload"
+
+[[fault]]
+patch                       = "tests/cases/regen_add_in_block_d.patch"
+fails                       = "bench:run/test=elastic_slow"
+
+[[fault]]
+patch                       = "tests/cases/regen_start_ends_block_d.patch"
+fails                       = "bench:run/test=failed_blocks"
+
+[[fault]]
+patch                       = "tests/cases/regen_lanes_ignore_hold_d.patch"
+fails                       = "bench:run/test=failed_blocks"
+
+[[fault]]
+patch                       = "tests/cases/deskew_restart_unmarked_d.patch"
+fails                       = "bench:run/test=failed_blocks"
+
+[[fault]]
+patch                       = "tests/cases/first_parity_alone_d.patch"
+fails                       = "bench:run/test=latency"
+
+[[fault]]
+patch                       = "tests/cases/align_group_windows_d.patch"
+fails                       = "bench:run/test=reset_core"
+
+# The partition's north outputs at a core reset show at no pin of the
+# top, so its own bench judges them.
+[[fault]]
+patch                       = "tests/cases/north_char_in_reset_d.patch"
+command                     = "make check-rxport-unit-d RXPORT_UNIT_N=16 RXPORT_UNIT_TESTS=reset"
+says                        = "FAIL check-rxport-unit-d"
