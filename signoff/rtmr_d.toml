@@ -130,7 +130,7 @@ fails                       = "bench:run/test=port_switch"
 
 [[fault]]
 patch                       = "tests/cases/regen_gated_on_valid_d.patch"
-fails                       = "bench:run/test=elastic_slow"
+fails                       = "bench:run/test=latency"
 
 [[fault]]
 patch                       = "tests/cases/bank_restart_no_clear_d.patch"
