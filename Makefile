@@ -199,7 +199,8 @@ CI_STEPS_rxport := function-rxport bench-rtmr_c bench-rtmr_c1 function-rxport_d
 CI_STEPS_flow   := model src-d synth-rxport place-rxport equiv-rxport-placed views-rxport synth-rtmr \
                    signoff-early-rxport signoff-early-rtmr check-floorplan-rxport check-crossing-reset \
                    place-rxport_fast signoff-early-rxport_fast synth-rtmr-c synth-rtmr-c1 synth-rxport_d synth-rtmr_d \
-                   place-rxport_d check-floorplan-rxport_d signoff-early-rxport_d views-rxport_d signoff-early-rtmr_d
+                   place-rxport_d check-floorplan-rxport_d signoff-early-rxport_d views-rxport_d signoff-early-rtmr_d \
+                   check-rxport-unit-d
 CI_ARGS_rtmr    := SIGNOFF_JOBS=8
 CI_ARGS_rxport  := SIGNOFF_JOBS=5
 CI_ARGS_flow    := SIGNOFF_JOBS=2 LAYOUT_THREADS=2 TOOL_THREADS=2 CHECK_THREADS=2
