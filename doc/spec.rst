@@ -283,8 +283,9 @@ the last character before a marked start. All lanes share one write
 pointer and one read pointer, driven by lane 0.
 
 A first parity character is given to a take only once the character
-after it has been written, because that character may carry the block's
-mark. A take that finds the first parity character alone is an underflow.
+after it has reached the buffer, the pack register included, because
+that character may carry the block's mark. A take that finds the first
+parity character alone is an underflow.
 
 The buffer starts reading once it holds ``ELASTIC_START`` words. Until
 then the regenerators send ``GAP`` characters. One fill decision is made for
