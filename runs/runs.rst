@@ -100,6 +100,8 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 19     rtmr    C1 release, PASS +72.8     0         +9.4     0         0      1,589        19
 19     rxport  D release, PASS  +87.6     0         +11.2    0         0      3,496        19
 19     rtmr    D release, PASS  +59.0     0         +10.4    0         0      1,697        19
+20     rxport  D rules, PASS    +89.2     0         +11.1    0         0      3,517        20
+20     rtmr    D rules, PASS    +36.0     0         +11.6    0         0      1,724        20
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -154,3 +156,7 @@ sign-off. The rows marked PASS are the recorded whole runs.
 Run 19 is the release 1.4 run of the four revisions, the grade and C1
 from a clean checkout of commit 97f6a08, with sign-off's release bars on
 all eleven configurations.
+
+Run 20 is revision D with the block rules of the specification's
+sections 3 and 4, laid out again from its mended RTL. The rows marked
+PASS are its recorded whole runs.

@@ -18,6 +18,12 @@ Revision D has C1's function, reads 0x05, and is laid out afresh at both
 levels for power: its register files are clocked only when accessed, the
 candidate banks' inputs stand still after lock, and unselected ports
 hold their buses, which takes each level's own logic down by 63% and 68%.
+D also follows the block rules of the specification's sections 3 and 4
+as now written (lock one block after the first start at the right
+offset, GAP between blocks passed, gaps added between blocks, any cut
+block completed with forced parity), which mend six faults found in
+release 1.4's D (run 20). Revisions A, B, C and C1 keep those faults in
+their frozen RTL and databases.
 
 <img src="doc/img/rtmr_route.png" alt="Routed top with its four partitions" width="260">
 
@@ -95,15 +101,20 @@ configurations in 114 minutes (run 17). The eight of release 1.2 and
 checks of A, B, the grade, C and C1 passed. The DEF and GDS of the eight
 released layouts kept release 1.2's hashes, and C1's equal run 16's.
 
-Revision D (`rxport_d`, `rtmr_d`) is **signed off** as recorded:
-`signoff run --record` gave SIGNOFF PASS on both levels (run 18,
-commits 9dfd78a and 357adff for the records, over the layouts of commit
-610d77d), with power at 17.69 mW against the locked 33.15 mW and
-90.10 mW against 167.7 mW, and its own checks pass (`make check-own-d`),
-among them the top's own logic at 9.33 mW against 25.1 mW and flat
-timing over four `rxport_d`. Its RTL and testbench changes are patches
+Revision D (`rxport_d`, `rtmr_d`) with the block rules of run 20 is
+laid out afresh from its mended RTL at both levels. `signoff run
+--record` gave SIGNOFF PASS on `rxport_d` (run 20, commit 5472b77's
+files) and on `rtmr_d` (30 checks, its figures in run 20). Its power figures in that run are diluted by
+the testbench's workload, which ends with a register read with the core
+clock stopped, and do not measure the design (run 20), so D's power
+stands at run 18's figures on release 1.4's RTL: 17.69 mW against the
+locked 33.15 mW and 90.10 mW against 167.7 mW, with the top's own logic
+at 9.33 mW against 25.1 mW. Its RTL and testbench changes are patches
 in `eco/` after C1's. The breakdown of C's power, each fix with its
-measured gain and what failed are in run 18 and the plan, section 10.
+measured gain and what failed are in run 18 and the plan, section 10,
+and the faults, their mends and the new layout in run 20. Release 1.4
+holds D's layouts of run 18 (commit 97f6a08); no release has been made
+of run 20's.
 
 For release 1.4, a clean checkout of commit 97f6a08 into an empty build
 folder ran `make signoff SIGNOFF_FLAGS=--release` over all eleven
@@ -135,7 +146,7 @@ The status of each item is listed below.
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 | Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
 | Revision C1 | `make final-rtmr-c1`: SIGNOFF PASS, `rtmr_c1` 31 checks (run 16, excerpt in `runs/excerpts/rtmr_c1.txt`); 3 cells added and 3 removed (ID ties), none moved or resized, 13 nets rerouted, 11 metal and via layers changed; `make check-own-c1` passes, each of its 15 bad inputs fails; `make handoff-c1` |
-| Revision D | `make final-rxport_d final-rtmr_d`: SIGNOFF PASS, `rxport_d` 29 checks and `rtmr_d` 30 (run 18, excerpts in `runs/excerpts/rxport_d.txt` and `rtmr_d.txt`); `make check-own-d` passes its nine checks and each of its 16 bad inputs fails; `make handoff-d check-handoff-sdc-d` (12 modes and corners within 0.03 ps) |
+| Revision D | `make final-d`: run 20, with the block rules, SIGNOFF PASS on `rxport_d` (29 checks, 16 faults caught) SIGNOFF PASS on `rtmr_d` (30 checks, setup +36.0 ps, hold at FF +11.6 ps) (excerpts in `runs/excerpts/rxport_d.txt` and `rtmr_d.txt`); flat timing (setup +36.7 ps, `tx_data` +58.7 ps, hold at FF +11.1 ps), cell targets, utilization, scan shift, four-state, crossing resets and bump feed pass on its layouts, and `check-ir` and `check-power-d` were not taken, since they rest on the diluted activity; run 18's layouts of release 1.4's RTL passed 29 and 30 checks and `check-own-d` |
 | Power breakdown | `scripts/power_breakdown.py`: C's and D's recorded runs by group, unit and clock gate (`runs/power/`), each of D's fixes measured on its own layouts (`runs/power/revision_d_steps.rst`) |
 | Mutants of C's and C1's new RTL lines | `make mutants-c mutants-c1`: 85 of 85 and 42 of 42 caught, each through every bench run, with the count per run in run 16 |
 
@@ -216,9 +227,18 @@ The open items and known weaknesses are listed below.
 - D's partition is measured on `u_rxport1`, the selected port. The held
   ports' saving shows only in the top's own logic, which counts every
   copy at the selected one's figure.
-- `make mutants-d` catches 148 of 223 mutants of D's new lines, and
-  the 75 survivors are listed with their reasons in
-  `eco/survivors_d.txt` (run 18). Of them 64 are argued, not proved,
+- D's power in run 20 is not measured: sign-off averages the workload
+  run's activity over its whole time, and the workload now ends with a
+  DDC read of the block-error counts while the core clock is stopped
+  (11.9 us of 79 us clocked), so the partition read 8.20 mW where run 18
+  read 17.69 mW on the same activity per cycle. The read must move out
+  of the workload run or run with the clock on. D's power figures are
+  run 18's, on release 1.4's RTL.
+- `make mutants-d` fails on the mended patch: its 567 mutants need about
+  six hours at six jobs, and a run stopped after 32 (27 caught, 5
+  survivors argued equivalent in `block_check`, run 20). On release
+  1.4's patch it caught 148 of 223, and the 75 survivors are listed with
+  their reasons in `eco/survivors_d.txt` (run 18). Of them 64 are argued, not proved,
   to change no pin of the top: they change what a clock gate saves or
   a held port's north pins. The other 11 are weaknesses: the length of
   the selector's request delay and the stage terms of the hold show
@@ -239,7 +259,8 @@ dd2b26a, and equal those of runs 13 and 15. Revision C's come from run
 those of the release run (run 15, commit 8a924ca). Revision C1's come
 from run 16, the recorded run at commit 2404493, and equal those of the
 release 1.3 run (run 17, commit 506cb3a), which found every other main
-figure within 2% of the record as well. Revision D's come from run 18,
+figure within 2% of the record as well. Revision D's block-rule
+layouts' figures come from run 20 at commit 5472b77, and its power from run 18,
 the recorded runs of commits 9dfd78a and 357adff over the layouts of
 commit 610d77d, and equal those of the release 1.4 run (run 19, commit
 97f6a08), which found every main figure of all eleven configurations
