@@ -1055,6 +1055,8 @@ def test_mutant(bench, mutant, out):
             return mutant
         for run in bench.runs:
             mutant.results[run] = bench.simulate(folder, listing, run, folder / "cache")
+            if bench.args.stop_at_catch and mutant.results[run][0] == "fail":
+                break
         problems = [f"{run} {result}, {detail}" for run, (result, detail) in mutant.results.items()
                     if result in ("timeout", "crash")]
         if mutant.caught_by():
@@ -1165,13 +1167,18 @@ def mutant_rows(mutants):
 
 
 def run_rows(bench, mutants):
-    judged = [mutant for mutant in mutants if mutant.results]
+    """Per run: mutants it caught, of those that went through it. With
+    --stop-at-catch a mutant goes through the runs in the order given
+    until one catches it, so 'of' counts the mutants that reached the
+    run and 'alone' is not told."""
+    stop = bench.args.stop_at_catch
     rows = [f"{'run':<20} {'caught':>7} {'of':>4} {'alone':>6} {'undecided':>10}"]
     for run in bench.runs:
+        judged = [mutant for mutant in mutants if run in mutant.results]
         caught = [mutant for mutant in judged if mutant.results[run][0] == "fail"]
-        alone = [mutant for mutant in caught if mutant.caught_by() == [run]]
+        alone = "-" if stop else len([mutant for mutant in caught if mutant.caught_by() == [run]])
         undecided = [mutant for mutant in judged if mutant.results[run][0] in ("timeout", "crash")]
-        rows.append(f"{run:<20} {len(caught):>7} {len(judged):>4} {len(alone):>6} {len(undecided):>10}")
+        rows.append(f"{run:<20} {len(caught):>7} {len(judged):>4} {alone:>6} {len(undecided):>10}")
     return rows
 
 
@@ -1200,6 +1207,8 @@ def main():
     parser.add_argument("--survivors", help="listed survivors: number, place, change, kind and reason")
     parser.add_argument("--jobs", type=int, default=4, help="mutants at once, and the cores they are held to")
     parser.add_argument("--timeout", type=float, default=120, help="seconds for one compile or one run")
+    parser.add_argument("--stop-at-catch", action="store_true",
+                        help="take a mutant through the runs in the order given only until one catches it")
     parser.add_argument("--list-only", action="store_true", help="write the mutant list and stop")
     args = parser.parse_args()
 
@@ -1225,7 +1234,8 @@ def main():
         header = [f"patch      {args.patch}",
                   f"design     {args.design}",
                   f"bench      {' '.join(bench_files)}",
-                  f"runs       {len(bench.runs)}: {' '.join(bench.runs)}",
+                  f"runs       {len(bench.runs)}: {' '.join(bench.runs)}"
+                  + ("; a mutant stops at the first run that catches it" if args.stop_at_catch else ""),
                   f"lines      {len(lines)} added, {sum(1 for line in lines if 'mutant' in line[1])} with mutants"
                   f" ({out / 'lines.txt'})",
                   f"mutants    {len(mutants)}, after {duplicates} that repeat another or change nothing",
