@@ -140,7 +140,7 @@ rxport_c,setup_slack_ns,0.083942
 rxport_c,synth_cells,20357
 rxport_c,timed_endpoints,15780
 rxport_c,wire_length_um,94573
-rxport_d,bench_cycles,13372
+rxport_d,bench_cycles,88822
 rxport_d,bench_latency_cycles,15
 rxport_d,bench_link_gbps,48
 rxport_d,cell_area_um2,3516.77
@@ -150,7 +150,7 @@ rxport_d,excepted_endpoints,0
 rxport_d,exceptions,2
 rxport_d,hold_slack_ns,0.011139
 rxport_d,period_ns,0.8888
-rxport_d,power_mw,8.19802
+rxport_d,power_mw,17.7644
 rxport_d,setup_slack_ns,0.089237
 rxport_d,synth_cells,20445
 rxport_d,timed_endpoints,15942
