@@ -63,7 +63,7 @@ rtmr_c1,setup_slack_ns,0.072806
 rtmr_c1,synth_cells,8457
 rtmr_c1,timed_endpoints,8572
 rtmr_c1,wire_length_um,60965.5
-rtmr_d,bench_cycles,13372
+rtmr_d,bench_cycles,88822
 rtmr_d,bench_latency_cycles,15
 rtmr_d,bench_link_gbps,48
 rtmr_d,cell_area_um2,1723.53
@@ -74,7 +74,7 @@ rtmr_d,exceptions,9
 rtmr_d,hold_slack_ns,0.011618
 rtmr_d,max_delays_ns,11.7776
 rtmr_d,period_ns,0.8888
-rtmr_d,power_mw,44.7696
+rtmr_d,power_mw,90.9588
 rtmr_d,setup_slack_ns,0.03598
 rtmr_d,synth_cells,8600
 rtmr_d,timed_endpoints,8658
