@@ -102,6 +102,8 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 19     rtmr    D release, PASS  +59.0     0         +10.4    0         0      1,697        19
 20     rxport  D rules, PASS    +89.2     0         +11.1    0         0      3,517        20
 20     rtmr    D rules, PASS    +36.0     0         +11.6    0         0      1,724        20
+21     rxport  D power, PASS    +89.2     0         +11.1    0         0      3,517        21
+21     rtmr    D power, PASS    +36.0     0         +11.6    0         0      1,724        21
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -160,3 +162,8 @@ all eleven configurations.
 Run 20 is revision D with the block rules of the specification's
 sections 3 and 4, laid out again from its mended RTL. The rows marked
 PASS are its recorded whole runs.
+
+Run 21 is the recorded sign-off of run 20's layouts with a workload that
+keeps the core clock running through its closing register read, so that
+D's power is measured again, and the whole mutant runs of D's mended
+patch with the new testbench cases that they led to.
