@@ -142,10 +142,11 @@ top. ``make check-own-d`` then passed all nine checks (flat setup
 +36.7 ps, ``tx_data`` +58.7 ps, hold at FF +11.1 ps, hold buffers 2.47%
 and 7.10%, SLVT 0% and 0.57%).
 
-``make check-own-d-bad`` caught 13 of its 16 bad inputs. The other
-three, two flat-timing runs and one drop sum that mix revision C's
-layouts with D's, failed on C's missing layouts, since this build
-folder held only D's, and were not judged.
+A first ``make check-own-d-bad`` caught 13 of its 16 bad inputs. The
+other three, two flat-timing runs and one drop sum that mix revision C's
+layouts with D's, failed on C's missing layouts, since the build folder
+held only D's. With C's layouts built beside them (``make final-rxport-c
+final-rtmr-c``), all 16 were caught.
 
 5 Not Checked
 =============
