@@ -151,8 +151,9 @@ final-rtmr-c``), all 16 were caught.
 5 Not Checked
 =============
 
-CI was not run with the bench of this run. Its last timing, 1237 s for
-29 steps at the landing of commit ba08f65, predates the longer
-``workload`` run and the new cases. The hand-off folders of D and a
-release run of run 20's layouts were not made. Mutant 259 (section 3)
-has no test yet.
+CI (``.ci/run``) passed all 29 steps on a clean copy of commit dab2585
+with an empty HOME and a bare environment, alone on the machine, in
+1236 s, 36 s over the 20 minutes aimed for. The hand-off folders of D
+and a release run of run 20's layouts were not made. ``make mutants-d``
+was not run again after 329 and 400 were listed, and the six new
+weaknesses of section 3 have no test.
