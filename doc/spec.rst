@@ -208,7 +208,8 @@ such a failure may be discarded with the data.
 
 The active lanes are lanes 0 to 3, or lanes 0 to 2 where the port is in
 three-lane mode. Deskew restarts when an active lane drops its lock or the
-lane mode changes. A lane that never locks makes the window fail and
+lane mode changes. A core reset is not a restart, and a lane mode held
+through it is not a change. A lane that never locks makes the window fail and
 reopen, with a deskew error each time, and the port sends nothing. A
 restart for a lock drop or a mode change is not counted as a deskew
 error. The first character that each active lane sends after a restart
@@ -288,22 +289,28 @@ that character may carry the block's mark. A take that finds the first
 parity character alone is an underflow.
 
 The buffer starts reading once it holds ``ELASTIC_START`` words. Until
-then the regenerators send ``GAP`` characters. One fill decision is made for
-all lanes from lane 0's fill, in characters, and is taken a cycle early
-into a register. Where the fill is above 3 * ``ELASTIC_START`` plus
+then the regenerators send ``GAP`` characters. One fill decision is made
+for all lanes from lane 0's fill, in characters, and is taken a cycle
+early into a register. Where the fill is above 3 * ``ELASTIC_START`` plus
 ``ELASTIC_MARGIN``, the next block start read drops the gap that follows
-it, if there is one in the same SRAM word. A start in the last slot of
-its word keeps the drop for the next block start, which keeps the second
-word out of the regenerator's loop. Where the fill is below 3 * ``ELASTIC_START`` minus
-``ELASTIC_MARGIN``, a ``GAP`` is added between blocks: the next block
-start read that is not a splice waits for one take, in which every lane
-sends ``GAP``. An add therefore leaves every block's gaps as they were. At
-most one gap is added or dropped per block, on every lane at the same
-block start. The buffer absorbs a difference of up to 0.5% between the
-input character rate and the take rate, provided that at least one block
-in two of a faster input carries a gap. A new ``ELASTIC_START`` or
-``ELASTIC_MARGIN`` moves only the thresholds, and adds and drops then
-steer the buffer to the new fill without a restart.
+it where every active lane holds a ``GAP`` there, in the same SRAM word,
+and otherwise keeps the drop for the next block start. A start in the last
+slot of its word therefore keeps the drop, which keeps the second word out
+of the regenerator's loop, and so does a start where any lane holds
+another character in that slot, so that a drop takes only a ``GAP`` from
+every lane. The active lanes are lanes 0 to 2 while the blocks read are of
+a three-lane port, else all four. Where the fill is below 3 *
+``ELASTIC_START`` minus ``ELASTIC_MARGIN``, a ``GAP`` is added between
+blocks: the next block start read that is not a splice waits for one take,
+in which every lane sends ``GAP``. An add therefore leaves every block's
+gaps as they were. At most one gap is added or dropped per block, on every
+lane at the same block start, so a start that waited for an added ``GAP``
+leaves with all its gaps and a drop waits for a later block start. The
+buffer absorbs a difference of up to 0.5% between the input character rate
+and the take rate, provided that at least one block in two of a faster
+input carries a gap. A new ``ELASTIC_START`` or ``ELASTIC_MARGIN`` moves
+only the thresholds, and adds and drops then steer the buffer to the new
+fill without a restart.
 
 An overflow or underflow restarts the buffer and sets the
 ``ELASTIC_ERROR`` event. A change of the current port's lane mode

@@ -578,6 +578,41 @@ def elastic(stream, decisions, revision="C"):
     return out
 
 
+def elastic_lanes(lanes, decisions, three_lane=False):
+    """Revision D's adds and drops on lanes that share one read pointer.
+
+    lanes holds each lane's buffer slots in read order, all of one
+    length, and lane 0's starts take the decisions of elastic(). A drop
+    steps over the slot after the start on every lane, so it is made only
+    where every active lane holds a GAP there, and otherwise waits for
+    the next start. Lane 3 is not active in three-lane mode.
+    """
+    active = 3 if three_lane else 4
+    out = [[] for _ in lanes]
+    block = -1
+    pending = 0
+    index = 0
+    while index < len(lanes[0]):
+        char, _, spliced = lanes[0][index]
+        starts = char in START_CHARS
+        if starts:
+            block += 1
+            pending = decisions.get(block, pending)
+            if pending > 0 and not spliced:
+                for sent in out:
+                    sent.append((CHAR_GAP, False, False))
+                pending = 0
+                starts = False
+        for lane, sent in enumerate(out):
+            sent.append(lanes[lane][index])
+        index += 1
+        if starts and not spliced and pending < 0 and index < len(lanes[0]) \
+                and all(lanes[lane][index][0] == CHAR_GAP for lane in range(active)):
+            index += 1
+            pending = 0
+    return out
+
+
 def move_marks(stream):
     """Copy each failed-block mark onto the first parity character.
 
@@ -1480,6 +1515,35 @@ def selftest(seed, bench_patch=BENCH_PATCH, bench_patch_d=BENCH_PATCH_D):
            "revision D, an add changes a three-gap block")
     sent = regenerate(elastic(stream, {1: 1}))
     expect(block_gaps(split_blocks(sent)[1]) == 4, "an add before D does not reach a three-gap block")
+
+    # revision D: a drop takes only a GAP, from every active lane at once
+    def lane_blocks(count):
+        return [make_block(CHAR_B_START, 1, random_data(rng, START_CHARS + (CHAR_GAP,))) for _ in range(count)]
+
+    def without_gaps(entries):
+        return [entry[0] for entry in entries if entry[0] != CHAR_GAP]
+
+    aligned = [[(char, False, False) for block in lane_blocks(6) for char in block] for _ in range(4)]
+    sent = elastic_lanes(aligned, {1: -1})
+    expect(all(len(sent[lane]) == len(aligned[lane]) - 1 and without_gaps(sent[lane]) == without_gaps(aligned[lane])
+               and block_gaps([entry[0] for entry in sent[lane]][block_length([entry[0] for entry in sent[lane]]):]) == 0
+               for lane in range(4)), "revision D, a drop on aligned lanes")
+    apart = [list(lane) for lane in aligned]
+    length = block_length([entry[0] for entry in apart[0]])
+    apart[0] = apart[0][:2 * length - 4] + apart[0][2 * length:] + [(CHAR_GAP, False, False)] * 4
+    sent = elastic_lanes(apart, {3: -1})
+    expect(all(without_gaps(sent[lane]) == without_gaps(apart[lane]) for lane in range(4))
+           and len(sent[0]) == len(apart[0]), "revision D, a drop takes a character from a lane that stands apart")
+    idle = [list(lane) for lane in aligned[:3]] + [[(0, False, False)] * len(aligned[0])]
+    sent = elastic_lanes(idle, {1: -1}, three_lane=True)
+    expect(len(sent[0]) == len(idle[0]) - 1 and len(sent[3]) == len(idle[3]) - 1,
+           "revision D, lane 3 in three-lane mode stops a drop")
+    sent = elastic_lanes(idle, {1: -1})
+    expect(len(sent[0]) == len(idle[0]), "revision D, a drop over a lane without a GAP")
+    sent = elastic_lanes(aligned, {1: 1, 2: -1})
+    firsts = split_blocks([entry[0] for entry in sent[0]])
+    expect(len(sent[0]) == len(aligned[0]) and block_gaps(firsts[1]) == 1 and block_gaps(firsts[2]) == 0,
+           "revision D, a start that waited for an added GAP loses a gap")
 
     # revision D: a start inside a block completes it, and a first parity
     # character without its follower is never taken
