@@ -30,7 +30,11 @@
 #                               follower, gaps added between blocks, any
 #                               start completes an open block, and lanes 1
 #                               to 3 hold with lane 0
-
+#   parity_regen, rtmr          a gap is dropped only where every active
+#                               lane holds one, and not at a start that
+#                               waited for an added GAP
+#   rxport, deskew_ctrl         lane mode followed through a core reset
+#
 --- a/rtl/align_candidate.sv
 +++ b/rtl/align_candidate.sv
 @@ -9,11 +9,11 @@
@@ -349,6 +353,34 @@
                  end
              end
          end
+--- a/rtl/deskew_ctrl.sv
++++ b/rtl/deskew_ctrl.sv
+@@ -43,15 +43,19 @@
+     assign read      = !read_last && (&(lane_has_word | ~lane_active));
+     assign lane_read = lane_active & {LANES{read}};
+ 
++    // The mode is followed through a core reset as well, so that a
++    // mode held over the reset is no change after it.
++    always_ff @(posedge clk) begin
++        three_lane_last <= three_lane;
++    end
++
+     always_ff @(posedge clk) begin
+         if (!rst_n) begin
+-            three_lane_last <= 1'b0;
+-            locked_last     <= '0;
+-            read_last       <= 1'b0;
++            locked_last <= '0;
++            read_last   <= 1'b0;
+         end else begin
+-            three_lane_last <= three_lane;
+-            locked_last     <= lane_locked;
+-            read_last       <= read;
++            locked_last <= lane_locked;
++            read_last   <= read;
+         end
+     end
+ 
 --- a/rtl/deskew_lane.sv
 +++ b/rtl/deskew_lane.sv
 @@ -7,6 +7,7 @@
@@ -414,7 +446,7 @@
  endmodule
 --- a/rtl/elastic_ctrl.sv
 +++ b/rtl/elastic_ctrl.sv
-@@ -30,6 +30,7 @@
+@@ -30,11 +30,13 @@
      output logic [5:0] read_address,
      output logic [1:0] read_slot,
      output logic       char_ready,
@@ -422,7 +454,13 @@
  
      output logic       restart,
      output logic       add_pending,
-@@ -88,6 +89,7 @@
+     output logic       drop_pending,
+     output logic       out_three_lane,
++    output logic       read_three_lane,
+     output logic       lane3_enable,
+     output logic       lane3_clear,
+ 
+@@ -88,6 +90,7 @@
      assign read_enable     = need_read && words_available;
      assign read_address    = read_pointer[5:0];
      assign char_ready      = loaded;
@@ -430,6 +468,16 @@
      assign underflow       = need_char && primed;
  
      assign fix_hits_read   = read_enable && (read_address == fix_address);
+@@ -223,7 +226,8 @@
+         end
+     end
+ 
+-    assign lane3_enable = lane3_enable_q;
++    assign lane3_enable    = lane3_enable_q;
++    assign read_three_lane = out_three_lane_q;
+     // Lane 3 reads stale words while its output is zero, so its
+     // regenerator is held clear until the spliced start goes out.
+     assign lane3_clear  = restart || (out_three_lane_q && out_three_lane);
 --- a/rtl/elastic_lane.sv
 +++ b/rtl/elastic_lane.sv
 @@ -5,6 +5,7 @@
@@ -469,7 +517,7 @@
          .write_data    (write_data),
 --- a/rtl/parity_regen.sv
 +++ b/rtl/parity_regen.sv
-@@ -5,13 +5,18 @@
+@@ -5,16 +5,21 @@
  module parity_regen
      import rtmr_pkg::*;
      import gf_pkg::*;
@@ -488,7 +536,11 @@
 +    input  logic        lead_hold,
      input  logic [1:0]  head_slot,
      input  logic [19:0] head,
-     input  logic [17:0] next_char,
+-    input  logic [17:0] next_char,
++    input  logic        gap_follows,
+     input  logic        add_pending,
+     input  logic        drop_pending,
+     output logic [17:0] out_char,
 @@ -58,8 +63,7 @@
          payload_term = symbol_step(symbol_step(32'h0, payload[15:8]), payload[7:0]);
      endfunction
@@ -508,7 +560,23 @@
      logic        pad_q;
  
      // ----------------------------------------------------------------
-@@ -103,33 +107,43 @@
+@@ -87,7 +91,6 @@
+     logic        head_mark;
+     logic        head_is_start;
+     logic        head_is_gap;
+-    logic        next_is_gap;
+     logic        block_open;
+ 
+     assign head_char     = head[17:0];
+@@ -95,7 +98,6 @@
+     assign head_mark     = head[18];
+     assign head_is_start = (head_char == CHAR_SB_START) || (head_char == CHAR_B_START);
+     assign head_is_gap   = (head_char == CHAR_GAP);
+-    assign next_is_gap   = (next_char == CHAR_GAP);
+     assign block_open    = (phase != IDLE);
+ 
+     // ----------------------------------------------------------------
+@@ -103,39 +105,51 @@
      // ----------------------------------------------------------------
      // A block that the buffer cannot finish is completed here with
      // filler and forced parity: after a restart, on a take with no
@@ -562,11 +630,21 @@
 +    assign do_wait     = !do_pad && (starve || held);
 +    assign live        = !do_pad && !do_insert && ready_live && !held;
 +    assign send_start  = live && head_is_start;
-+    assign start_drop  = send_start && !head_splice && !add_pending && drop_pending;
++    assign start_drop  = send_start && !head_splice && !add_pending && !added_q && drop_pending;
 +    assign send_char   = live && !head_is_start;
  
      // A gap is dropped by stepping over it while its start goes out, so
      // the gap must sit in the same read word. A start in slot 2 keeps
+     // the drop for the next block start, which keeps the second word
+-    // out of the remainder loop.
+-    assign drop_here       = start_drop && (head_slot != 2'd2) && next_is_gap;
++    // out of the remainder loop. The step skips that slot on every lane,
++    // so every active lane must hold a GAP there. A start that waited
++    // for an added GAP keeps its gaps.
++    assign drop_here       = start_drop && (head_slot != 2'd2) && gap_follows;
+ 
+     logic force_now;
+ 
 @@ -147,16 +161,12 @@
      logic [17:0] parity_high;
      logic [17:0] parity_low;
@@ -908,7 +986,7 @@
      );
  
      // ================================================================
-@@ -200,6 +208,7 @@
+@@ -200,9 +208,11 @@
      logic [5:0] read_address;
      logic [1:0] read_slot;
      logic       char_ready;
@@ -916,7 +994,11 @@
      logic       add_pending;
      logic       drop_pending;
      logic       out_three_lane;
-@@ -235,6 +244,7 @@
++    logic       read_three_lane;
+     logic       lane3_enable;
+     logic       lane3_clear;
+ 
+@@ -235,10 +245,12 @@
          .read_address       (read_address),
          .read_slot          (read_slot),
          .char_ready         (char_ready),
@@ -924,7 +1006,21 @@
          .restart            (elastic_restart),
          .add_pending        (add_pending),
          .drop_pending       (drop_pending),
-@@ -292,6 +302,7 @@
+         .out_three_lane     (out_three_lane),
++        .read_three_lane    (read_three_lane),
+         .lane3_enable       (lane3_enable),
+         .lane3_clear        (lane3_clear),
+         .stat_fill          (stat_fill),
+@@ -263,6 +275,8 @@
+     // Output lanes
+     // ================================================================
+     logic             take;
++    logic [3:0]       next_gap;
++    logic             gap_follows;
+     logic [3:0][17:0] data_char;
+     logic [3:0][17:0] pattern_char;
+     logic [3:0]       pattern_active;
+@@ -292,6 +306,7 @@
          elastic_lane u_elastic_lane (
              .clk             (lane_clk),
              .rst_n           (core_rst_n),
@@ -932,7 +1028,7 @@
              .clear           (lane_clear),
              .in_char         (select_char[18*lane+17:18*lane]),
              .in_mark         (select_mark[lane]),
-@@ -309,13 +320,18 @@
+@@ -309,16 +324,21 @@
              .next_char       (next_char)
          );
  
@@ -951,8 +1047,30 @@
 +            .lead_hold    (advance[0] == 2'd0),
              .head_slot    (read_slot),
              .head         (head),
-             .next_char    (next_char),
-@@ -347,6 +363,7 @@
+-            .next_char    (next_char),
++            .gap_follows  (gap_follows),
+             .add_pending  (add_pending),
+             .drop_pending (drop_pending),
+             .out_char     (data_char[lane]),
+@@ -329,6 +349,8 @@
+             .splice_done  (splice_done[lane])
+         );
+ 
++        assign next_gap[lane] = (next_char == rtmr_pkg::CHAR_GAP);
++
+         ltp_gen u_ltp_gen (
+             .clk            (clk_core),
+             .rst_n          (core_rst_n),
+@@ -341,12 +363,16 @@
+         );
+     end
+ 
++    // Lane 3 takes no part in a drop while it sends zero
++    assign gap_follows = &(next_gap | {read_three_lane, 3'b000});
++
+     // ================================================================
+     // Transmit output
+     // ================================================================
      tx_out u_tx_out (
          .clk            (clk_core),
          .rst_n          (core_rst_n),
@@ -960,7 +1078,7 @@
          .tx_ready       (tx_ready),
          .take           (take),
          .data_char      (data_char),
-@@ -410,7 +427,7 @@
+@@ -410,7 +436,7 @@
      // Eight metal-programmable bits. Each is a tie-high and a tie-low
      // cell side by side, with the bit's net on one of them, so that a
      // metal-only stepping can change the value with a wire.
@@ -989,7 +1107,26 @@
      output logic [LANES-1:0]           stat_locked,
      output logic [LANES-1:0]           stat_block_fail,
      output logic                       stat_deskew_error
-@@ -133,6 +134,7 @@
+@@ -39,14 +40,11 @@
+         rst_n <= rst_core_n;
+     end
+ 
++    // The lane mode is registered through a core reset too, so that a
++    // mode held over the reset restarts nothing after it.
+     always_ff @(posedge clk_core) begin
+-        if (!rst_n) begin
+-            three_lane      <= 1'b0;
+-            three_lane_held <= 1'b0;
+-        end else begin
+-            three_lane      <= cfg_three_lane;
+-            three_lane_held <= three_lane;
+-        end
++        three_lane      <= cfg_three_lane;
++        three_lane_held <= three_lane;
+     end
+ 
+     // ----------------------------------------------------------------
+@@ -133,6 +131,7 @@
          block_check u_check (
              .clk             (lane_clk[n]),
              .rst_n           (lane_rst_n[n]),
@@ -997,7 +1134,7 @@
              .char_locked     (aligned_locked),
              .char_valid      (aligned_valid),
              .char_in         (aligned_char),
-@@ -147,6 +149,7 @@
+@@ -147,6 +146,7 @@
          deskew_lane u_deskew (
              .clk            (lane_clk[n]),
              .rst_n          (lane_rst_n[n]),
@@ -1005,7 +1142,7 @@
              .active         (lane_active[n]),
              .restart        (deskew_restart),
              .read           (lane_read[n]),
-@@ -178,27 +181,68 @@
+@@ -178,27 +178,68 @@
      // ----------------------------------------------------------------
      // North output registers
      // ----------------------------------------------------------------
