@@ -190,3 +190,9 @@ fails                       = "bench:run/test=reset_core"
 patch                       = "tests/cases/north_char_in_reset_d.patch"
 command                     = "make check-rxport-unit-d RXPORT_UNIT_N=16 RXPORT_UNIT_TESTS=reset"
 says                        = "FAIL check-rxport-unit-d"
+
+# Marks after a core reset in three-lane mode
+[[fault]]
+patch                       = "tests/cases/three_lane_reset_mark_d.patch"
+command                     = "make check-rxport-unit-d RXPORT_UNIT_N=16 RXPORT_UNIT_TESTS=reset"
+says                        = "FAIL check-rxport-unit-d"
