@@ -184,6 +184,14 @@ fails                       = "bench:run/test=latency"
 patch                       = "tests/cases/align_group_windows_d.patch"
 fails                       = "bench:run/test=reset_core"
 
+[[fault]]
+patch                       = "tests/cases/drop_lane0_only_d.patch"
+fails                       = "bench:run/test=elastic_fast"
+
+[[fault]]
+patch                       = "tests/cases/drop_after_add_d.patch"
+fails                       = "bench:run/test=elastic_slow"
+
 # The partition's north outputs at a core reset show at no pin of the
 # top, so its own bench judges them.
 [[fault]]
