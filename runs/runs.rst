@@ -104,6 +104,8 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 20     rtmr    D rules, PASS    +36.0     0         +11.6    0         0      1,724        20
 21     rxport  D power, PASS    +89.2     0         +11.1    0         0      3,517        21
 21     rtmr    D power, PASS    +36.0     0         +11.6    0         0      1,724        21
+22     rxport  D drops, PASS    +113.0    0         +9.8     0         0      3,575        22
+22     rtmr    D drops, PASS    +41.2     0         +10.3    0         0      1,708        22
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -167,3 +169,9 @@ Run 21 is the recorded sign-off of run 20's layouts with a workload that
 keeps the core clock running through its closing register read, so that
 D's power is measured again, and the whole mutant runs of D's mended
 patch with the new testbench cases that they led to.
+
+Run 22 is revision D laid out again after three more faults of its RTL
+were mended: a drop that took a data character from lanes standing apart
+from lane 0, a drop at a start that waited for an added gap, and a mark
+after a core reset held in three-lane mode. The rows marked PASS are its
+recorded whole runs.
