@@ -184,3 +184,8 @@ not land in this run, so those mutants stay listed weaknesses. The
 fault-2 input showed its first bad drop between block 2 and block 43,
 not within ten blocks, so ``elastic_slow``'s case runs 90 blocks. The
 hand-off folders of D and a release run of these layouts were not made.
+
+CI (``.ci/run``) passed all 29 steps on a clean copy of commit e9aea6f
+with an empty HOME and a bare environment in 1290 s, 90 s over the 20
+minutes aimed for, with a six-thread testbench run on the machine for
+part of the time.

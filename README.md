@@ -139,7 +139,7 @@ The status of each item is listed below.
 | Whole sign-off, revision B | SIGNOFF PASS, `rxport_b` 30 checks and `rtmr_b` 31 (run 10, excerpts in `runs/excerpts/`) |
 | Project checks of A and B (flat timing, hold buffers, SLVT, utilization, IR sum with partition current, scan shift, four-state, crossing resets, bump feed, grid and macros of B against A) | all pass (`make check-own check-own-b check-frozen-b`, run 10), each fails its bad input |
 | Hand-off | `make handoff handoff-fast handoff-c`: one folder per revision, grade and level with a manifest, built from the release 1.1 commit (run 13) and, for C, the release 1.2 commit (run 15); the resolved SDC of every mode and corner times alone in the open timer within 0.05 ps of the original |
-| CI | 29 steps in three lanes, with D's function checks, D's partition's floorplan check, the early sign-off of both of D's levels and D's partition unit bench: all 29 passed on a clean copy of commit dab2585 with an empty HOME and a bare environment in 1236 s alone on the machine (run 21); before them, 18 steps took 507 s on a clean copy of commit 506cb3a (run 17) |
+| CI | 29 steps in three lanes, with D's function checks, D's partition's floorplan check, the early sign-off of both of D's levels and D's partition unit bench: all 29 passed on a clean copy of commit e9aea6f with an empty HOME and a bare environment in 1290 s, beside a six-thread testbench run (run 22), and on commit dab2585 in 1236 s alone on the machine (run 21); before them, 18 steps took 507 s on a clean copy of commit 506cb3a (run 17) |
 | Release 1.0 | commit f1897c3, four SIGNOFF PASS with the release bars (run 11, 91 minutes) |
 | Release 1.1 | commit 6d653df, six SIGNOFF PASS with the release bars, base layouts unchanged (run 13, 112 minutes) |
 | Release 1.2 | commit 8a924ca, eight SIGNOFF PASS with the release bars, the layouts of A, B and the grade unchanged (run 15, 161 minutes, excerpts in `runs/excerpts/release/`) |
@@ -187,10 +187,11 @@ The open items and known weaknesses are listed below.
   a hand-drawn route on a special net was not tried. The decode's net
   reads 100.2 ps of transition against 110 ps, through a spare buffer
   9.6 um from its driver.
-- CI's 29 steps passed in 1236 s on a clean copy of commit dab2585,
-  with an empty HOME and a bare environment, alone on the machine (run
-  21), 36 s over the 20 minutes aimed for, about as at commit ba08f65
-  (1237 s) before D's longer workload and new cases.
+- CI's 29 steps passed in 1290 s on a clean copy of commit e9aea6f,
+  with an empty HOME and a bare environment (run 22), 90 s over the 20
+  minutes aimed for. A testbench run on six threads shared the machine
+  for part of it. Alone on the machine, commit dab2585 took 1236 s
+  (run 21).
   The lanes keep the machine busy for most of the run, the two function
   lanes end within 9 s of each other, and the flow lane ends 294 s
   earlier on its two threads, so another split would gain about 40 s at
