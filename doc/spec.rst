@@ -206,6 +206,17 @@ the port's deskew error count goes up by one and the window opens again at
 the next ``SB_START``. An ``SB_START`` that arrives within two cycles of
 such a failure may be discarded with the data.
 
+While the lanes read, an ``SB_START`` that some active lanes read while
+another active lane reads a data character, ``B_START`` or ``GAP`` is a
+deskew error as well, and the window opens again at the next
+``SB_START``. A lane that has lost or gained characters is thus detected
+at the first ``SB_START`` read after the loss and read in step again
+from the super block after that one, within two super blocks (eight
+blocks) of the loss. The window may fail once more on the way, so the
+count goes up by one or two. An invalid character read beside an
+``SB_START`` is no such error, so a character error alone does not
+restart the deskew.
+
 The active lanes are lanes 0 to 3, or lanes 0 to 2 where the port is in
 three-lane mode. Deskew restarts when an active lane drops its lock or the
 lane mode changes. A core reset is not a restart, and a lane mode held

@@ -495,6 +495,50 @@ def deskew(lanes, active=4):
                 cursor[lane] += 1
 
 
+def read_in_step(lanes, active=4):
+    """Lock-step read of 3.4 in revision D.
+
+    lanes holds, per lane, the characters that the closed window delivers,
+    each lane from its own SB_START. An SB_START read on some active lanes
+    while another reads a valid character other than SB_START is a deskew
+    error, and the window opens again: every lane waits for its next
+    SB_START, and a window in which a lane takes DESKEW_SLOTS characters
+    before the last lane's SB_START fails with one more error. The index
+    of a character in its lane stands for its arrival time, and the first
+    character of each lane after the window carries a mark. Returns (per
+    lane the characters read as (char, mark), deskew errors).
+    """
+    sent = [[] for _ in range(active)]
+    cursor = [0] * active
+    errors = 0
+    mark = False
+    while all(cursor[lane] < len(lanes[lane]) for lane in range(active)):
+        chars = [lanes[lane][cursor[lane]] for lane in range(active)]
+        for lane in range(active):
+            sent[lane].append((chars[lane], mark))
+        mark = False
+        starts = [char == CHAR_SB_START for char in chars]
+        others = [char != CHAR_SB_START and char_valid(char) for char in chars]
+        if any(starts) and any(others):
+            errors += 1
+            mark = True
+            time = cursor[0]
+            while True:
+                for lane in range(active):
+                    index = time + 1
+                    while index < len(lanes[lane]) and lanes[lane][index] != CHAR_SB_START:
+                        index += 1
+                    cursor[lane] = index
+                opening = min(cursor)
+                if max(cursor) - opening < DESKEW_SLOTS:
+                    break
+                errors += 1
+                time = opening + DESKEW_SLOTS
+        else:
+            cursor = [index + 1 for index in cursor]
+    return sent, errors
+
+
 # --------------------------------------------------------------------
 # Selection, elastic buffer and parity regeneration
 # --------------------------------------------------------------------
@@ -1234,6 +1278,42 @@ def selftest(seed, bench_patch=BENCH_PATCH, bench_patch_d=BENCH_PATCH_D):
                    "deskew at skew %d" % skew)
         else:
             expect(errors >= 1, "no deskew error at skew %d" % skew)
+
+    # revision D: lanes that no longer read their SB_START together are
+    # brought back into step within two super blocks of the loss
+    def super_blocks(count):
+        stream = []
+        for block in range(count * BLOCKS_PER_SB):
+            start = CHAR_SB_START if block % BLOCKS_PER_SB == 0 else CHAR_B_START
+            stream += make_block(start, rng.choice((0, 1, 2)), random_data(rng, START_CHARS + (CHAR_GAP,)))
+        return stream
+
+    source = super_blocks(8)
+    blocks = split_blocks(source)
+    loss_at = sum(len(block) for block in blocks[:13]) - 4
+    for lane_lost in (0, 2):
+        streams = [list(source) for _ in range(4)]
+        streams[lane_lost] = source[:loss_at] + source[loss_at + 4:]
+        sent, errors = read_in_step(streams)
+        marked = [index for index, (_, mark) in enumerate(sent[0]) if mark]
+        expect(errors in (1, 2) and len(marked) == 1, "revision D, lane %d apart: %d deskew errors" % (lane_lost, errors))
+        if marked:
+            first = marked[0]
+            tail = [[char for char, _ in sent[lane][first:]] for lane in range(4)]
+            expect(first <= loss_at + 8 * BLOCK_MAX and all(entry == tail[0] for entry in tail)
+                   and tail[0] == source[len(source) - len(tail[0]):] and tail[0][0] == CHAR_SB_START
+                   and all(sent[lane][first][1] for lane in range(4)),
+                   "revision D, lane %d apart not back in step and marked within two super blocks" % lane_lost)
+    damaged = [list(source) for _ in range(4)]
+    for index, char in enumerate(source):
+        if char == CHAR_SB_START and index > 0:
+            damaged[1][index] = char ^ 0x100
+            break
+    sent, errors = read_in_step(damaged)
+    expect(errors == 0 and [char for char, _ in sent[1]] == damaged[1],
+           "revision D, an invalid character beside SB_START restarts the deskew")
+    sent, errors = read_in_step([list(source) for _ in range(3)] + [[0] * len(source)], active=3)
+    expect(errors == 0 and len(sent) == 3, "revision D, an inactive lane takes part in the in-step check")
 
     # switch, elastic and regeneration
     other, _ = port_streams(rng, set())
