@@ -34,6 +34,8 @@
 #                               lane holds one, and not at a start that
 #                               waited for an added GAP
 #   rxport, deskew_ctrl         lane mode followed through a core reset
+#   deskew_lane, deskew_ctrl    an SB_START read beside a valid character
+#                               of another kind is a deskew error
 #
 --- a/rtl/align_candidate.sv
 +++ b/rtl/align_candidate.sv
@@ -355,7 +357,46 @@
          end
 --- a/rtl/deskew_ctrl.sv
 +++ b/rtl/deskew_ctrl.sv
-@@ -43,15 +43,19 @@
+@@ -11,6 +11,8 @@
+     input  logic [LANES-1:0] lane_locked,
+     input  logic [LANES-1:0] lane_has_word,
+     input  logic [LANES-1:0] lane_overflow,
++    input  logic [LANES-1:0] lane_sb_start,
++    input  logic [LANES-1:0] lane_other,
+     output logic [LANES-1:0] lane_active,
+     output logic [LANES-1:0] lane_read,
+     output logic             restart,
+@@ -23,6 +25,7 @@
+     logic             mode_change;
+     logic             lock_drop;
+     logic             read;
++    logic             step_error;
+ 
+     assign lane_active = three_lane ? 4'b0111 : 4'b1111;
+ 
+@@ -31,9 +34,20 @@
+     // ----------------------------------------------------------------
+     assign mode_change  = three_lane != three_lane_last;
+     assign lock_drop    = |(lane_active & locked_last & ~lane_locked);
+-    assign deskew_error = |(lane_active & lane_overflow);
++    assign deskew_error = |(lane_active & lane_overflow) || step_error;
+     assign restart      = deskew_error || lock_drop || mode_change;
+ 
++    // An SB_START read beside a valid character of another kind means
++    // the lanes no longer read in step. An invalid character is left out,
++    // so that a character error alone restarts nothing.
++    always_ff @(posedge clk) begin
++        if (!rst_n || restart) begin
++            step_error <= 1'b0;
++        end else begin
++            step_error <= |(lane_active & lane_sb_start) && |(lane_active & lane_other);
++        end
++    end
++
+     // ----------------------------------------------------------------
+     // Lock-step read
+     // ----------------------------------------------------------------
+@@ -43,15 +57,19 @@
      assign read      = !read_last && (&(lane_has_word | ~lane_active));
      assign lane_read = lane_active & {LANES{read}};
  
@@ -391,7 +432,18 @@
      input  logic                 active,
      input  logic                 restart,
      input  logic                 read,
-@@ -82,8 +83,18 @@
+@@ -18,7 +19,9 @@
+     output logic                 overflow,
+     output logic                 out_valid,
+     output logic [CHAR_BITS-1:0] out_char,
+-    output logic                 out_mark
++    output logic                 out_mark,
++    output logic                 out_sb_start,
++    output logic                 out_other
+ );
+ 
+     localparam int SLOT_BITS = CHAR_BITS + 1;
+@@ -82,8 +85,18 @@
          end
      end
  
@@ -412,7 +464,7 @@
              pack_slot <= {in_mark, in_char};
          end
      end
-@@ -95,6 +106,7 @@
+@@ -95,6 +108,7 @@
  
      ram_2p_32x46 u_ram (
          .clk           (clk),
@@ -420,7 +472,7 @@
          .write_enable  (write_enable),
          .write_address (write_pointer),
          .write_data    ({{(WORD_BITS - 2 * SLOT_BITS){1'b0}}, in_mark, in_char, pack_slot}),
-@@ -121,8 +133,22 @@
+@@ -121,8 +135,27 @@
          end
      end
  
@@ -442,6 +494,11 @@
      assign out_char  = read_first ? read_data[CHAR_BITS-1:0] : read_data[SLOT_BITS +: CHAR_BITS];
 -    assign out_mark  = read_first ? read_data[CHAR_BITS] : read_data[SLOT_BITS + CHAR_BITS];
 +    assign out_mark  = read_first ? (read_data[CHAR_BITS] || restart_mark) : read_data[SLOT_BITS + CHAR_BITS];
++
++    // Kind of the character read, for the in-step check
++    assign out_sb_start = out_valid && (out_char == CHAR_SB_START);
++    assign out_other    = out_valid && ((out_char[CHAR_BITS-1 -: 2] == HDR_DATA) ||
++                                        (out_char == CHAR_B_START) || (out_char == CHAR_GAP));
  
  endmodule
 --- a/rtl/elastic_ctrl.sv
@@ -1126,7 +1183,16 @@
      end
  
      // ----------------------------------------------------------------
-@@ -133,6 +131,7 @@
+@@ -82,6 +80,8 @@
+     logic [LANES-1:0]           out_valid;
+     logic [LANES*CHAR_BITS-1:0] out_char;
+     logic [LANES-1:0]           out_mark;
++    logic [LANES-1:0]           out_sb_start;
++    logic [LANES-1:0]           out_other;
+     logic                       deskew_restart;
+     logic                       deskew_error;
+ 
+@@ -133,6 +133,7 @@
          block_check u_check (
              .clk             (lane_clk[n]),
              .rst_n           (lane_rst_n[n]),
@@ -1134,7 +1200,7 @@
              .char_locked     (aligned_locked),
              .char_valid      (aligned_valid),
              .char_in         (aligned_char),
-@@ -147,6 +146,7 @@
+@@ -147,6 +148,7 @@
          deskew_lane u_deskew (
              .clk            (lane_clk[n]),
              .rst_n          (lane_rst_n[n]),
@@ -1142,7 +1208,27 @@
              .active         (lane_active[n]),
              .restart        (deskew_restart),
              .read           (lane_read[n]),
-@@ -178,27 +178,68 @@
+@@ -158,7 +160,9 @@
+             .overflow       (overflow[n]),
+             .out_valid      (out_valid[n]),
+             .out_char       (out_char[n*CHAR_BITS +: CHAR_BITS]),
+-            .out_mark       (out_mark[n])
++            .out_mark       (out_mark[n]),
++            .out_sb_start   (out_sb_start[n]),
++            .out_other      (out_other[n])
+         );
+     end
+ 
+@@ -169,6 +173,8 @@
+         .lane_locked   (locked),
+         .lane_has_word (has_word),
+         .lane_overflow (overflow),
++        .lane_sb_start (out_sb_start),
++        .lane_other    (out_other),
+         .lane_active   (lane_active),
+         .lane_read     (lane_read),
+         .restart       (deskew_restart),
+@@ -178,27 +184,68 @@
      // ----------------------------------------------------------------
      // North output registers
      // ----------------------------------------------------------------
