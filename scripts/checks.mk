@@ -660,7 +660,7 @@ check-floorplan-rxport_d-off-chain-bad: $(BUILD)/rxport_d/3_place.odb
 RXPORT_UNIT_RTL    = rtmr_pkg gf_pkg clock_gate align_candidate char_align block_check ram_2p_32x46 \
                      deskew_lane deskew_ctrl rxport
 RXPORT_UNIT_N     ?= 6 9 16 18
-RXPORT_UNIT_TESTS ?= basic latency slip skew overskew three lastgroup reset
+RXPORT_UNIT_TESTS ?= basic latency slip skew overskew three lastgroup reset step
 RXPORT_UNIT        = $(call rev_checks,d)/rxport_unit
 
 check-rxport-unit-d: $(SRC_D)/ready $(SCAN)/cells.v
