@@ -204,3 +204,9 @@ says                        = "FAIL check-rxport-unit-d"
 patch                       = "tests/cases/three_lane_reset_mark_d.patch"
 command                     = "make check-rxport-unit-d RXPORT_UNIT_N=16 RXPORT_UNIT_TESTS=reset"
 says                        = "FAIL check-rxport-unit-d"
+
+# An invalid character read beside an SB_START
+[[fault]]
+patch                       = "tests/cases/deskew_step_invalid_d.patch"
+command                     = "make check-rxport-unit-d RXPORT_UNIT_N=16 RXPORT_UNIT_TESTS=step"
+says                        = "FAIL check-rxport-unit-d"
