@@ -281,9 +281,11 @@ if {[llength $block_masters]} {
 # The constraints read below put the case analysis back.
 unset_case_analysis [get_ports [list $scan_enable scan_mode]]
 # A level may split the enable's nets that the largest buffer can't
-# drive within the aim (scan_enable_split in its clock settings).
+# drive within the aim (scan_enable_split in its clock settings), and
+# size the tree's inverters too (scan_enable_inverters).
 scan_enable_sizing $scan_enable $scan_enable_slew_ps $scan_enable_buffers \
-    [expr {[info exists scan_enable_split] ? $scan_enable_split : 0}]
+    [expr {[info exists scan_enable_split] ? $scan_enable_split : 0}] \
+    [expr {[info exists scan_enable_inverters] ? $scan_enable_inverters : {}}]
 detailed_placement
 
 # ------------------------------------------------------------------

@@ -109,17 +109,21 @@ proc scan_swap {enable_port} {
 # so repair never sees the slew of its tree. Each buffer of the tree
 # whose loads see more than the aim is sized up a step, and kept from
 # later downsizing. Returns the worst slew left on the tree.
-proc scan_enable_sizing {enable_port aim sizes {split 0}} {
+proc scan_enable_sizing {enable_port aim sizes {split 0} {inverter_sizes {}}} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set buffers {}
     set nets [list [[$block findBTerm $enable_port] getNet]]
+    # Inverter pairs that placement's repair put into the tree are
+    # walked, sized and kept as well where the level lists their sizes,
+    # since repair under the case analysis shrinks them to the smallest.
+    set stages [expr {[llength $inverter_sizes] ? {^(BUF|INV)} : {^BUF}}]
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp $stages [[$inst getMaster] getName]]} {
                 lappend buffers $inst
                 lappend nets [[$inst findITerm Y] getNet]
             }
@@ -150,11 +154,12 @@ proc scan_enable_sizing {enable_port aim sizes {split 0}} {
             set master [[$inst getMaster] getName]
             regexp {_ASAP7_75t_(\w+)$} $master -> vt
             set stem [lindex [split $master _] 0]
-            set next [lsearch -exact $sizes $stem]
-            if {$next >= 0 && $next < [llength $sizes] - 1} {
-                $inst swapMaster [$db findMaster [lindex $sizes $next+1]_ASAP7_75t_$vt]
+            set steps [expr {[string match INV* $stem] ? $inverter_sizes : $sizes}]
+            set next [lsearch -exact $steps $stem]
+            if {$next >= 0 && $next < [llength $steps] - 1} {
+                $inst swapMaster [$db findMaster [lindex $steps $next+1]_ASAP7_75t_$vt]
                 incr resized
-            } elseif {$split} {
+            } elseif {$split && ![string match INV* $stem]} {
                 # A net still over the aim behind the largest buffer is
                 # split: its loads farther from the driver than the middle
                 # one go behind a new buffer of the same size.

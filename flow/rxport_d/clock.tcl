@@ -23,3 +23,12 @@ set cts_options         {-sink_clustering_size 80}
 # Each register file's clocks have gates of their own, and the pins stay
 # on them through the tree stage.
 set cts_macro_gates     1
+
+# ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# Placement's repair leaves about 80 inverters in D's enable tree. Left
+# out of the sizing, the tree's repair under the case analysis shrank
+# them to INVx2, and sign-off read 255 ps on their loads at SS.
+set scan_enable_inverters {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
