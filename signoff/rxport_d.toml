@@ -144,6 +144,10 @@ fails                       = "bench:run/test=elastic_fast"
 patch                       = "tests/cases/drop_after_add_d.patch"
 fails                       = "bench:run/test=elastic_slow"
 
+[[fault]]
+patch                       = "tests/cases/deskew_step_unchecked_d.patch"
+fails                       = "bench:run/test=elastic_fast"
+
 # The partition's north outputs at a core reset show at no pin of the
 # top, so its own bench judges them.
 [[fault]]
