@@ -66,19 +66,19 @@ rtmr_c1,wire_length_um,60965.5
 rtmr_d,bench_cycles,88822
 rtmr_d,bench_latency_cycles,15
 rtmr_d,bench_link_gbps,48
-rtmr_d,cell_area_um2,1708.32
+rtmr_d,cell_area_um2,1720.47
 rtmr_d,core_area_um2,35250.9
 rtmr_d,die_area_um2,35668.5
 rtmr_d,excepted_endpoints,2508
 rtmr_d,exceptions,9
-rtmr_d,hold_slack_ns,0.010339
+rtmr_d,hold_slack_ns,0.011188
 rtmr_d,max_delays_ns,11.7776
 rtmr_d,period_ns,0.8888
-rtmr_d,power_mw,90.4616
-rtmr_d,setup_slack_ns,0.041197
+rtmr_d,power_mw,90.959
+rtmr_d,setup_slack_ns,0.033691
 rtmr_d,synth_cells,8648
 rtmr_d,timed_endpoints,8658
-rtmr_d,wire_length_um,66664.3
+rtmr_d,wire_length_um,65530.8
 rtmr_fast,bench_cycles,12170
 rtmr_fast,bench_latency_cycles,15
 rtmr_fast,bench_link_gbps,48
@@ -143,18 +143,18 @@ rxport_c,wire_length_um,94573
 rxport_d,bench_cycles,88822
 rxport_d,bench_latency_cycles,15
 rxport_d,bench_link_gbps,48
-rxport_d,cell_area_um2,3574.55
+rxport_d,cell_area_um2,3615.13
 rxport_d,core_area_um2,6652.56
 rxport_d,die_area_um2,6907.42
 rxport_d,excepted_endpoints,0
 rxport_d,exceptions,2
-rxport_d,hold_slack_ns,0.00979
+rxport_d,hold_slack_ns,0.011904
 rxport_d,period_ns,0.8888
-rxport_d,power_mw,17.6463
-rxport_d,setup_slack_ns,0.113045
-rxport_d,synth_cells,20376
-rxport_d,timed_endpoints,15942
-rxport_d,wire_length_um,94952.6
+rxport_d,power_mw,17.7466
+rxport_d,setup_slack_ns,0.085495
+rxport_d,synth_cells,20550
+rxport_d,timed_endpoints,15946
+rxport_d,wire_length_um,96612.1
 rxport_fast,bench_cycles,12170
 rxport_fast,bench_latency_cycles,15
 rxport_fast,bench_link_gbps,48
