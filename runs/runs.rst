@@ -106,6 +106,9 @@ Run    Level   Stage reached    WNS (ps)  TNS (ps)  Hold     Overflow  DRC    Ar
 21     rtmr    D power, PASS    +36.0     0         +11.6    0         0      1,724        21
 22     rxport  D drops, PASS    +113.0    0         +9.8     0         0      3,575        22
 22     rtmr    D drops, PASS    +41.2     0         +10.3    0         0      1,708        22
+23a    rxport  D step, sign-off +98.0     0         +10.1    0         0      3,620        23
+23     rxport  D step, PASS     +85.5     0         +11.9    0         0      3,615        23
+23     rtmr    D step, PASS     +33.7     0         +11.2    0         0      1,720        23
 ====== ======= ================ ========= ========= ======== ========= ====== ============ ========
 
 Runs 05a uses sign-off's figures, and runs 05b and 05c the flow's own
@@ -175,3 +178,9 @@ were mended: a drop that took a data character from lanes standing apart
 from lane 0, a drop at a start that waited for an added gap, and a mark
 after a core reset held in three-lane mode. The rows marked PASS are its
 recorded whole runs.
+
+Run 23 is revision D laid out again after the deskew was mended to bring
+lanes that a loss on one input lane had put out of step back into step.
+Row 23a is the first layout of the partition, read by sign-off without
+the function checks, whose scan enable pins failed the transition limit.
+The rows marked PASS are its recorded whole runs.

@@ -25,8 +25,11 @@ block completed with forced parity), which mend six faults found in
 release 1.4's D (run 20). Run 22 mends three more: a gap is dropped only
 where every active lane holds one, a start that waited for an added gap
 keeps its own, and a lane mode held through a core reset is no mode
-change. Revisions A, B, C and C1 keep those faults in their frozen RTL
-and databases.
+change. Run 23 brings lanes that a loss on one input lane has put out of
+step back into step: an `SB_START` read on some active lanes beside a
+valid character of another kind on another is a deskew error, and the
+lanes read in step again within two super blocks. Revisions A, B, C and
+C1 keep those faults in their frozen RTL and databases.
 
 <img src="doc/img/rtmr_route.png" alt="Routed top with its four partitions" width="260">
 
@@ -104,19 +107,21 @@ configurations in 114 minutes (run 17). The eight of release 1.2 and
 checks of A, B, the grade, C and C1 passed. The DEF and GDS of the eight
 released layouts kept release 1.2's hashes, and C1's equal run 16's.
 
-Revision D (`rxport_d`, `rtmr_d`) with the block rules and the drop
-and reset mends is laid out afresh from its RTL at both levels (run 22).
-With the files of commit b136671, `signoff run --record` gave SIGNOFF
-PASS on `rxport_d` (29 checks, 19 faults caught) and on `rtmr_d` (30
-checks, 19 faults caught), and `make check-own-d` passed. D's power is
-17.65 mW against the locked 33.15 mW and 90.46 mW against 167.7 mW,
-with the top's own logic at 9.88 mW against 25.1 mW. Its RTL and testbench changes are patches in `eco/` after C1's.
+Revision D (`rxport_d`, `rtmr_d`) with the block rules, the drop and
+reset mends and the in-step check of the deskew is laid out afresh from
+its RTL at both levels (run 23). With the files of commit bdf44df,
+`signoff run --record` gave SIGNOFF PASS on `rxport_d` (29 checks, 21
+faults caught) and on `rtmr_d` (30 checks, 21 faults caught), and `make
+check-own-d` passed. D's power is 17.75 mW against the locked 33.15 mW
+and 90.96 mW against 167.7 mW, with the top's own logic at 9.97 mW
+against 25.1 mW. Its RTL and testbench changes are patches in `eco/` after C1's.
 The breakdown of C's power, each fix with its measured gain and what
 failed are in run 18 and the plan, section 10, the faults, their mends
 and the new layout in run 20, the power workload in run 21, and the
-drop and reset faults, their cases, the last layout and D's mutants in
-run 22. Release 1.4 holds D's layouts of run 18 (commit 97f6a08); no
-release has been made of run 20's or run 22's.
+drop and reset faults, their cases and layout in run 22, and the
+lanes out of step, their cases, the last layout and D's mutants in run
+23. Release 1.4 holds D's layouts of run 18 (commit 97f6a08); no
+release has been made of run 20's, run 22's or run 23's.
 
 For release 1.4, a clean checkout of commit 97f6a08 into an empty build
 folder ran `make signoff SIGNOFF_FLAGS=--release` over all eleven
@@ -148,10 +153,10 @@ The status of each item is listed below.
 | 1.25 GHz grade | `make final-fast`: SIGNOFF PASS, `rxport_fast` 29 checks and `rtmr_fast` 30 (run 12, excerpts in `runs/excerpts/`); `make check-own-fast` passes, each of its 13 bad inputs fails; `make handoff-fast` |
 | Revision C | `make final-rxport-c final-rtmr-c`: SIGNOFF PASS, `rxport_c` 30 checks and `rtmr_c` 31 (run 14, excerpts in `runs/excerpts/`), and 31 and 32 with the release bars (run 15); `make check-own-c` passes, each of its 12 bad inputs fails; `make handoff-c` |
 | Revision C1 | `make final-rtmr-c1`: SIGNOFF PASS, `rtmr_c1` 31 checks (run 16, excerpt in `runs/excerpts/rtmr_c1.txt`); 3 cells added and 3 removed (ID ties), none moved or resized, 13 nets rerouted, 11 metal and via layers changed; `make check-own-c1` passes, each of its 15 bad inputs fails; `make handoff-c1` |
-| Revision D | `make final-d`: layouts of run 22, with the block rules and the drop and reset mends; SIGNOFF PASS on `rxport_d` (29 checks, 19 faults caught, 17.65 mW) and on `rtmr_d` (30 checks, 19 faults caught, setup +41.2 ps, hold at FF +10.3 ps, 90.46 mW) with the files of commit b136671 (run 22, excerpts in `runs/excerpts/rxport_d.txt` and `rtmr_d.txt`); `make check-own-d` passes, 9 of 9 (flat setup +41.7 ps, `tx_data` +73.2 ps, hold at FF +9.9 ps, own logic 9.88 mW), and each of its 16 bad inputs fails, with C's layouts built beside D's (run 22) |
+| Revision D | `make final-d`: layouts of run 23, with the block rules, the drop and reset mends and the deskew's in-step check; SIGNOFF PASS on `rxport_d` (29 checks, 21 faults caught, 17.75 mW) and on `rtmr_d` (30 checks, 21 faults caught, setup +33.7 ps, hold at FF +11.2 ps, 90.96 mW) with the files of commit bdf44df (run 23, excerpts in `runs/excerpts/rxport_d.txt` and `rtmr_d.txt`); `make check-own-d` passes, 9 of 9 (flat setup +36.0 ps, `tx_data` +54.7 ps, hold at FF +11.1 ps, own logic 9.97 mW), and each of its 16 bad inputs fails, with C's layouts built beside D's (run 23) |
 | Power breakdown | `scripts/power_breakdown.py`: C's and D's recorded runs by group, unit and clock gate (`runs/power/`), each of D's fixes measured on its own layouts (`runs/power/revision_d_steps.rst`) |
 | Mutants of C's and C1's new RTL lines | `make mutants-c mutants-c1`: 85 of 85 and 42 of 42 caught, each through every bench run, with the count per run in run 16 |
-| Mutants of D's new RTL lines | `make mutants-d`, each mutant through the runs until one catches it: 472 of 611 caught with the bench of the run 22 sign-off, 139 survivors listed in `eco/survivors_d.txt` (101 argued equivalent, 38 weaknesses, 15 of them caught by the partition's unit bench) (run 22); the target failed in that run on the list of the old numbering, and was not run again after the list was renewed |
+| Mutants of D's new RTL lines | `make mutants-d`, each mutant through the runs until one catches it: 515 of 672 caught with the bench of the run 23 sign-off, 157 survivors listed in `eco/survivors_d.txt` (104 argued equivalent, 53 weaknesses) (run 23); the target failed in that run on 18 survivors that the list did not hold yet, which were then judged and added, and it was not run again after that |
 
 The open items and known weaknesses are listed below.
 
@@ -191,7 +196,8 @@ The open items and known weaknesses are listed below.
   with an empty HOME and a bare environment (run 22), 90 s over the 20
   minutes aimed for. A testbench run on six threads shared the machine
   for part of it. Alone on the machine, commit dab2585 took 1236 s
-  (run 21).
+  (run 21). CI was not run here on run 23's commits, whose bench runs
+  take about 10 s longer.
   The lanes keep the machine busy for most of the run, the two function
   lanes end within 9 s of each other, and the flow lane ends 294 s
   earlier on its two threads, so another split would gain about 40 s at
@@ -226,28 +232,26 @@ The open items and known weaknesses are listed below.
   partition, where the tree builder keeps 64 sinks a leaf, and downsizing
   resized no cell, so review rows RD4 and RD5 are met by the slew and
   hold figures, not by those levers.
-- D's top keeps +10.3 ps of hold at FF at sign-off and the partition
-  +9.8 ps (flat +9.9 ps), under the flow's 11 ps margin, where hold
-  repair stopped. The partition's worst transition is 109.1 ps against
-  110 ps, on the scan enable pin of an aligner register (run 22).
+- D's top has +33.7 ps of setup at sign-off and +36.0 ps flat, and
+  `tx_data` +54.7 ps flat against the project's 20 ps (run 23). The
+  partition's scan enable tree holds inverters from placement's repair,
+  which the flow sizes and keeps only at that level; its worst enable
+  pin reads 92.8 ps against 110 ps (run 23).
 - D's partition is measured on `u_rxport1`, the selected port. The held
   ports' saving shows only in the top's own logic, which counts every
   copy at the selected one's figure.
-- Of D's 139 surviving mutants, 38 are weaknesses of the top's bench
-  (run 22, `eco/survivors_d.txt`). Fifteen show only at the partition's
-  pins, or only at 18 candidates, which the partition's unit bench
-  checks and the top's bench cannot see. Twelve are release 1.4's: the
-  request delay's length and stage terms show only against the cycle of
-  the core-side `PORT_SELECT` change, and early north registers stay
-  within the latency bound. Eleven have no test yet: a drop at a splice
-  start, a restart in a take cycle, a start at a first parity position
-  with the buffer nearly empty, an add while the head shows a stale
-  start, a deskew register without a reset value, and six on the new
-  drop rule, where no run sends a three-lane port through drops or a
-  block cut on lane 1, 2 or 3 alone. The other 101 are argued, not
-  proved, to change no pin of the top. `make mutants-d` was not run
-  again after the list was renewed. Sign-off's own mutant draw passes at
-  both levels of D.
+- Of D's 157 surviving mutants, 53 are weaknesses of the top's bench
+  (run 23, `eco/survivors_d.txt`). Fifteen are new with the deskew's
+  in-step check: no run puts a lane a whole block apart or apart by an
+  odd number of characters, checks `DESKEW_ERRORS` after a lock drop,
+  or checks that a drop comes at the first start that allows one (two
+  mutants that run 22's cut case caught and its replacement does not).
+  The others are run 22's: some show only at the partition's pins, which
+  the partition's unit bench checks, twelve are release 1.4's request
+  delay terms, and some are drops over three-lane ports and single lanes
+  that no run sends. The other 104 are argued, not proved, to change no
+  pin of the top. `make mutants-d` was not run again after the list was
+  renewed. Sign-off's own mutant draw passes at both levels of D.
 - The locked cell-count limits (40,000 and 28,000) are twice the
   specification's estimates, so that check is looser than the
   specification.
@@ -262,15 +266,15 @@ those of the release run (run 15, commit 8a924ca). Revision C1's come
 from run 16, the recorded run at commit 2404493, and equal those of the
 release 1.3 run (run 17, commit 506cb3a), which found every other main
 figure within 2% of the record as well. Revision D's figures come from
-run 22, the recorded runs over its layouts with the files of commit
-b136671.
+run 23, the recorded runs over its layouts with the files of commit
+bdf44df.
 Release 1.4's D (run 18, the recorded runs of commits 9dfd78a and
 357adff) equals the release 1.4 run (run 19, commit 97f6a08), which
 found every main figure of all eleven configurations within 2% of the
 record. The excerpts in
 `runs/excerpts/` are of run 13, those of `rxport_c` and `rtmr_c` of
 run 14, that of `rtmr_c1` of run 16 and those of `rxport_d` and
-`rtmr_d` of run 22; those in `runs/excerpts/release/` are of run 15, and those in
+`rtmr_d` of run 23; those in `runs/excerpts/release/` are of run 15, and those in
 `runs/excerpts/release_1.3/` of run 17, and those in
 `runs/excerpts/release_1.4/` of run 19. Each figure names the
 run that made it, recorded under `runs/`.
@@ -351,25 +355,25 @@ listed below with B's. C1 changes only the top, over C's partition.
 
 Revision D's targets are C's, with the locked power goals and the
 project's own bar on the top's own logic. Its results are listed below
-with C's, from the recorded runs of run 22 and `make check-own-d`.
+with C's, from the recorded runs of run 23 and `make check-own-d`.
 
 | Target | Limit | Revision C, rxport / rtmr | Revision D, rxport / rtmr | Run |
 |---|---|---|---|---|
-| Power, workload, TT | <= 33.15 / 167.7 mW (D) | 37.95 / 191.32 mW | 17.65 / 90.46 mW | 14, 22 |
-| Own logic (top: less four partitions and 10.0 mW) | <= 25.1 mW at the top (D) | 31.95 / 29.53 mW | 11.65 / 9.88 mW | 22, `check-power-d` |
-| Setup slack at 1.125 GHz, SS | >= 0 | +83.9 / +72.8 ps | +113.0 / +41.2 ps | 14, 22 |
-| Hold slack, FF, 10 ps | >= 0 | +10.0 / +9.4 ps | +9.8 / +10.3 ps | 14, 22 |
-| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +67.6 / +10.5 ps | +41.7 / +9.9 ps | 14, 22, `check-own-d` |
-| Flat setup on `tx_data` | >= +20 ps | +88.6 ps | +73.2 ps | 14, 22, `check-own-d` |
-| Maximum transition | 110 ps | 106.0 / 104.4 ps | 109.1 / 94.0 ps | 14, 22 |
-| Clock-pin slew, TT | 60 ps | 39.3 / 45.4 ps | 47.4 / 48.7 ps | 14, 22 |
-| Hold buffers | < 10% of cell area | 2.10% / 5.54% | 2.12% / 7.08% | 14, 22, `check-own-d` |
-| SLVT cells | <= 28% | 0% / 1.93% | 0% / 0.58% | 14, 22, `check-own-d` |
-| Static IR drop, summed VDD / VSS | 3% | 2.08% / 2.22% | 0.99% / 1.02% | 14, 22, `check-own-d` |
-| Link rate / latency | >= 47.9 Gbps / <= 16 cycles | 48.0 Gbps / 15 | 48.0 Gbps / 15 | 14, 22 |
-| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 100/100% / 93/90% | 14, 22 |
-| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | 6,907 / 35,669 um2 | 22 |
-| Placed cells | | 22,937 / 11,215 | 25,031 / 12,373 | 14, 22 |
+| Power, workload, TT | <= 33.15 / 167.7 mW (D) | 37.95 / 191.32 mW | 17.75 / 90.96 mW | 14, 23 |
+| Own logic (top: less four partitions and 10.0 mW) | <= 25.1 mW at the top (D) | 31.95 / 29.53 mW | 11.75 / 9.97 mW | 23, `check-power-d` |
+| Setup slack at 1.125 GHz, SS | >= 0 | +83.9 / +72.8 ps | +85.5 / +33.7 ps | 14, 23 |
+| Hold slack, FF, 10 ps | >= 0 | +10.0 / +9.4 ps | +11.9 / +11.2 ps | 14, 23 |
+| Flat setup (SS) / hold (FF) across the hierarchy | >= 0 | +67.6 / +10.5 ps | +36.0 / +11.1 ps | 14, 23, `check-own-d` |
+| Flat setup on `tx_data` | >= +20 ps | +88.6 ps | +54.7 ps | 14, 23, `check-own-d` |
+| Maximum transition | 110 ps | 106.0 / 104.4 ps | 92.8 / 87.9 ps | 14, 23 |
+| Clock-pin slew, TT | 60 ps | 39.3 / 45.4 ps | 45.7 / 47.6 ps | 14, 23 |
+| Hold buffers | < 10% of cell area | 2.10% / 5.54% | 2.41% / 5.87% | 14, 23, `check-own-d` |
+| SLVT cells | <= 28% | 0% / 1.93% | 0% / 0.58% | 14, 23, `check-own-d` |
+| Static IR drop, summed VDD / VSS | 3% | 2.08% / 2.22% | 0.98% / 1.03% | 14, 23, `check-own-d` |
+| Link rate / latency | >= 47.9 Gbps / <= 16 cycles | 48.0 Gbps / 15 | 48.0 Gbps / 15 | 14, 23 |
+| Mutants, all / control | 85% / 70% | 97/100% / 93/95% | 100/100% / 93/90% | 14, 23 |
+| Outline (die area) | 6,910 / 35,670 um2 | 6,907 / 35,669 um2 | 6,907 / 35,669 um2 | 23 |
+| Placed cells | | 22,937 / 11,215 | 25,470 / 12,358 | 14, 23 |
 
 The flat timing, cell-share and summed-drop figures come from the
 project's checks on the same layouts; `make check-own check-own-b` reruns
